@@ -188,6 +188,7 @@ module korhogo_acq #(
       .adc_word       (adc_word),
       .adc_word_valid (adc_word_valid),
       .dwell_start    (dwell_start),
+      .dwell_done     (dwell_done),
       .records_m1     (core_config.records_m1),
       .lane_run       (lane_run),
       .feed_valid     (feed_valid),

@@ -53,7 +53,7 @@ package korhogo_pkg;
   // INTERRUPT EVENTS
   typedef struct packed {
     logic held;
-    logic release_;
+    logic released;
     logic timeout;
     logic lock;
     logic sweep_done;

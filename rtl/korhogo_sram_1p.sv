@@ -1,0 +1,37 @@
+// Single-port 256x64 SRAM wrapper for the record buffers.
+module korhogo_sram_1p (
+    input  logic        clk,
+    input  logic        scan_mode,
+    input  logic        enable,
+    input  logic        write,
+    input  logic [7:0]  address,
+    input  logic [63:0] write_data,
+    output logic [63:0] read_data
+);
+
+  // Enables are held off in scan mode so that shifting cannot corrupt or read the array.
+  logic select;
+
+  assign select = enable & ~scan_mode;
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+      .A_CLK       (clk),
+      .A_MEN       (select),
+      .A_WEN       (select & write),
+      .A_REN       (select & ~write),
+      .A_ADDR      (address),
+      .A_DIN       (write_data),
+      .A_DLY       (1'b1),
+      .A_DOUT      (read_data),
+      .A_BM        ({64{1'b1}}),
+      .A_BIST_CLK  (1'b0),
+      .A_BIST_EN   (1'b0),
+      .A_BIST_MEN  (1'b0),
+      .A_BIST_WEN  (1'b0),
+      .A_BIST_REN  (1'b0),
+      .A_BIST_ADDR (8'd0),
+      .A_BIST_DIN  (64'd0),
+      .A_BIST_BM   (64'd0)
+  );
+
+endmodule
