@@ -197,21 +197,54 @@ module korhogo_acq #(
       .feed_tag       (feed_tag)
   );
 
-  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
-    korhogo_fft_lane u_lane (
+  // FFT LANES
+  korhogo_fft_lane u_lane_0 (
+      .clk        (clk),
+      .rst_n      (core_rst_n),
+      .scan_mode  (scan_mode),
+      .scan_en    (scan_en),
+      .run        (lane_run),
+      .in_valid   (feed_valid[0]),
+      .in_first   (feed_first),
+      .in_sample  (feed_sample[0]),
+      .in_tag     (feed_tag),
+      .out_valid  (lane_valid[0]),
+      .out_first  (lane_first[0]),
+      .out_power  (lane_power[0]),
+      .out_tag    (lane_tag[0])
+  );
+
+  korhogo_fft_lane u_lane_1 (
+      .clk        (clk),
+      .rst_n      (core_rst_n),
+      .scan_mode  (scan_mode),
+      .scan_en    (scan_en),
+      .run        (lane_run),
+      .in_valid   (feed_valid[1]),
+      .in_first   (feed_first),
+      .in_sample  (feed_sample[1]),
+      .in_tag     (feed_tag),
+      .out_valid  (lane_valid[1]),
+      .out_first  (lane_first[1]),
+      .out_power  (lane_power[1]),
+      .out_tag    (lane_tag[1])
+  );
+
+  if (NUM_LANES == 3) begin : g_third_lane
+    korhogo_fft_lane u_lane_2 (
         .clk        (clk),
         .rst_n      (core_rst_n),
         .scan_mode  (scan_mode),
         .scan_en    (scan_en),
         .run        (lane_run),
-        .in_valid   (feed_valid[lane]),
+        .in_valid   (feed_valid[2]),
         .in_first   (feed_first),
-        .in_sample  (feed_sample[lane]),
+        .in_sample  (feed_sample[2]),
         .in_tag     (feed_tag),
-        .out_valid  (lane_valid[lane]),
-        .out_first  (lane_first[lane]),
-        .out_power  (lane_power[lane]),
-        .out_tag    (lane_tag[lane])
+        .out_valid  (lane_valid[2]),
+        .out_first  (lane_first[2]),
+        .out_power  (lane_power[2]),
+        .out_tag    (lane_tag[2])
     );
   end
 

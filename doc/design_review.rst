@@ -1,0 +1,173 @@
+Korhogo-ACQ design review
+=========================
+
+The plan was reviewed before design work against the statement of work
+alone, by working concrete cases through it: the floorplan's areas and pin
+counts, the timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. A second reading of the plan later
+raised five more cases (S1 to S5). Each row gives the failing case, its
+severity, the fix that the plan or the specification now carries, and the
+test or run that covers it. A row marked open has no covering result yet.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Three 702.83 um strips need about 2,190 um in a core about 1,830 um
+       wide. The accumulator stacked above lane 1's second strip put its
+       back against that strip's pin edge and closed the south-east corner.
+     - high
+     - The accumulator stands in the R90 family on the east core edge with
+       its pins facing west. The R0 fallback below the keep-out is compared
+       at placement. No pin edge faces a macro's back.
+     - CI floorplan check (orientations, pin-edge clearances), placement
+       congestion and pin access. Open until the trial placement.
+   * - R2
+     - Both accumulator ports are busy in every cycle of a dwell, so an AXI
+       window read would stall the lanes, read a word being written or mix
+       two dwells, and a read pending at a core reset would never complete.
+     - high
+     - The window is served only while the sweep is stopped. Any other read,
+       and any read during or across a core reset, completes at once with
+       SLVERR. The first pass writes without reading.
+     - Bench run ``window`` (SLVERR mid-dwell with record timing intact,
+       every word after a detection, across a core reset).
+   * - R3
+     - With lo_ready low the port carried words older than the stage plan.
+       A tone beyond the window edge pinned the word at W_hi while the
+       integrator wound up without bound, and pull-in had no exit.
+     - high
+     - The LO register loads every cycle in pull-in. The integrator is
+       clamped to the window and holds on saturation and on an untaken
+       word. Out-of-window bins are masked. Pull-in has a timeout.
+     - Bench runs ``fll`` (fll_latency_cycles at most 8 with ready low for
+       one to three cycles) and ``edges`` (tone beyond each edge, timeout).
+   * - R4
+     - An asynchronous reset reached the other clock domain between edges,
+       so u_regs could sample core status in its setup window and a
+       configuration copy could take a mix of old and reset bits.
+     - high
+     - Each reset port has a two-flop synchroniser of its own clock, so the
+       internal resets assert and release on clock edges. BRESP and RRESP
+       come from the registered core reset. u_seq takes no command while
+       the registered AXI reset is set.
+     - Bench run ``resets`` (each reset alone and both together, minimum
+       length, random start, every cycle of a transfer, first-cycle access)
+       and sign-off recovery and removal checks.
+   * - R5
+     - The hold reserve lay inside the 20 um halo, where there are no rows.
+       About 420 SRAM inputs need 0.85 to 1.03 ns of hold at the slow corner
+       against a 0.4 ns flop.
+     - high
+     - The reserve band is the rows 20 to 40 um off each pin edge, held
+       below 60%. SRAM clock pins lead their interface registers by 0.3 to
+       0.5 ns.
+     - CI floorplan check (reserve-band density). The SRAM lead, the
+       hold-buffer share and the flight ECO record are open until the clock
+       tree is built.
+   * - R6
+     - A 7.5 ns input delay on rst_n leaves about -0.43 ns for recovery.
+     - medium
+     - Reset ports have no input delay and are bounded by set_max_delay to
+       the synchroniser's first flop, with set_false_path -hold.
+     - Sign-off sdc, constrained and slack checks, and ``signoff run
+       --early`` in CI.
+   * - R7
+     - A clock net between 0.75 and 1.0 ns could not be repaired in the ECO,
+       which freezes the tree.
+     - medium
+     - The base tree is built to 0.75 ns at the slow corner.
+     - Own clock-slew measurement on the base layout. Open until the clock
+       tree is built.
+   * - R8
+     - With power >> 6 the 2^32 - 1 saturation could never act.
+     - low
+     - Power is (I^2 + Q^2) >> 3, so a full-scale tone saturates after more
+       than eight records.
+     - Bench run ``saturate``.
+   * - R9
+     - With three lanes the last pass has no segment for lane 2, whose row
+       address would wrap into segment 0.
+     - low
+     - Lane 2 is masked from the power sum in that pass.
+     - Not exercised, because NUM_LANES is 2.
+   * - R10
+     - A literal reading of the AXI reset stopped the LO and handoff while
+       the phase loop tracked.
+     - low
+     - An AXI reset alone stops only a sweep, after its dwell.
+     - Bench run ``axireset``.
+   * - R11
+     - With the DC bin excluded the sum had 127 bins and the maximum was
+       multiplied by 128.
+     - low
+     - The count is the number of compared bins (see S3).
+     - Bench run ``dcexcl``.
+   * - R12
+     - An outside divider delays aclk by a flop's clock-to-output while the
+       constraints assume aligned edges.
+     - low
+     - The integration notes require aligned edges at the pins and state
+       the offset that the block tolerates.
+     - Integration notes and the inter-domain hold slack at sign-off. Open
+       until sign-off.
+   * - R13
+     - Two strips and a 40 um gap leave about 360 um in the north-west
+       corner, and 4,500 scan flops alone take 0.29 mm2.
+     - low
+     - The floorplan script derives every coordinate from the measured
+       area.
+     - CI floorplan check.
+   * - S1
+     - A tone 266 MHz from the LO falls in bin 64, where consecutive samples
+       alternate in sign and the FLL error is zero, so the FLL could
+       report a false lock and hand off a wrong frequency.
+     - high
+     - The pull-in base word is the step word plus the peak bin's signed
+       offset times BIN_WORD, limited to the window, and the laser settles
+       there before the FLL starts.
+     - Bench run ``fll`` (band-edge tone).
+   * - S2
+     - OpenSTA leaves clear-to-Q arcs out by default, so a reset tree slower
+       than the port budget could change lo_word bits inside the receiver's
+       setup window, and aclk registers could capture clk registers while
+       they clear.
+     - high
+     - Registers that drive a port or the other clock domain are cleared
+       synchronously through D by the registered reset, so their clear is
+       an ordinary timed path.
+     - Open: an own timing run with the clear arcs enabled on the placed
+       design is planned.
+   * - S3
+     - With bins masked at the window edges and n fixed at 128, the
+       threshold fell to half its intended value and noise detected in
+       nearly half of such dwells.
+     - high
+     - One mask (window and DC) serves the maximum, the sum and the count,
+       and n is the number of compared bins.
+     - Bench runs ``edges`` and ``dcexcl``.
+   * - S4
+     - After HOLD or at the end of a sweep the banks had swapped, so the
+       window returned the previous step's spectrum with OKAY.
+     - medium
+     - The bank of the last completed dwell, with or without a detection,
+       is stored, and the window always reads it.
+     - Bench run ``window`` (after HOLD).
+   * - S5
+     - The effect of a low adc_valid on a record and on the FLL was not
+       defined, so a gap could cancel a tone's power or feed invalid data
+       into the integrator.
+     - medium
+     - A low adc_valid loses sample time. A record in capture restarts, the
+       FLL leaves out the pair across the gap and integrates no error from
+       an invalid cycle.
+     - Bench run ``adcgap``.
