@@ -71,14 +71,18 @@ LO port
 
 A word is taken at a rising ``clk`` edge with ``lo_valid`` and ``lo_ready``
 both high. In a sweep ``lo_valid`` stays high with a constant word until the
-word is taken, and then falls. In pull-in and handoff ``lo_valid`` stays high
-and the word may change in every cycle, so the driver always takes the newest
-one. In idle, settle, dwell, held and tracking no new word is offered.
+word is taken, and then falls. The pull-in base word is offered in the same
+way, and no word is offered during the settle time that follows it. From the
+start of the FLL, through pull-in and handoff, ``lo_valid`` stays high and the
+word may change in every cycle, so the driver always takes the newest one. In
+idle, settle, dwell, held and tracking no new word is offered.
 
 Handoff port
 ~~~~~~~~~~~~
 
 ``ho_valid`` rises when the FLL locks and stays high through tracking.
+In tracking ``ho_lock`` and ``ho_freq`` keep their last values, and after a
+release ``ho_freq`` keeps its last word.
 ``ho_pll_lock`` and ``ho_release`` are levels sampled at ``clk`` edges, and
 are ignored unless ``ho_valid`` is high. ``ho_release`` wins over
 ``ho_pll_lock`` when both are high.
@@ -92,7 +96,9 @@ response is pending. BVALID follows in the next cycle. Reads are accepted one
 at a time. A register read returns RVALID in the cycle after ARREADY, a
 spectrum window read a fixed number of cycles later (at most 4). Addresses
 are byte addresses of 32-bit registers, and bits 1:0 are ignored. An address
-with no register returns SLVERR, reads as 0 and writes nothing.
+with no register returns SLVERR, reads as 0 and writes nothing. A write to a
+read-only register, the spectrum window included, returns OKAY and changes
+nothing.
 
 Registers
 ---------
@@ -120,7 +126,7 @@ Offset  Name            Access Reset        Fields
 0x02C   BIN_WORD        RW     0            15:0 LO word change of one bin
 0x030   FLL_GAIN        RW     0            7:0 Kp, 15:8 Ki
 0x034   LOCK_CTRL       RW     0            15:0 LOCK_THRESHOLD, 23:16 LOCK_COUNT
-0x038   TIMEOUT         RW     0            19:0 pull-in timeout in ``clk`` cycles
+0x038   TIMEOUT         RW     0            19:0 pull-in timeout in ``clk`` cycles (0 acts as 1)
 0x040   LO_WORD         RO     0            23:0 the word in the LO output register
 0x044   DETECT_WORD     RO     0            23:0 step word of the last detecting dwell
 0x048   PEAK_BIN        RO     0            6:0 peak bin, 23:16 n (bins compared)
@@ -133,7 +139,8 @@ Offset  Name            Access Reset        Fields
 ======= =============== ====== ============ =================================================
 
 STATUS.state codes are 0 idle, 1 step (LO word offered), 2 settle, 3 dwell,
-4 held, 5 pull-in, 6 handoff and 7 tracking. PEAK_BIN, PEAK_VALUE and the sums
+4 held, 5 pull-in, 6 handoff and 7 tracking. DETECTED is set by a detecting
+dwell and cleared by START and by a core reset. PEAK_BIN, PEAK_VALUE and the sums
 are updated at the end of every dwell, DETECT_WORD only at a detecting one.
 They are read from the core, so they are consistent while the sweep is
 stopped.
@@ -188,4 +195,8 @@ Software write of HOLD while a dwell ends     The value of HOLD at the edge that
 ``lo_ready`` low during pull-in               The LO register keeps loading the newest FLL
                                               word, and the integrator holds for that cycle.
 ``ho_release`` and ``ho_pll_lock`` together   Release wins.
+STOP during a dwell that detects              The dwell completes and raises DETECT with its
+                                              results, and the block goes idle without
+                                              pull-in. STOP raises no event of its own.
+Pull-in timeout at the last step              TIMEOUT and SWEEP_DONE are raised together.
 ============================================= ==============================================

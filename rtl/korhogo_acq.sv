@@ -151,6 +151,7 @@ module korhogo_acq #(
       .rst_n          (core_rst_n),
       .axi_rst_n      (axi_rst_n),
       .aclk_phase     (aclk_phase),
+      .scan_en        (scan_en),
       .axi_config     (axi_config),
       .axi_hold       (axi_hold),
       .axi_start      (axi_start),

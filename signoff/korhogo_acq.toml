@@ -1,5 +1,6 @@
 include = "signoff/korhogo_acq.limits.toml"
 design = "design.json"
+related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/flow/results/1_synth.v"
@@ -25,3 +26,20 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "outside reset pins, each sampled by a two-flop synchroniser of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["shift"]
+reason = "in scan mode the resets bypass their synchronisers and come straight from the pins"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wstrb", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "byte strobes are ignored, registers are word-addressed and no register has bits 31:24, as the interface description states"
