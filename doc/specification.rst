@@ -134,12 +134,23 @@ W8^1 and W8^3 use the constant 11585 (round(16384/sqrt(2))):
     W8^1:  re = ((a + b) * 11585 + 8192) >>> 14,  im = ((b - a) * 11585 + 8192) >>> 14
     W8^3:  re = ((b - a) * 11585 + 8192) >>> 14,  im = ((-a - b) * 11585 + 8192) >>> 14
 
+The general multipliers take only the bits that their inputs can reach. The
+W128 multiplier sees sums and differences of four 8-bit components (-512 to
+510, 10 bits), and the W32 multiplier words below 2,900 in magnitude (13
+bits). These widths hold only for 8-bit samples.
+
 Each lane squares its own output. The bin power is
 
     P = (I*I + Q*Q) >> 3
 
 which is at most 2^29 before the shift and fits 27 bits. Only the power word
-leaves the lane. The lane latency is fixed and is the same for every lane.
+leaves the lane.
+
+A lane runs freely while its ``run`` input is high and its clock is gated off
+otherwise. The gate stays open for one cycle after ``run`` falls, so the
+sample counter and the frame state are cleared before the clock stops. A
+frame's first output leaves 143 cycles after its first input (127 cycles of
+feedback delay and 16 pipeline registers), the same in every lane.
 
 Power and integration
 ---------------------
@@ -150,9 +161,10 @@ accumulator, a 256x32 two-port SRAM that holds two banks of 128 words. Word
 needs no reorder buffer.
 
 - The first pass of each dwell writes the lane sum without reading, which
-  clears the bank. Every later pass reads the word two cycles before it
-  writes it, adds, and writes the sum back. The same word recurs only 128
-  cycles later.
+  clears the bank. Every later pass reads the word three cycles before it
+  writes it (read, register at the macro, add and saturate, register the
+  write data), and writes the sum back. The same word recurs only 128 cycles
+  later, so the read never meets a pending write.
 - Sums saturate at 2^32 - 1. A full-scale tone in one bin (about 2^29 / 8 per
   segment, eight segments a record) reaches it after more than eight records.
 - Each dwell writes the bank that the previous dwell did not. At the end of
@@ -198,6 +210,9 @@ the cycle boundary is left out when the previous cycle was not valid, and a
 cycle whose own word is not valid gives no error at all. The error is 19-bit
 two's complement and is positive when the beat tone lies above the LO.
 
+A cycle without an error contributes nothing: its proportional term is 0 and
+the integrator holds.
+
 The PI filter works on the LO word:
 
 - ``p = (Kp * e) >>> 8`` and ``d = (Ki * e) >>> 12``, with Kp and Ki the
@@ -208,7 +223,8 @@ The PI filter works on the LO word:
 
 The integrator holds (adds nothing) when the word last presented at the LO
 port was saturated in the direction of e, and when that word was not taken
-(``lo_ready`` low), to avoid windup.
+(``lo_ready`` low), to avoid windup. A word is saturated when base + p + i
+lies strictly outside ``[W_lo, W_hi]``.
 
 The path from the ``adc_data`` port to the ``lo_word`` port has seven
 register stages against the limit of eight:
