@@ -3,7 +3,7 @@ design = "design.json"
 related_clocks = [["clk", "aclk"]]
 
 [files]
-synth = "build/flow/results/1_synth.v"
+synth = "build/flow/results/1_2_yosys.v"
 odb = "build/flow/results/6_final.odb"
 gds = "build/flow/results/6_final.gds"
 

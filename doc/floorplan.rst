@@ -1,0 +1,189 @@
+Korhogo-ACQ floorplan and clocking
+==================================
+
+The block is one flat level with seven SRAM strips, a keep-out for the die's
+process and temperature monitor, and about 70,000 placed cells. Every
+coordinate below is derived by the floorplan scripts from the measured
+synthesised area, so the figures here are those of run ``place-south-2``
+and move with the RTL. All sizes are in um.
+
+Die, core and utilization
+-------------------------
+
+The core area is the synthesised cell area plus the macro area, divided by
+the target utilization of 53%. The cell area is measured at the floorplan
+step, after ABC's fanout buffers and any logic that drives nothing have been
+removed, because repair_design buffers the placed netlist again.
+
+- Cell area 826,245 um2 and macro area 667,694 um2 give a core target of
+  2,818,753 um2.
+- The die is 3:2, and the core lies 20 um inside it, rounded up to whole
+  sites in x (20.16, 42 sites) and whole rows in y (22.68, 6 rows). With
+  W the die width, (W - 40.32)(2W/3 - 45.36) is the core target, which
+  gives W = 2,110 before rounding.
+- The core width is rounded up to whole sites and its height to whole rows.
+
+========== ==================================== =================
+Item       Rectangle                            Size
+========== ==================================== =================
+Die        0, 0 to 2110.56, 1409.94             ratio 1.4969
+Core       20.16, 22.68 to 2090.40, 1387.26     2070.24 x 1364.58
+Keep-out   967.68, 502.74 to 1565.28, 907.20    597.60 x 404.46
+========== ==================================== =================
+
+Utilization on this definition is 52.88%. After scan replacement and
+repair_design the placed cells and macros fill 57.85% of the core.
+
+The cell area is 65% above the plan's 0.50 mm2 estimate, so the die is about
+2,110 x 1,410 against the plan's 1,870 x 1,245 to 1,950 x 1,300.
+
+Keep-out
+--------
+
+The keep-out takes 8% of the die with the die's aspect ratio, so each side is
+sqrt(0.08) = 0.283 of the die's (597.0 x 398.8). It is centred at 60% of the
+width and half the height (1266.3, 705.0). Its edges are moved outward onto
+the site and row grid, which makes it 8.12% of the die with its centre
+within 0.2 um of the target.
+
+- It is a hard placement blockage, and a routing obstruction on Metal1,
+  Metal2 and Metal3.
+- The rows under it are cut, so no cell, filler or Metal1 followpin lands
+  there. Metal4, Metal5 and TopMetal1 may cross it.
+- The obstruction also takes the followpins on its top and bottom edges, so
+  the rows beside those edges are cut over its width as well. Cells there
+  would have no supply on one side.
+
+Macros
+------
+
+Every SRAM has its signal pins on Metal2 along one long edge (the south edge
+in R0) and blocks Metal1 to Metal4. A macro keeps a 20 um halo, in which the
+rows are cut. The scripts find each macro by its master and group it by the
+unit that owns it.
+
+=============================== ======= =========================== =========== =======================================
+Instance                        Orient  Lower left                  Pins face   Reason
+=============================== ======= =========================== =========== =======================================
+u_lane_0/u_delay_64/u_macro     R0      644.24, 1247.40             south       north edge, lane 0 logic below it
+u_lane_0/u_delay_32/u_macro     R0      1387.28, 1247.40            south       flush with the east core edge
+u_lane_1/u_delay_64/u_macro     MX      20.24, 22.68                north       south edge from the west corner
+u_lane_1/u_delay_32/u_macro     MX      763.28, 22.68               north       second strip, 40 um (two halos) east
+u_capture/u_buffer_0/u_macro    MX      20.58, 529.20               north       lower buffer, faces the upper one
+u_capture/u_buffer_1/u_macro    R0      20.58, 763.56               south       upper buffer, faces the lower one
+u_power/u_accumulator/u_macro   R0      914.96, 343.98              south       below the keep-out, over lane 1's
+                                                                                second strip
+=============================== ======= =========================== =========== =======================================
+
+Lane strips run west to east with the data, the 64-word delay first.
+place_macro moves each upright strip by up to 0.42 um to put some of its
+pins on tracks, so lane 0 ends 0.29 um short of the east core edge.
+
+The accumulator placement was chosen at the trial placement. Turned (R270)
+on the east edge, its nets spanned 90,735 um and a dense routing band formed
+along its 703 um pin edge. Below the keep-out they span 30,946 um, with the
+same total congestion (no overflow in either) and no hot spot at its pins,
+so we keep it there. Its pins face lane 1's second strip across a 184 um
+channel, and its back faces the keep-out. The turned placement remains
+buildable for a later comparison.
+
+Channels and reserve bands
+--------------------------
+
+A channel between two facing pin edges holds two halos, two reserve bands
+and the logic between them. The rows from 20 to 40 um off each pin edge form
+a reserve band for the hold buffers of the late change, which must stay
+below 60% density.
+
+- The capture pair faces a 115.58 um channel (110 um rounded to rows),
+  which holds the capture write and read logic.
+- Lane 1's pin edges face the lower buffer's back 369.5 um away, and lane
+  0's face the upper buffer's back 365.1 um away. These bands hold each
+  lane's butterflies.
+- The accumulator's pin edge faces lane 1's second strip across 184 um.
+- The north-west corner left of lane 0 is 604 um wide and holds the ADC
+  registers, u_fll and the LO output.
+
+Each band is a partial placement blockage at 60%. The detailed placer treats
+such a blockage as a hard one and empties the band, which would push the
+SRAM interface registers 40 um off the pin edge. The bands are therefore
+lifted before each detailed placement and put back after it, so they act on
+global placement, and the floorplan check measures their density on the
+placed database (28% to 39% in run ``place-south-2``).
+
+Pins
+----
+
+Pins are on Metal3 on the west and east edges and on Metal4 on the north and
+south edges. Metal2 is left to the cells' and SRAMs' pin access. No pin sits
+in front of an SRAM.
+
+========================================= ====== ==================================================
+Ports                                     Edge   Span
+========================================= ====== ==================================================
+adc_data, adc_valid                       west   above the upper capture buffer, to the north-west corner
+clk, rst_n, scan_mode, scan_en, scan_in,  west   between lane 1 and the lower capture buffer
+scan_out
+lo_word, lo_valid, lo_ready               north  west of lane 0
+ho_freq, ho_valid, ho_lock, ho_pll_lock,  east   from mid-height (the east turned accumulator's top
+ho_release                                       when it stands there) to lane 0
+s_axi_*, irq (s_axi_aclk, s_axi_aresetn   south  east of lane 1, clear of a turned accumulator
+included)
+========================================= ====== ==================================================
+
+Power grid
+----------
+
+The grid uses Metal1, Metal4 (SRAM pins), Metal5 and TopMetal1, and no
+TopMetal2, which belongs to the parent.
+
+- Metal1 followpins (0.44 um) on every row are tied by stacked vias to
+  TopMetal1 stripes (2.2 um). Each net has a stripe every 75.6 um, VSS half
+  a pitch from VDD.
+- A core ring of 5 um on Metal5 (horizontal) and TopMetal1 (vertical),
+  4.5 um off the core, closes the stripes.
+- Upright SRAMs get Metal5 stripes of 2.0 um every 20 um, alternating VDD
+  and VSS, across their Metal4 supply bars. The periphery bars (VDD!, the
+  47 um next to the pin edge) and the array bars (VDDARRAY!, the rest) are
+  both crossed in either orientation, and both go to VDD. The Metal5 stripes
+  join the TopMetal1 stripes that pass over the macro.
+- A turned SRAM has its bars running east to west, so only TopMetal1
+  crosses them. The TopMetal1 stripes are then shifted so that one VDD
+  stripe lands on the periphery bars and the next on the array bars.
+
+For the drop analysis the block is fed where its TopMetal1 stripes cross a
+parent TopMetal2 grid of 150 um pitch. The limit is 3% on each rail.
+
+Clock plan
+----------
+
+The tree has not been built yet. The plan it will be built to:
+
+- One tree for each clock from its port. ``clk`` enters on the west edge
+  between lane 1 and the capture buffers, so its root lies west of the
+  keep-out, and no buffer is placed inside the keep-out. ``s_axi_aclk``
+  enters on the south edge beside u_regs.
+- The ``clk`` tree carries about 6,000 registers, the three clock gates
+  (one for each lane, one in u_seq) and the 12 SRAM clock pins. Leaves
+  keep the Liberty fanout limit of 8.
+- SRAM clock pins are taken from a higher level of the tree, so that they
+  lead their interface registers by 0.3 to 0.5 ns at the slow corner. This
+  adds read margin and covers most of the SRAM inputs' hold.
+- The tree is built to a 0.75 ns transition at the slow corner, the flight
+  revision's limit, because the ECO cannot change it.
+- Targets: 200 ps of skew among the registers of one clock, and 100 ps
+  between the mean arrivals of ``clk`` and ``aclk`` at registers that
+  exchange data.
+
+The constraints are read again after the tree is built, with
+``clock_tree_built`` set, so that the port budgets count from the measured
+mean clock arrival.
+
+Scan
+----
+
+Every flip-flop becomes sg13g2_sdfrbpq_1 at the floorplan step, before the
+power grid exists. The resizer may not use the other flop cells, so the
+placed database holds 6,003 sg13g2_sdfrbpq_1 and no other flop. The chains
+are not stitched yet, so their SCD and SCE pins are open and global
+placement runs without timing.

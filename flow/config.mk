@@ -1,0 +1,83 @@
+export FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json)
+MACROS := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(PROJECT_DIR)/design.json)
+
+# DESIGN
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = korhogo_acq
+export DESIGN_NICKNAME = korhogo_acq
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export NUM_CORES = 8
+
+# MACROS
+# The platform folder has no two-port SRAM views, and its single-port Liberty
+# gives a limit in the wrong unit, so every SRAM view comes from the PDK.
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+SLOW_CELLS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FAST_CELLS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SLOW_LIB_FILES = $(SLOW_CELLS) $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(FAST_CELLS) $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+export CORNERS = slow fast
+
+# The platform bars sg13g2_slgcp_1, which the RTL instantiates behind its
+# clock gate wrapper, so the list is replaced here. Every flop must stay
+# sg13g2_sdfrbpq_1, so the resizer may not swap in the other flops.
+override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2 \
+  sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7518
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export TARGET_UTILIZATION = 0.53
+export CORE_INSET = 20
+export KEEPOUT_FRACTION = 0.08
+
+# MACRO PLACEMENT, ROWS AND POWER GRID
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_HALO = 20
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export ACCUMULATOR_PLACEMENT ?= south
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export KORHOGO_SDC = $(SDC_FILE)
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# STAGE DEPENDENCIES
+# The flow's own rules know only some of the hooks, so each stage also
+# depends on the scripts that it sources.
+$(RESULTS_DIR)/1_2_yosys.v: $(SYNTH_SCRIPT)
+$(RESULTS_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(FLOW_DIR)/keepout.tcl $(FLOW_DIR)/scan_replace.tcl $(MAKE_TRACKS) $(FASTROUTE_TCL)
+$(RESULTS_DIR)/2_2_floorplan_macro.odb: $(FLOW_DIR)/reserve.tcl
+$(RESULTS_DIR)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
+$(RESULTS_DIR)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(FLOW_DIR)/reserve_bands.tcl $(FLOW_DIR)/placed_report.tcl

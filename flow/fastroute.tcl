@@ -1,0 +1,7 @@
+# GLOBAL ROUTING LAYERS
+# Metal2 carries the cells' and SRAMs' pin access, so it keeps the most room.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15

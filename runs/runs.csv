@@ -1,0 +1,6 @@
+run,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,note
+place-dev-1,455d3d7+worktree,detailed placement,-3.591,-549.886,-0.268,,,,"script bring-up on a working-tree RTL; reserve bands emptied by the detailed placer, fixed by lifting them around it (reserve_bands.rst)"
+synth-1,cf09a1c,synthesis,,,,,,882661,"two lanes; 67007 cells, 63974 logic cells (no ABC buffers, no ties); NUM_LANES stays 2 (num_lanes.rst)"
+place-east-1,cf09a1c,detailed placement,-3.588,-550.403,-0.270,0,,967529,"accumulator R270 on the east edge; trial global route 0 overflow, 21.02% usage; kept for comparison (accumulator.rst)"
+place-south-1,cf09a1c,detailed placement,-3.234,-227.719,-0.264,0,,968026,"accumulator R0 below the keep-out, chosen; 55 open VSS pins above the keep-out; trial global route 0 overflow, 21.05% usage (accumulator.rst, placement_timing.rst)"
+place-south-2,cf09a1c,detailed placement,-3.125,-301.253,-0.268,0,,966623,"rows cut one row beyond the keep-out after open VSS pins above it; supply check passes; trial global route 0 overflow, 20.56% usage (placement_timing.rst)"
