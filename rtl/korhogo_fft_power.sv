@@ -1,4 +1,4 @@
-// Bin power (I*I + Q*Q) >> 3, partial products and sum in two stages.
+// Bin power (I*I + Q*Q) >> 3, squares and sum in two stages.
 module korhogo_fft_power (
     input  logic        clk,
     input  logic        rst_n,
@@ -6,46 +6,40 @@ module korhogo_fft_power (
     output logic [26:0] power
 );
 
-  // PARTIAL PRODUCTS
-  // Each square is split as x * x_high * 256 + x * x_low, with x_high the signed high byte and
-  // x_low the unsigned low byte, so that every product fits one register stage.
-  logic signed [15:0] input_real;
-  logic signed [15:0] input_imag;
-  logic signed [7:0]  real_high;
-  logic signed [8:0]  real_low;
-  logic signed [7:0]  imag_high;
-  logic signed [8:0]  imag_low;
-  logic signed [24:0] real_high_product;
-  logic signed [24:0] real_low_product;
-  logic signed [24:0] imag_high_product;
-  logic signed [24:0] imag_low_product;
+  // SQUARES
+  // With x = l - 32768 s (s the sign bit, l the low 15 bits), x * x = l * l - 65536 s l
+  // modulo 2**30. The l * l matrix is folded on its diagonal (bit pairs i < j once, at
+  // weight 2**(i+j+1)), and the row s l enters inverted, with 65536 to make up for it.
+  // The power fits 27 bits after the shift, so everything is taken modulo 2**30.
+  function automatic logic [29:0] square(input logic [15:0] value);
+    logic [29:0] total;
+    total = 30'd65536 + {~(value[14:0] & {15{value[15]}}), 16'd0};
+    for (int i = 0; i < 15; i++) begin
+      total = total + (30'(value[i]) << (2 * i));
+      for (int j = i + 1; j < 15; j++) begin
+        total = total + (30'(value[i] & value[j]) << (i + j + 1));
+      end
+    end
+    return total;
+  endfunction
 
-  assign input_real = data_in[31:16];
-  assign input_imag = data_in[15:0];
-  assign real_high  = input_real[15:8];
-  assign real_low   = {1'b0, input_real[7:0]};
-  assign imag_high  = input_imag[15:8];
-  assign imag_low   = {1'b0, input_imag[7:0]};
+  logic [29:0] real_square;
+  logic [29:0] imag_square;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      real_high_product <= '0;
-      real_low_product <= '0;
-      imag_high_product <= '0;
-      imag_low_product <= '0;
+      real_square <= '0;
+      imag_square <= '0;
     end else begin
-      real_high_product <= input_real * real_high;
-      real_low_product <= input_real * real_low;
-      imag_high_product <= input_imag * imag_high;
-      imag_low_product <= input_imag * imag_low;
+      real_square <= square(data_in[31:16]);
+      imag_square <= square(data_in[15:0]);
     end
   end
 
   // SUM
-  // The power fits 27 bits after the shift, so the sum is taken modulo 2**30.
-  logic signed [29:0] square_sum;
+  logic [29:0] square_sum;
 
-  assign square_sum = ((real_high_product + imag_high_product) <<< 8) + real_low_product + imag_low_product;
+  assign square_sum = real_square + imag_square;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -27,14 +27,16 @@ module korhogo_fft_w8 #(
   end
 
   // OPERANDS
+  // A word after stage 6 is below 11,600 in magnitude (64 samples of at most 181), so
+  // a + b and b - a stay below 16,400 and fit 16 bits.
   logic signed [15:0] input_real;
   logic signed [15:0] input_imag;
-  logic signed [16:0] sum;
-  logic signed [16:0] difference;
-  logic signed [16:0] negative_sum;
+  logic signed [15:0] sum;
+  logic signed [15:0] difference;
+  logic signed [15:0] negative_sum;
   logic signed [15:0] negative_real;
-  logic signed [16:0] operand_real;     // a + b for W8^1, b - a for W8^3
-  logic signed [16:0] operand_imag;     // b - a for W8^1, -a - b for W8^3
+  logic signed [15:0] operand_real;     // a + b for W8^1, b - a for W8^3
+  logic signed [15:0] operand_imag;     // b - a for W8^1, -a - b for W8^3
   logic [31:0]        passed;           // W8^0 as is, W8^2 as the exact -j
   logic               scaled;           // odd exponent
 
@@ -60,12 +62,20 @@ module korhogo_fft_w8 #(
   end
 
   // CONSTANT PRODUCTS
-  // 11585 is round(16384 / sqrt(2)). Bits 29:14 are kept, so the sums are taken modulo 2**30.
+  // 11585 is round(16384 / sqrt(2)). The operand is multiplied in offset binary (sign bit
+  // inverted, so o + 32768), and OFFSET removes 32768 * 11585 and adds the rounding 8192.
+  // Bits 29:14 are kept, so the sums are taken modulo 2**30.
+  localparam logic [29:0] OFFSET = 30'(8192 - 32768 * 11585);
+
+  logic [15:0] biased_real;
+  logic [15:0] biased_imag;
   logic [29:0] real_product;
   logic [29:0] imag_product;
 
-  assign real_product = 30'(operand_real * 30'sd11585 + 30'sd8192);
-  assign imag_product = 30'(operand_imag * 30'sd11585 + 30'sd8192);
+  assign biased_real  = {~operand_real[15], operand_real[14:0]};
+  assign biased_imag  = {~operand_imag[15], operand_imag[14:0]};
+  assign real_product = 30'(biased_real * 30'd11585) + OFFSET;
+  assign imag_product = 30'(biased_imag * 30'd11585) + OFFSET;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
