@@ -140,7 +140,8 @@ Offset  Name            Access Reset        Fields
 
 STATUS.state codes are 0 idle, 1 step (LO word offered), 2 settle, 3 dwell,
 4 held, 5 pull-in, 6 handoff and 7 tracking. DETECTED is set by a detecting
-dwell and cleared by START and by a core reset. PEAK_BIN, PEAK_VALUE and the sums
+dwell and cleared by START and by a core reset. WINDOW_OPEN is 1 exactly when
+a spectrum window read would return OKAY. PEAK_BIN, PEAK_VALUE and the sums
 are updated at the end of every dwell, DETECT_WORD only at a detecting one.
 They are read from the core, so they are consistent while the sweep is
 stopped.
@@ -158,7 +159,8 @@ Spectrum window
 ~~~~~~~~~~~~~~~
 
 SPECTRUM[k] returns the accumulator word of bin k in the spectrum bank, which
-is the bank of the last completed dwell, with or without a detection.
+is the bank of the last completed dwell, with or without a detection. A read
+refused "at once" returns RVALID in the cycle after ARREADY.
 
 ============================================================ =====================
 Core state at the read                                       Response

@@ -224,7 +224,9 @@ The PI filter works on the LO word:
 The integrator holds (adds nothing) when the word last presented at the LO
 port was saturated in the direction of e, and when that word was not taken
 (``lo_ready`` low), to avoid windup. A word is saturated when base + p + i
-lies strictly outside ``[W_lo, W_hi]``.
+lies strictly outside ``[W_lo, W_hi]``. The hold is decided at the
+integrator's edge (edge 5) from ``lo_ready`` at that edge and from the word
+that was at the port in the cycle before.
 
 The path from the ``adc_data`` port to the ``lo_word`` port has seven
 register stages against the limit of eight:
@@ -267,7 +269,9 @@ Sequencer
 4. Without a detection the sweep goes on: to held if HOLD is set, to idle
    with SWEEP_DONE if the next step word (step word + STEP) lies above W_hi,
    and otherwise to the next step. With STEP = 0 the sweep stays on W_lo.
-   Clearing HOLD resumes a held sweep at its next step.
+   Clearing HOLD resumes a held sweep at its next step. A resume from held,
+   or after a pull-in timeout, whose next step lies above W_hi ends the sweep
+   in idle with SWEEP_DONE.
 5. On a detection the spectrum and the peak results are kept, DETECT is
    raised, and pull-in starts. Its base word is the step word plus
    ``ks * BIN_WORD`` of the peak bin, limited to the window. A tone at the
