@@ -35,51 +35,93 @@ module korhogo_seq (
     input  logic        fll_locked
 );
 
-  // PULL-IN PHASES
-  typedef enum logic [1:0] {
-    PULL_BASE   = 2'd0,     // base word pipeline filling
-    PULL_OFFER  = 2'd1,     // base word on the LO port
-    PULL_SETTLE = 2'd2,
-    PULL_TRACK  = 2'd3      // FLL running
-  } pull_phase_t;
-
   // Cycles from the detecting dwell_done to valid fll_base: peak copy,
   // product, sum, limit flags, limited word.
   localparam logic [19:0] BASE_CYCLES = 20'd5;
 
+  // STATE FLAGS
+  // One flag for each state and each pull-in phase, registered beside the
+  // state code. The late inputs (lo_ready, the handoff inputs, dwell_done)
+  // then meet only a gate or two of registered terms before each register.
+  logic at_idle;
+  logic at_step;
+  logic at_settle;
+  logic at_dwell;
+  logic at_held;
+  logic at_base;                     // pull-in, base word pipeline filling
+  logic at_offer;                    // pull-in, base word on the LO port
+  logic at_pull_settle;              // pull-in, settling after the offer
+  logic at_track;                    // pull-in, FLL running
+  logic at_handoff;
+  logic at_tracking;
+
+  logic idle_next;
+  logic step_next;
+  logic settle_next;
+  logic dwell_next;
+  logic held_next;
+  logic base_next;
+  logic offer_next;
+  logic pull_settle_next;
+  logic track_next;
+  logic handoff_next;
+  logic tracking_next;
+  logic pullin_next;
+  logic sweep_busy_next;             // next state is step, settle or dwell
+
   korhogo_pkg::state_t state;
-  korhogo_pkg::state_t state_next;
-  pull_phase_t pull_phase;
-  pull_phase_t pull_phase_next;
+  logic [3:0]  state_code_next;
   logic [19:0] count;                // settle, base and timeout counter
   logic [19:0] count_next;
   logic        count_expired;
+  logic        settle_zero;
   logic        axi_reset_seen;       // registered AXI reset
   logic        start_command;
   logic        stop_command;
   logic        sweep_stop;
   logic        stop_pending;         // STOP or AXI reset during a dwell
-  logic        stop_pending_next;
-  logic        config_load;
   logic        config_clk;
   logic        lo_taken;
-  logic        settle_zero;
-  logic        step_enter;
-  logic        offer_enter;
-  logic        fll_run_next;
-  logic        fll_continue;
-  logic [23:0] step_word_next;
   logic        dwell_completed;
-  logic        dwell_completed_next;
-  logic        detected_next;
-  logic        window_open_next;
-  logic        ho_valid_next;
   logic        detected;
   logic        window_open;
   logic [23:0] detect_word;          // step word of the last detecting dwell
   korhogo_pkg::peak_t   peak_copy;      // last dwell's decision
   korhogo_pkg::events_t event_set;
   korhogo_pkg::events_t event_first;    // first cycle of each event pulse
+
+  // Transitions
+  logic        sweep_start;
+  logic        step_stay;
+  logic        step_taken;
+  logic        settle_stay;
+  logic        settle_end;
+  logic        dwell_end;
+  logic        dwell_go;
+  logic        dwell_detect;
+  logic        dwell_hold;
+  logic        dwell_last;
+  logic        held_resume;
+  logic        held_last;
+  logic        base_stay;
+  logic        base_end;
+  logic        offer_stay;
+  logic        offer_taken;
+  logic        pull_settle_stay;
+  logic        pull_settle_end;
+  logic        track_stay;
+  logic        track_lock;
+  logic        track_timeout;
+  logic        track_last;
+  logic        handoff_stay;
+  logic        handoff_lock;
+  logic        tracking_stay;
+  logic        step_enter;
+  logic        fll_continue;
+  logic        fll_run_next;
+  logic [23:0] step_word_next;
+  logic [23:0] lo_word_next;
+  logic        lo_word_hold;
 
   logic [24:0]        next_step_sum;
   logic               next_beyond;   // next step word lies above W_hi
@@ -139,201 +181,134 @@ module korhogo_seq (
     end
   end
 
-  // STATE TRANSITIONS
+  // TRANSITIONS
   assign lo_taken      = lo_valid && lo_ready;
   assign count_expired = count[19:1] == '0;
   assign settle_zero   = core_config.settle == '0;
 
+  assign sweep_start = at_idle && start_command;
+
+  assign step_stay  = at_step && !sweep_stop && !lo_taken;
+  assign step_taken = at_step && !sweep_stop && lo_taken;
+
+  assign settle_stay = at_settle && !sweep_stop && !count_expired;
+  assign settle_end  = at_settle && !sweep_stop && count_expired;
+
+  assign dwell_end    = at_dwell && dwell_done;
+  assign dwell_go     = dwell_end && !stop_pending && !sweep_stop;
+  assign dwell_detect = dwell_go && peak_result.detect;
+  assign dwell_hold   = dwell_go && !peak_result.detect && axi_hold;
+  assign dwell_last   = dwell_go && !peak_result.detect && !axi_hold && next_beyond;
+
+  assign held_resume = at_held && !sweep_stop && !axi_hold;
+  assign held_last   = held_resume && next_beyond;
+
+  assign base_stay = at_base && !stop_command && !count_expired;
+  assign base_end  = at_base && !stop_command && count_expired;
+
+  assign offer_stay  = at_offer && !stop_command && !lo_taken;
+  assign offer_taken = at_offer && !stop_command && lo_taken;
+
+  assign pull_settle_stay = at_pull_settle && !stop_command && !count_expired;
+  assign pull_settle_end  = at_pull_settle && !stop_command && count_expired;
+
+  assign track_stay    = at_track && !stop_command && !fll_locked && !count_expired;
+  assign track_lock    = at_track && !stop_command && fll_locked;
+  assign track_timeout = at_track && !stop_command && !fll_locked && count_expired;
+  assign track_last    = track_timeout && !axi_reset_seen && next_beyond;
+
+  assign handoff_stay  = at_handoff && !ho_release && !stop_command && !ho_pll_lock;
+  assign handoff_lock  = at_handoff && !ho_release && !stop_command && ho_pll_lock;
+  assign tracking_stay = at_tracking && !ho_release && !stop_command;
+
+  // A new step from a dwell, from held or after a pull-in timeout. The stop
+  // and the W_hi test are taken out in front because every one shares them.
+  assign step_enter = sweep_start
+                   || (!sweep_stop && !next_beyond
+                       && ((at_dwell && dwell_done && !stop_pending && !peak_result.detect && !axi_hold)
+                           || (at_held && !axi_hold)
+                           || (at_track && count_expired && !fll_locked)));
+
+  // NEXT STATE
+  assign step_next        = step_enter || step_stay;
+  assign settle_next      = (step_taken && !settle_zero) || settle_stay;
+  assign dwell_next       = (step_taken && settle_zero) || settle_end || (at_dwell && !dwell_done);
+  assign held_next        = dwell_hold || (at_held && !sweep_stop && axi_hold);
+  assign base_next        = dwell_detect || base_stay;
+  assign offer_next       = base_end || offer_stay;
+  assign pull_settle_next = (offer_taken && !settle_zero) || pull_settle_stay;
+  assign track_next       = (offer_taken && settle_zero) || pull_settle_end || track_stay;
+  assign handoff_next     = track_lock || handoff_stay;
+  assign tracking_next    = handoff_lock || tracking_stay;
+  assign pullin_next      = base_next || offer_next || pull_settle_next || track_next;
+  assign idle_next        = !(step_next || settle_next || dwell_next || held_next || pullin_next
+                              || handoff_next || tracking_next);
+
+  // Step, settle and dwell are left only through a dwell or a stop, so
+  // lo_ready has no part in this.
+  assign sweep_busy_next = step_enter
+                        || (at_step && !sweep_stop)
+                        || (at_settle && !sweep_stop)
+                        || (at_dwell && !dwell_done);
+
+  // STATE CODE
+  assign state_code_next[0] = step_next || dwell_next || pullin_next || tracking_next;
+  assign state_code_next[1] = settle_next || dwell_next || handoff_next || tracking_next;
+  assign state_code_next[2] = held_next || pullin_next || handoff_next || tracking_next;
+  assign state_code_next[3] = 1'b0;
+
+  // EVENTS
   always_comb begin
-    state_next        = state;
-    pull_phase_next   = pull_phase;
-    count_next        = count;
-    stop_pending_next = stop_pending;
-    step_word_next    = step_word;
-    detected_next     = detected;
-    config_load       = 1'b0;
-    step_enter        = 1'b0;
-    offer_enter       = 1'b0;
-    event_set         = '0;
-
-    case (state)
-      korhogo_pkg::STATE_IDLE: begin
-        if (start_command) begin
-          state_next        = korhogo_pkg::STATE_STEP;
-          step_word_next    = axi_config.win_lo;
-          stop_pending_next = 1'b0;
-          detected_next     = 1'b0;
-          config_load       = 1'b1;
-          step_enter        = 1'b1;
-        end
-      end
-
-      korhogo_pkg::STATE_STEP: begin
-        if (sweep_stop) begin
-          state_next = korhogo_pkg::STATE_IDLE;
-        end else if (lo_taken) begin
-          if (settle_zero) begin
-            state_next = korhogo_pkg::STATE_DWELL;
-          end else begin
-            state_next = korhogo_pkg::STATE_SETTLE;
-            count_next = 20'(core_config.settle);
-          end
-        end
-      end
-
-      korhogo_pkg::STATE_SETTLE: begin
-        if (sweep_stop) begin
-          state_next = korhogo_pkg::STATE_IDLE;
-        end else if (count_expired) begin
-          state_next = korhogo_pkg::STATE_DWELL;
-        end else begin
-          count_next = count - 20'd1;
-        end
-      end
-
-      korhogo_pkg::STATE_DWELL: begin
-        if (dwell_done) begin
-          if (peak_result.detect) begin
-            event_set.detect = 1'b1;
-            detected_next    = 1'b1;
-          end
-          if (stop_pending || sweep_stop) begin
-            state_next = korhogo_pkg::STATE_IDLE;
-          end else if (peak_result.detect) begin
-            state_next      = korhogo_pkg::STATE_PULLIN;
-            pull_phase_next = PULL_BASE;
-            count_next      = BASE_CYCLES;
-          end else if (axi_hold) begin
-            state_next     = korhogo_pkg::STATE_HELD;
-            event_set.held = 1'b1;
-          end else if (next_beyond) begin
-            state_next           = korhogo_pkg::STATE_IDLE;
-            event_set.sweep_done = 1'b1;
-          end else begin
-            state_next     = korhogo_pkg::STATE_STEP;
-            step_word_next = next_step_sum[23:0];
-            step_enter     = 1'b1;
-          end
-        end else if (sweep_stop) begin
-          stop_pending_next = 1'b1;
-        end
-      end
-
-      korhogo_pkg::STATE_HELD: begin
-        if (sweep_stop) begin
-          state_next = korhogo_pkg::STATE_IDLE;
-        end else if (!axi_hold) begin
-          if (next_beyond) begin
-            state_next           = korhogo_pkg::STATE_IDLE;
-            event_set.sweep_done = 1'b1;
-          end else begin
-            state_next     = korhogo_pkg::STATE_STEP;
-            step_word_next = next_step_sum[23:0];
-            step_enter     = 1'b1;
-          end
-        end
-      end
-
-      korhogo_pkg::STATE_PULLIN: begin
-        if (stop_command) begin
-          state_next = korhogo_pkg::STATE_IDLE;
-        end else begin
-          case (pull_phase)
-            PULL_BASE: begin
-              if (count_expired) begin
-                pull_phase_next = PULL_OFFER;
-                offer_enter     = 1'b1;
-              end else begin
-                count_next = count - 20'd1;
-              end
-            end
-
-            PULL_OFFER: begin
-              if (lo_taken) begin
-                if (settle_zero) begin
-                  pull_phase_next = PULL_TRACK;
-                  count_next      = core_config.timeout;
-                end else begin
-                  pull_phase_next = PULL_SETTLE;
-                  count_next      = 20'(core_config.settle);
-                end
-              end
-            end
-
-            PULL_SETTLE: begin
-              if (count_expired) begin
-                pull_phase_next = PULL_TRACK;
-                count_next      = core_config.timeout;
-              end else begin
-                count_next = count - 20'd1;
-              end
-            end
-
-            default: begin
-              if (fll_locked) begin
-                state_next     = korhogo_pkg::STATE_HANDOFF;
-                event_set.lock = 1'b1;
-              end else if (count_expired) begin
-                event_set.timeout = 1'b1;
-                if (axi_reset_seen) begin
-                  state_next = korhogo_pkg::STATE_IDLE;
-                end else if (next_beyond) begin
-                  state_next           = korhogo_pkg::STATE_IDLE;
-                  event_set.sweep_done = 1'b1;
-                end else begin
-                  state_next     = korhogo_pkg::STATE_STEP;
-                  step_word_next = next_step_sum[23:0];
-                  step_enter     = 1'b1;
-                end
-              end else begin
-                count_next = count - 20'd1;
-              end
-            end
-          endcase
-        end
-      end
-
-      korhogo_pkg::STATE_HANDOFF: begin
-        if (ho_release) begin
-          state_next         = korhogo_pkg::STATE_IDLE;
-          event_set.released = 1'b1;
-        end else if (stop_command) begin
-          state_next = korhogo_pkg::STATE_IDLE;
-        end else if (ho_pll_lock) begin
-          state_next = korhogo_pkg::STATE_TRACKING;
-        end
-      end
-
-      korhogo_pkg::STATE_TRACKING: begin
-        if (ho_release) begin
-          state_next         = korhogo_pkg::STATE_IDLE;
-          event_set.released = 1'b1;
-        end else if (stop_command) begin
-          state_next = korhogo_pkg::STATE_IDLE;
-        end
-      end
-
-      default: begin
-        state_next = korhogo_pkg::STATE_IDLE;
-      end
-    endcase
+    event_set            = '0;
+    event_set.detect     = dwell_end && peak_result.detect;
+    event_set.held       = dwell_hold;
+    event_set.sweep_done = dwell_last || held_last || track_last;
+    event_set.lock       = track_lock;
+    event_set.timeout    = track_timeout;
+    event_set.released   = (at_handoff || at_tracking) && ho_release;
   end
 
   // OUTPUT CONDITIONS
-  assign fll_run_next         = (state_next == korhogo_pkg::STATE_PULLIN && pull_phase_next == PULL_TRACK)
-                              || state_next == korhogo_pkg::STATE_HANDOFF;
-  assign fll_continue         = fll_run && fll_run_next;
-  assign ho_valid_next        = state_next == korhogo_pkg::STATE_HANDOFF || state_next == korhogo_pkg::STATE_TRACKING;
-  assign dwell_completed_next = dwell_completed || (state == korhogo_pkg::STATE_DWELL && dwell_done);
-  assign window_open_next     = dwell_completed_next
-                              && state_next != korhogo_pkg::STATE_STEP
-                              && state_next != korhogo_pkg::STATE_SETTLE
-                              && state_next != korhogo_pkg::STATE_DWELL;
+  // fll_run is high in the track phase and in handoff alone, so a run that
+  // goes on is read from those two flags.
+  assign fll_run_next   = track_next || handoff_next;
+  assign fll_continue   = track_stay || track_lock || handoff_stay;
+  assign step_word_next = at_idle ? axi_config.win_lo : next_step_sum[23:0];
+  assign lo_word_hold   = !(fll_continue || step_enter || base_end);
+
+  // The three loads never meet, so the next word is a plain AND-OR.
+  assign lo_word_next = ({24{fll_continue}} & fll_word)
+                      | ({24{step_enter}} & step_word_next)
+                      | ({24{base_end}} & fll_base)
+                      | ({24{lo_word_hold}} & lo_word);
+
+  // COUNTER
+  // The count is read only in settle, base, pull-in settle and track, and
+  // every one of them is entered with a fresh load. It is therefore loaded
+  // in every cycle of the state before, and never waits for lo_ready or
+  // dwell_done.
+  always_comb begin
+    count_next = count;
+    if (at_step) begin
+      count_next = 20'(core_config.settle);
+    end else if (at_dwell) begin
+      count_next = BASE_CYCLES;
+    end else if (at_offer) begin
+      if (settle_zero) begin
+        count_next = core_config.timeout;
+      end else begin
+        count_next = 20'(core_config.settle);
+      end
+    end else if (at_pull_settle && count_expired) begin
+      count_next = core_config.timeout;
+    end else if (at_settle || at_base || at_pull_settle || at_track) begin
+      count_next = count - 20'd1;
+    end
+  end
 
   // CONTROL REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pull_phase      <= PULL_BASE;
       count           <= '0;
       stop_pending    <= 1'b0;
       step_word       <= '0;
@@ -342,21 +317,28 @@ module korhogo_seq (
       fll_run         <= 1'b0;
       event_first     <= '0;
     end else begin
-      pull_phase      <= pull_phase_next;
       count           <= count_next;
-      stop_pending    <= stop_pending_next;
-      step_word       <= step_word_next;
-      dwell_start     <= state != korhogo_pkg::STATE_DWELL && state_next == korhogo_pkg::STATE_DWELL;
-      dwell_completed <= dwell_completed_next;
+      dwell_start     <= (step_taken && settle_zero) || settle_end;
+      dwell_completed <= dwell_completed || dwell_end;
       fll_run         <= fll_run_next;
       event_first     <= event_set;
+
+      if (sweep_start) begin
+        stop_pending <= 1'b0;
+      end else if (at_dwell && !dwell_done && sweep_stop) begin
+        stop_pending <= 1'b1;
+      end
+
+      if (step_enter) begin
+        step_word <= step_word_next;
+      end
     end
   end
 
   // CONFIGURATION COPY
   korhogo_clock_gate u_config_gate (
       .clk         (clk),
-      .enable      (config_load),
+      .enable      (sweep_start),
       .test_enable (scan_en),
       .gated_clk   (config_clk)
   );
@@ -371,49 +353,69 @@ module korhogo_seq (
 
   // PORT AND STATUS REGISTERS
   // These drive output ports or the aclk domain, so they are cleared through
-  // D from the registered core reset.
+  // D from the registered core reset. The state flags are cleared the same
+  // way to stay in step with the state code.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state       <= korhogo_pkg::STATE_IDLE;
-      lo_word     <= '0;
-      lo_valid    <= 1'b0;
-      ho_freq     <= '0;
-      ho_valid    <= 1'b0;
-      ho_lock     <= 1'b0;
-      core_events <= '0;
-      detected    <= 1'b0;
-      window_open <= 1'b0;
-      detect_word <= '0;
-      peak_copy   <= '0;
+      state          <= korhogo_pkg::STATE_IDLE;
+      at_idle        <= 1'b1;
+      at_step        <= 1'b0;
+      at_settle      <= 1'b0;
+      at_dwell       <= 1'b0;
+      at_held        <= 1'b0;
+      at_base        <= 1'b0;
+      at_offer       <= 1'b0;
+      at_pull_settle <= 1'b0;
+      at_track       <= 1'b0;
+      at_handoff     <= 1'b0;
+      at_tracking    <= 1'b0;
+      lo_word        <= '0;
+      lo_valid       <= 1'b0;
+      ho_freq        <= '0;
+      ho_valid       <= 1'b0;
+      ho_lock        <= 1'b0;
+      core_events    <= '0;
+      detected       <= 1'b0;
+      window_open    <= 1'b0;
+      detect_word    <= '0;
+      peak_copy      <= '0;
     end else begin
-      state       <= state_next;
-      lo_valid    <= state_next == korhogo_pkg::STATE_STEP
-                     || (state_next == korhogo_pkg::STATE_PULLIN && pull_phase_next == PULL_OFFER)
-                     || fll_continue;
-      ho_valid    <= ho_valid_next;
-      core_events <= event_set | event_first;
-      detected    <= detected_next;
-      window_open <= window_open_next;
+      state          <= korhogo_pkg::state_t'(state_code_next);
+      at_idle        <= idle_next;
+      at_step        <= step_next;
+      at_settle      <= settle_next;
+      at_dwell       <= dwell_next;
+      at_held        <= held_next;
+      at_base        <= base_next;
+      at_offer       <= offer_next;
+      at_pull_settle <= pull_settle_next;
+      at_track       <= track_next;
+      at_handoff     <= handoff_next;
+      at_tracking    <= tracking_next;
+      lo_valid       <= step_next || offer_next || fll_continue;
+      ho_valid       <= handoff_next || tracking_next;
+      core_events    <= event_set | event_first;
+      window_open    <= (dwell_completed || dwell_end) && !sweep_busy_next;
 
-      if (fll_continue) begin
-        lo_word <= fll_word;
-      end else if (step_enter) begin
-        lo_word <= step_word_next;
-      end else if (offer_enter) begin
-        lo_word <= fll_base;
-      end
+      lo_word <= lo_word_next;
 
-      if (fll_continue && ho_valid_next) begin
+      if (track_lock || handoff_stay) begin
         ho_freq <= fll_word;
       end
 
-      if (!ho_valid_next) begin
-        ho_lock <= 1'b0;
-      end else if (fll_run_next) begin
+      if (handoff_next) begin
         ho_lock <= fll_locked;
+      end else if (!tracking_next) begin
+        ho_lock <= 1'b0;
       end
 
-      if (state == korhogo_pkg::STATE_DWELL && dwell_done) begin
+      if (sweep_start) begin
+        detected <= 1'b0;
+      end else if (dwell_end && peak_result.detect) begin
+        detected <= 1'b1;
+      end
+
+      if (dwell_end) begin
         peak_copy <= peak_result;
       end
 
