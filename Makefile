@@ -24,20 +24,58 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-fault early trial-route images ci
+.PHONY: all synth floorplan place cts grt route final gds check-gds images routed-image \
+  check-floorplan check-floorplan-fault early trial-route ci
 
-# The later stages join this target as they are written.
-all: place check-floorplan early
+all: gds check-gds check-floorplan early
 
+# STAGES
+# Each stage writes its database under $(RESULTS) (3_place.odb, 4_cts.odb,
+# 5_1_grt.odb, 5_route.odb, 6_final.odb) and starts from the one before it.
+# ORFS decides what to redo by file dates, and config.mk adds the hook
+# scripts and constraints to each stage's inputs. A change that leaves an
+# older date behind (a checkout, a copied file) is not seen: 'make redo-STEP'
+# runs one step again whatever the dates (for example redo-4_1_cts,
+# redo-5_1_grt, redo-5_2_route), and the later stages then follow by date.
+# Each stage target starts its own ORFS make, which checks the RTL's dates
+# again, so an RTL edit during a run sends the next stage back to synthesis.
+# To finish a run on the RTL that it started from, take the remaining steps
+# by redo- targets (redo-5_3_fillcell redo-5_route redo-5_route.sdc
+# redo-finish redo-gds).
 synth:
 	$(ORFS) synth
-	@cat $(REPORTS)/synth_cells.txt
+	@cat $(REPORTS)/synth_cells.txt $(REPORTS)/rtl_stamp.txt
 
 floorplan:
 	$(ORFS) floorplan
 
 place:
 	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+# Global routing stops on any overflow, so detailed routing starts only from
+# a database without it.
+grt: cts
+	$(ORFS) grt
+
+route: grt
+	$(ORFS) route
+
+final: route
+	$(ORFS) $(FLOW_WORK)/logs/6_report.log
+
+gds: final
+	$(ORFS) gds
+
+redo-%:
+	$(ORFS) do-$*
+
+check-gds: gds
+	klayout -b -r flow/check_gds.py -rd gds=$(RESULTS)/6_final.gds -rd def_file=$(RESULTS)/6_final.def -rd top=korhogo_acq \
+	  -rd macros="$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')" \
+	  2>&1 | tee $(REPORTS)/check_gds.log; exit $${PIPESTATUS[0]}
 
 # CHECKS
 check-floorplan: place
@@ -69,6 +107,10 @@ trial-route: place
 images: place
 	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -exit flow/images.tcl
+
+routed-image: final
+	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -exit flow/routed_image.tcl
 
 # CI
 ci:

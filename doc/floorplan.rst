@@ -111,6 +111,12 @@ lifted before each detailed placement and put back after it, so they act on
 global placement, and the floorplan check measures their density on the
 placed database (28% to 39% in run ``place-south-2``).
 
+From the clock tree on, the bands are lifted for good and kept only as the
+block property ``reserve_bands``. The placement check, like the detailed
+placer, counts a cell inside a partial blockage as off its rows, so a routed
+database that still held them would fail it. Hold buffers of the clock tree
+step are legalised into the bands like any other cell.
+
 Pins
 ----
 
@@ -154,30 +160,58 @@ TopMetal2, which belongs to the parent.
 For the drop analysis the block is fed where its TopMetal1 stripes cross a
 parent TopMetal2 grid of 150 um pitch. The limit is 3% on each rail.
 
-Clock plan
-----------
+Clock trees
+-----------
 
-The tree has not been built yet. The plan it will be built to:
+Each clock has one tree from its port, built by the flow's tree builder
+with our own steps before and after it.
 
-- One tree for each clock from its port. ``clk`` enters on the west edge
-  between lane 1 and the capture buffers, so its root lies west of the
-  keep-out, and no buffer is placed inside the keep-out. ``s_axi_aclk``
-  enters on the south edge beside u_regs.
+- ``clk`` enters on the west edge between lane 1 and the capture buffers,
+  ``s_axi_aclk`` on the south edge beside u_regs.
 - The ``clk`` tree carries about 6,000 registers, the three clock gates
-  (one for each lane, one in u_seq) and the 12 SRAM clock pins. Leaves
-  keep the Liberty fanout limit of 8.
-- SRAM clock pins are taken from a higher level of the tree, so that they
-  lead their interface registers by 0.3 to 0.5 ns at the slow corner. This
-  adds read margin and covers most of the SRAM inputs' hold.
-- The tree is built to a 0.75 ns transition at the slow corner, the flight
-  revision's limit, because the ECO cannot change it.
-- Targets: 200 ps of skew among the registers of one clock, and 100 ps
-  between the mean arrivals of ``clk`` and ``aclk`` at registers that
-  exchange data.
+  (one for each lane, one in u_seq) and the 12 SRAM clock pins. Leaves take
+  at most 8 sinks within 60 um, the Liberty fanout limit, and the trunk gets
+  a buffer every 100 um.
+- The keep-out is a hard blockage with no rows, so no tree cell can be
+  legalised inside it. The clock tree report counts every cell that
+  overlaps it.
+- Clock nets are held to a 0.75 ns transition at the slow corner, the
+  flight revision's limit, because the ECO cannot change the tree. The
+  limit is a flow constraint (``CLOCK_MAX_TRANSITION``) and not part of
+  the sign-off constraints.
+- Targets: 200 ps of skew among the registers of one clock, 100 ps between
+  the mean arrivals of ``clk`` and ``aclk`` at registers that exchange
+  data, and at most 150 ps of clock-pin slew at the typical corner.
+
+SRAM clock pins lead their interface registers by 0.3 to 0.5 ns at the
+slow corner, which adds read margin and covers most of the SRAM inputs'
+hold. The tree builder would balance them with the registers, so they are
+taken off their nets before the tree is built and hung afterwards on a net
+of their own branch (``clk``, or the lane's gated clock). For each SRAM the
+flow finds the registers that drive its inputs or take its outputs, and
+picks the tree net whose driver arrives closest to 0.4 ns before their mean
+arrival, with a penalty of 0.3 ps for each um of distance and no net beyond
+the fanout limit. The report ``4_cts_sram_clocks.rpt`` gives each lead.
 
 The constraints are read again after the tree is built, with
 ``clock_tree_built`` set, so that the port budgets count from the measured
-mean clock arrival.
+mean clock arrival. Setup and hold are then repaired at both corners with
+margins of 0.1 ns and 0.05 ns.
+
+In the flow the scan enable is left free after the tree, so that the
+repair sees the shift paths (Q to SCD) and their hold at both corners.
+Sign-off times each mode with the case analysis of its own constraints.
+
+Routing and fill
+----------------
+
+Global routing runs on Metal2 to Metal5 with adjustments of 0.65, 0.5, 0.15
+and 0.15, and stops on any overflow, so detailed routing never starts on a
+congested database. Before it, an antenna diode is placed beside each SRAM
+input and beside each cell input on an SRAM output, because the SRAM LEFs
+carry no antenna values. The flow then repairs antennas after global and
+after detailed routing. Rows are filled with plain fill cells only, since
+decap cells placed after routing break Metal1 spacing.
 
 Scan
 ----
@@ -185,5 +219,6 @@ Scan
 Every flip-flop becomes sg13g2_sdfrbpq_1 at the floorplan step, before the
 power grid exists. The resizer may not use the other flop cells, so the
 placed database holds 6,003 sg13g2_sdfrbpq_1 and no other flop. The chains
-are not stitched yet, so their SCD and SCE pins are open and global
-placement runs without timing.
+are stitched after global placement by the script that ``SCAN_STITCH_TCL``
+in the flow's settings names. While it is empty, the flow warns and leaves
+the SCD and SCE pins open, and global placement runs without timing.

@@ -11,6 +11,10 @@ export DESIGN_NICKNAME = korhogo_acq
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export NUM_CORES = 8
+# The stock metrics time paths from every input, which never ends once the
+# scan enable reaches the clock gates ahead of the reference pins. Each
+# stage writes its own timing report instead.
+export SKIP_REPORT_METRICS = 1
 
 # MACROS
 # The platform folder has no two-port SRAM views, and its single-port Liberty
@@ -64,7 +68,26 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 
+# Scan chain stitching, sourced by post_global_place.tcl after global
+# placement. Empty leaves the chains open and says so in the log.
+export SCAN_STITCH_TCL ?=
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+
+# REPAIR MARGINS
+# The flow drops the stock margin names before placement, so the placement
+# hook reads its own copy.
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.05
+export PLACE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+
 # CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree too, so leaves take at most 8
+# sinks and the trunk gets a buffer every 100 um.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export CLOCK_MAX_TRANSITION = 0.75
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export KORHOGO_SDC = $(SDC_FILE)
@@ -72,6 +95,22 @@ export KORHOGO_SDC = $(SDC_FILE)
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+# Timing is repaired after the tree. Repair at global route is left out
+# while setup still fails there, because the remaining misses are the RTL's
+# and that repair is slow.
+export SKIP_INCREMENTAL_REPAIR = 1
+# No -allow_congestion, so global routing stops on overflow and detailed
+# routing never starts on a congested database.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FILL AND FINAL
+# Plain fill only. Decap cells placed after routing break Metal1 spacing.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/post_final_report.tcl
 
 # STAGE DEPENDENCIES
 # The flow's own rules know only some of the hooks, so each stage also
@@ -80,4 +119,8 @@ $(RESULTS_DIR)/1_2_yosys.v: $(SYNTH_SCRIPT)
 $(RESULTS_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(FLOW_DIR)/keepout.tcl $(FLOW_DIR)/scan_replace.tcl $(MAKE_TRACKS) $(FASTROUTE_TCL)
 $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(FLOW_DIR)/reserve.tcl
 $(RESULTS_DIR)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
+$(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(SCAN_STITCH_TCL)
 $(RESULTS_DIR)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(FLOW_DIR)/reserve_bands.tcl $(FLOW_DIR)/placed_report.tcl
+$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/sram_clocks.tcl $(FLOW_DIR)/stage_report.tcl $(KORHOGO_SDC)
+$(RESULTS_DIR)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/stage_report.tcl
+$(LOG_DIR)/6_report.log: $(POST_FINAL_REPORT_TCL) $(FLOW_DIR)/stage_report.tcl $(FLOW_DIR)/sram_clocks.tcl

@@ -98,3 +98,17 @@ dict for {name number} $counts {
 }
 puts $handle [format "%-16s %.1f" cell_area_um2 $area]
 close $handle
+
+# RTL STAMP
+# Commit and checksum of the RTL that this netlist was made from, for the
+# run records. "+worktree" marks uncommitted changes under rtl/.
+set project [file dirname $::env(FLOW_DIR)]
+set commit [exec git -C $project rev-parse --short HEAD]
+if {[exec git -C $project status --porcelain -- rtl] ne ""} {
+  append commit +worktree
+}
+set checksum [lindex [exec cat {*}$::env(VERILOG_FILES) | sha256sum] 0]
+set handle [open $reports/rtl_stamp.txt w]
+puts $handle "commit $commit"
+puts $handle "rtl_sha256 [string range $checksum 0 15]"
+close $handle

@@ -1,0 +1,196 @@
+# SRAM clock pins: taken off before the tree, hung on an upper tree net
+# after it. The lead is the mean clock arrival at the SRAM's interface
+# registers minus the arrival at its clock pin, at the slow corner.
+
+proc sram_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {$name in {A_CLK B_CLK}} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc disconnect_sram_clocks {} {
+  set block [ord::get_db_block]
+  set saved {}
+  foreach iterm [sram_clock_pins] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no clock net"
+    }
+    lappend saved [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName]]
+    $iterm disconnect
+  }
+  odb::dbStringProperty_create $block sram_clock_pins $saved
+  utl::report "SRAM clock pins taken off the tree: [llength $saved]"
+}
+
+# Clock arrival at a pin, latest over the corners loaded (the slow one).
+proc clock_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc pin_of {cell pin_name} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq $pin_name} {
+      return $pin
+    }
+  }
+  error "no pin $pin_name on [get_full_name $cell]"
+}
+
+# Registers whose data goes into or comes out of one SRAM.
+proc interface_registers {inst_name} {
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects [get_cells $inst_name]] {
+    set name [get_property $pin lib_pin_name]
+    if {[string match *BIST* $name] || [string match *CLK $name] || [string match *DLY $name]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } elseif {[get_property $pin direction] eq "output"} {
+      lappend outputs $pin
+    }
+  }
+  set registers {}
+  foreach pin [concat [get_fanin -to $inputs -startpoints_only -flat] \
+                      [get_fanout -from $outputs -endpoints_only -flat]] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    if {![$master isBlock] && [$master isSequential]} {
+      lappend registers $cell
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+proc mean_register_arrival {registers} {
+  set sum 0.0
+  foreach cell $registers {
+    set sum [expr {$sum + [clock_arrival [pin_of $cell CLK]]}]
+  }
+  return [expr {$sum / [llength $registers]}]
+}
+
+# Nets of the tree below a root net, down to the registers, and not into
+# another clock gate's branch. Each entry is the net, the timing pin that
+# drives it and that pin's place. The port's own net is left out.
+proc tree_nets {root} {
+  set found {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend found [list $net [pin_of [get_cells [[$driver getInst] getName]] [[$driver getMTerm] getName]] \
+        [center_of [$driver getBBox]]]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set output [[$iterm getInst] findITerm X]
+      if {[$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc center_of {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc taken_sram_clocks {} {
+  set property [odb::dbStringProperty_find [ord::get_db_block] sram_clock_pins]
+  if {$property eq "NULL"} {
+    error "no SRAM clock pins were taken off the tree"
+  }
+  set by_inst [dict create]
+  foreach entry [$property getValue] {
+    lassign $entry inst_name pin_name net_name
+    dict lappend by_inst $inst_name [list $pin_name $net_name]
+  }
+  return $by_inst
+}
+
+# Each SRAM's clock pins go to the tree net, below the net that they came
+# from, whose driver arrives closest to the target, with a penalty for
+# distance and no net beyond the fanout limit.
+proc connect_sram_clocks {target_lead distance_weight max_fanout} {
+  set block [ord::get_db_block]
+  dict for {inst_name pins} [taken_sram_clocks] {
+    set inst [$block findInst $inst_name]
+    set registers [interface_registers $inst_name]
+    if {![llength $registers]} {
+      error "$inst_name has no interface registers"
+    }
+    set target [expr {[mean_register_arrival $registers] - $target_lead}]
+    lassign [center_of [[$inst findITerm [lindex $pins 0 0]] getBBox]] pin_x pin_y
+
+    set best ""
+    set best_cost inf
+    foreach candidate [tree_nets [$block findNet [lindex $pins 0 1]]] {
+      lassign $candidate net driver place
+      if {[llength [$net getITerms]] + [llength $pins] > $max_fanout + 1} {
+        continue
+      }
+      lassign $place x y
+      set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+      set cost [expr {abs([clock_arrival $driver] - $target) + $distance_weight * $distance}]
+      if {$cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} {
+      error "no tree net can take the clock pins of $inst_name"
+    }
+    foreach pair $pins {
+      [$inst findITerm [lindex $pair 0]] connect $best
+    }
+    utl::report "SRAM clock $inst_name: [llength $pins] pins on [$best getName]"
+  }
+}
+
+# Lead of every SRAM, written to a report of the stage.
+proc report_sram_clocks {stage lead_low lead_high} {
+  set block [ord::get_db_block]
+  set report [open [file join $::env(REPORTS_DIR) ${stage}_sram_clocks.rpt] w]
+  puts $report "SRAM clock lead over the interface registers, slow corner, ns (target $lead_low to $lead_high)"
+  puts $report [format "%-32s %-28s %8s %8s %6s %7s" sram net pin registers count lead]
+  set outside 0
+  dict for {inst_name pins} [taken_sram_clocks] {
+    set pin_name [lindex $pins 0 0]
+    set registers [interface_registers $inst_name]
+    set pin_arrival [clock_arrival [pin_of [get_cells $inst_name] $pin_name]]
+    set register_mean [mean_register_arrival $registers]
+    set lead [expr {$register_mean - $pin_arrival}]
+    if {$lead < $lead_low || $lead > $lead_high} {
+      incr outside
+    }
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    puts $report [format "%-32s %-28s %8.3f %8.3f %6d %7.3f" $inst_name [$net getName] \
+      $pin_arrival $register_mean [llength $registers] $lead]
+    utl::report [format "SRAM clock %s: lead %.3f ns over %d registers" $inst_name $lead [llength $registers]]
+  }
+  close $report
+  if {$outside} {
+    utl::warn FLW 902 "$outside SRAMs lead their registers by less than $lead_low or more than $lead_high ns"
+  }
+}
