@@ -1,4 +1,4 @@
-include = "signoff/korhogo_acq.limits.toml"
+include = ["signoff/korhogo_acq.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 related_clocks = [["clk", "aclk"]]
 
