@@ -43,3 +43,8 @@ reason = "in scan mode the resets bypass their synchronisers and come straight f
 what = "unread_input"
 names = ["s_axi_wstrb", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "byte strobes are ignored, registers are word-addressed and no register has bits 31:24, as the interface description states"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another, added by the stitching script"
