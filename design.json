@@ -57,7 +57,9 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases/rounding_records.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -70,7 +72,8 @@
       "+test=dcexcl",
       "+test=axireset",
       "+test=adcgap",
-      "+test=registers"
+      "+test=registers",
+      "+test=rounding"
     ]
   },
   "spec": "doc/specification.rst",

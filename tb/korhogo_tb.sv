@@ -246,6 +246,9 @@ module korhogo_tb;
   localparam int SOURCE_TONE   = 0;
   localparam int SOURCE_RANDOM = 1;
   localparam int SOURCE_DC     = 2;
+  localparam int SOURCE_FILE   = 3;      // records of a data file, one a burst
+
+  localparam int FILE_RECORDS = 3;
 
   int          adc_mode;
   int          adc_source;
@@ -259,6 +262,9 @@ module korhogo_tb;
   int          gap_percent;          // chance of a lost ADC word, in percent
   bit          adc_gap [longint];    // edges with adc_valid forced low
   int          burst_phase;
+  int          burst_count;
+  int          burst_row;
+  logic [63:0] file_rows [256 * FILE_RECORDS];
   longint      burst_starts [$];
   logic [63:0] dc_word;
 
@@ -295,6 +301,7 @@ module korhogo_tb;
   // LO DRIVER
   localparam int READY_ALWAYS  = 0;
   localparam int READY_STRETCH = 1;
+  localparam int READY_NEVER   = 2;
 
   int ready_mode;
   int ready_low_left;
@@ -341,6 +348,7 @@ module korhogo_tb;
         end else
           ready = 1'b1;
       end
+      READY_NEVER: ready = 1'b0;
       default: ready = 1'b1;
     endcase
     lo_ready = ready;
@@ -385,8 +393,11 @@ module korhogo_tb;
       ADC_ALWAYS: valid = 1'b1;
       ADC_BURST: begin
         valid = (burst_phase < 256);
-        if (burst_phase == 0)
+        burst_row = burst_phase % 256;
+        if (burst_phase == 0) begin
           burst_starts.push_back(next_edge);
+          burst_count++;
+        end
         burst_phase = (burst_phase + 1) % 512;
       end
       default: valid = 1'b0;
@@ -398,6 +409,7 @@ module korhogo_tb;
     case (adc_source)
       SOURCE_RANDOM: word = {lfsr_next(), lfsr_next()};
       SOURCE_DC:     word = dc_word;
+      SOURCE_FILE:   word = file_rows[((burst_count + FILE_RECORDS - 1) % FILE_RECORDS) * 256 + burst_row];
       default:       word = tone_sample_word();
     endcase
     adc_data  = word;
@@ -1041,6 +1053,8 @@ module korhogo_tb;
     lo_taken         = 0;
     gap_percent      = 0;
     burst_phase      = 0;
+    burst_count      = 0;
+    burst_row        = 0;
     dc_word          = '0;
     ready_mode       = READY_ALWAYS;
     ready_low_left   = 0;
@@ -1088,6 +1102,7 @@ module korhogo_tb;
       "axireset":  test_axireset();
       "adcgap":    test_adcgap();
       "registers": test_registers();
+      "rounding":  test_rounding();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

@@ -67,8 +67,19 @@
       $display("workload: %0d records, step word taken at %0d, next step offered %0d cycles later",
                setting.records_m1 + 1, entry.edge_number, duration[pass]);
       take_step(1, "workload step 1", entry);
+      begin
+        logic [31:0] status;
+        read_register(ADDR_IRQ_STATUS, status);
+        if (status & IRQ_SWEEP_DONE)
+          fail("workload: SWEEP_DONE raised before the dwell of the last step ended");
+      end
       wait_state(STATE_IDLE, int'(dwell_cycles(setting)) + 8192, "workload sweep end");
       expect_irq_bits(IRQ_SWEEP_DONE, "workload sweep end");
+      clear_irq();
+      clk_cycles(8);
+      expect_register(ADDR_IRQ_STATUS, 0, "workload IRQ_STATUS cleared in idle");
+      if (irq !== 1'b0)
+        fail("workload: irq high in idle after W1C");
     end
     difference = duration[1] - duration[0];
     $display("FIGURE record_cycles %0d", difference / 8);
@@ -537,6 +548,7 @@
     int            refused;
     peak_t         peak;
     spectrum_t     words;
+    spectrum_t     scan_words;
 
     watchdog_cycles = 100000;
     reset_both();
@@ -606,6 +618,31 @@
     read_window(words, refused);
     if (refused != 0)
       fail("window: reads refused in idle after STOP");
+
+    // dwell in scan mode
+    // Scan mode holds every SRAM enable off, so a dwell run in it writes nothing into its bank.
+    // Banks alternate, so that bank still holds the dwell two before, and the window, which
+    // shows the bank of the last completed dwell, must read exactly those words again.
+    start_sweep(CTRL_START | CTRL_HOLD);
+    take_step(0, "window step 0 before scan mode", entry);
+    wait_state(STATE_HELD, int'(dwell_cycles(setting)) + 4096, "window HOLD before scan mode");
+    check_stopped_dwell(entry.edge_number, step_of(0), 1'b0, "window dwell before scan mode", peak);
+    scan_mode = 1'b1;
+    start_sweep(0);
+    take_step(1, "window step 1 in scan mode", entry);
+    start_sweep(CTRL_HOLD);
+    wait_state(STATE_HELD, int'(dwell_cycles(setting)) + 4096, "window HOLD after the scan-mode dwell");
+    scan_mode = 1'b0;
+    clk_cycles(4);
+    read_window(scan_words, refused);
+    if (refused != 0)
+      fail($sformatf("window: %0d reads refused after the scan-mode dwell", refused));
+    for (int k = 0, shown = 0; k < 128 && shown < 4; k++)
+      if (scan_words[k] != words[k]) begin
+        fail($sformatf("window after the scan-mode dwell: bin %0d reads 0x%0h, the bank held 0x%0h", k, scan_words[k], words[k]));
+        shown++;
+      end
+    stop_sweep();
   endtask
 
   // WINDOW EDGES AND LOCK TIMEOUT
@@ -800,7 +837,7 @@
     int            state;
     logic [23:0]   held_word;
 
-    watchdog_cycles = 60000;
+    watchdog_cycles = 80000;
     reset_both();
     setting = default_config();
     setting.lock_count = 200;
@@ -862,6 +899,29 @@
     foreach (takes[index])
       if (takes[index].edge_number > entry.edge_number)
         fail("axireset: a step word was taken after the AXI reset");
+
+    // in step, with the word never taken, and in a long settle: the sweep ends at once,
+    // because only a dwell in progress is completed
+    setting = default_config();
+    setting.settle    = 4000;
+    setting.threshold = 12'hFFF;
+    for (int state_index = 0; state_index < 2; state_index++) begin
+      write_config(setting);
+      ready_mode = (state_index == 0) ? READY_NEVER : READY_ALWAYS;
+      start_sweep(CTRL_START);
+      wait_state((state_index == 0) ? STATE_STEP : STATE_SETTLE, 2000, "axireset before the reset");
+      clk_cycles(lfsr_range(1, 40));
+      pulse_axi_reset(state_index, AXI_RESET_CYCLES);
+      entry.edge_number = cycle;
+      ready_mode = READY_ALWAYS;
+      wait_state(STATE_IDLE, 64, (state_index == 0) ? "axireset in step" : "axireset in settle");
+      expect_no_offer(setting.settle + 1500, (state_index == 0) ? "axireset after step" : "axireset after settle");
+      foreach (takes[index])
+        if (takes[index].edge_number > entry.edge_number)
+          fail("axireset: a step word was taken after the AXI reset in step or settle");
+      read_state(state);
+      expect_equal("axireset state after step or settle", state, STATE_IDLE);
+    end
   endtask
 
   // ADC GAPS
@@ -1094,4 +1154,41 @@
         fail($sformatf("registers: SWEEP_DONE lost to a W1C written %0d cycles from the event", offset));
     end
     write_register(ADDR_IRQ_ENABLE, 0);
+  endtask
+
+  // TWIDDLE ROUNDING
+  // The records of the data file put products of every twiddle multiplier of both lanes exactly
+  // on, or one below, the rounding half, where random data almost never lands. A rounding
+  // constant that is off by a few LSBs then shows in the window, which must match the model
+  // bit for bit.
+  task automatic test_rounding();
+    sweep_config_t setting;
+    take_t         entry;
+    peak_t         peak;
+
+    watchdog_cycles = 40000;
+    for (int index = 0; index < 256 * FILE_RECORDS; index++)
+      file_rows[index] = 64'hDEAD_BEEF_DEAD_BEEF;
+    $readmemh("tests/cases/rounding_records.hex", file_rows);
+    foreach (file_rows[index])
+      if (file_rows[index] == 64'hDEAD_BEEF_DEAD_BEEF) begin
+        fail($sformatf("rounding: row %0d of the record file was not loaded", index));
+        finish_test();
+      end
+    reset_both();
+    setting = default_config();
+    setting.threshold  = 12'hFFF;
+    setting.records_m1 = FILE_RECORDS - 1;
+    write_config(setting);
+    adc_mode   = ADC_BURST;
+    adc_source = SOURCE_FILE;
+
+    // a dwell of consecutive bursts holds every file record once
+    start_sweep(CTRL_START | CTRL_HOLD);
+    take_step(0, "rounding step 0", entry);
+    wait_state(STATE_HELD, int'(dwell_cycles(setting)) + 4096, "rounding HOLD");
+    check_stopped_dwell(entry.edge_number, step_of(0), 1'b0, "rounding dwell", peak);
+    stop_sweep();
+    if (overflow_count != 0)
+      fail($sformatf("model: %0d FFT words left 16 bits", overflow_count));
   endtask
