@@ -8,6 +8,8 @@ plans, and the design's own hazards. A second reading of the plan later
 raised five more cases (S1 to S5). Each row gives the failing case, its
 severity, the fix that the plan or the specification now carries, and the
 test or run that covers it. A row marked open has no covering result yet.
+The bench runs named below all pass in the bench check of the sign-off
+command on the current RTL.
 
 Findings
 --------
@@ -29,8 +31,12 @@ Findings
      - The accumulator stands in the R90 family on the east core edge with
        its pins facing west. The R0 fallback below the keep-out is compared
        at placement. No pin edge faces a macro's back.
-     - CI floorplan check (orientations, pin-edge clearances), placement
-       congestion and pin access. Open until the trial placement.
+     - Trial placements of both orientations (runs ``place-east-1`` and
+       ``place-south-1``): both routed globally without overflow, and the
+       R0 placement below the keep-out cut the accumulator's net length from
+       90,735 to 30,946 um, so it was kept (Korhogo-ACQ floorplan and
+       clocking, Macros). The CI floorplan check holds orientations and
+       pin-edge clearances.
    * - R2
      - Both accumulator ports are busy in every cycle of a dwell, so an AXI
        window read would stall the lanes, read a word being written or mix
@@ -71,9 +77,10 @@ Findings
      - The reserve band is the rows 20 to 40 um off each pin edge, held
        below 60%. SRAM clock pins lead their interface registers by 0.3 to
        0.5 ns.
-     - CI floorplan check (reserve-band density). The SRAM lead, the
-       hold-buffer share and the flight ECO record are open until the clock
-       tree is built.
+     - CI floorplan check (reserve-band density 28% to 39%). Run
+       ``route-1`` measured SRAM leads of 0.27 to 0.39 ns, two of them under
+       0.3 ns, so the lead is still open. The hold-buffer share and the
+       flight ECO record are open.
    * - R6
      - A 7.5 ns input delay on rst_n leaves about -0.43 ns for recovery.
      - medium
@@ -86,8 +93,8 @@ Findings
        which freezes the tree.
      - medium
      - The base tree is built to 0.75 ns at the slow corner.
-     - Own clock-slew measurement on the base layout. Open until the clock
-       tree is built.
+     - The flow builds the tree to 0.75 ns at the slow corner. The own
+       measurement on the routed layout is open.
    * - R8
      - With power >> 6 the 2^32 - 1 saturation could never act.
      - low
@@ -145,8 +152,10 @@ Findings
      - Registers that drive a port or the other clock domain are cleared
        synchronously through D by the registered reset, so their clear is
        an ordinary timed path.
-     - Open: an own timing run with the clear arcs enabled on the placed
-       design is planned.
+     - Own clear-arc check with OpenSTA's clear arcs enabled: no path
+       through an asynchronous clear reaches an output port or a register
+       of the other clock on the placed design. It fails on a copy in which
+       lo_valid is moved onto the live reset.
    * - S3
      - With bins masked at the window edges and n fixed at 128, the
        threshold fell to half its intended value and noise detected in
