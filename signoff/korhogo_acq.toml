@@ -48,3 +48,8 @@ reason = "byte strobes are ignored, registers are word-addressed and no register
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to another, added by the stitching script"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) and SLVERR (2), so bit 0 of both responses is always 0"
