@@ -10,7 +10,8 @@ CONFIG := signoff/korhogo_acq.toml
 # the design's and is the one that signoff/korhogo_acq.toml reads. The turned
 # one on the east edge is kept for comparison.
 ACCUMULATOR_PLACEMENT ?= south
-FLOW_WORK = $(BUILD)/$(if $(filter south,$(ACCUMULATOR_PLACEMENT)),flow,flow-$(ACCUMULATOR_PLACEMENT))
+# FLOW_WORK may be given on the command line to keep a run apart.
+FLOW_WORK ?= $(BUILD)/$(if $(filter south,$(ACCUMULATOR_PLACEMENT)),flow,flow-$(ACCUMULATOR_PLACEMENT))
 RESULTS = $(FLOW_WORK)/results
 REPORTS = $(FLOW_WORK)/reports
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -24,8 +25,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 
-.PHONY: all synth floorplan place cts grt route final gds check-gds images routed-image \
-  check-floorplan check-floorplan-fault early trial-route ci
+.PHONY: ci-function all synth floorplan place cts grt route final gds check-gds images routed-image \
+  check-floorplan check-floorplan-fault check-guards early trial-route ci \
+  power-sources check-clear-arcs scan-sim hold-share four-state-sim check-topmetal2 clock-report signoff
 
 all: gds check-gds check-floorplan early
 
@@ -93,6 +95,21 @@ check-floorplan-fault: place
 	  echo "check_floorplan failed on the broken database, as it must"; \
 	fi
 
+# Each flow guard must stop on its own broken input (exit 3) and pass the
+# placed design as it is.
+GUARD_FAULTS = unmatched unconstrained macro supply
+check-guards: place
+	RESULTS_DIR=$(RESULTS) FAULT_DIR=$(BUILD)/guard_faults GUARD_FAULT=none \
+	  $(OPENROAD) tests/cases/flow_guard_faults.tcl
+	for fault in $(GUARD_FAULTS); do \
+	  RESULTS_DIR=$(RESULTS) FAULT_DIR=$(BUILD)/guard_faults GUARD_FAULT=$$fault \
+	    $(OPENROAD) tests/cases/flow_guard_faults.tcl; status=$$?; \
+	  if [ $$status -ne 3 ]; then \
+	    echo "guard did not stop on the broken input $$fault (exit $$status)"; exit 1; \
+	  fi; \
+	  echo "guard stopped on the broken input $$fault, as it must"; \
+	done
+
 early: place
 	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb --out $(BUILD)/signoff_early
 
@@ -112,7 +129,69 @@ routed-image: final
 	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -exit flow/routed_image.tcl
 
+# SIGN-OFF
+# The drop analysis is fed at the parent's grid crossings, which follow the
+# routed stripes, so the feed points are written from the final database
+# before the sign-off run reads them.
+power-sources: gds
+	SOURCES_ODB=$(RESULTS)/6_final.odb SOURCES_TOML=$(CURDIR)/signoff/power_sources.toml \
+	  $(OPENROAD) scripts/power_sources.tcl
+
+check-clear-arcs: gds
+	CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SDC=$(RESULTS)/6_final.sdc \
+	  $(OPENROAD) scripts/check_clear_arcs.tcl 2>&1 | tee $(REPORTS)/check_clear_arcs.log; \
+	  exit $${PIPESTATUS[0]}
+
+scan-sim: gds
+	python3 scripts/scan_shift_sim.py --netlist $(RESULTS)/6_final.v --map $(RESULTS)/scan_chains.tsv \
+	  --work $(BUILD)/scan_sim 2>&1 | tee $(REPORTS)/scan_sim.log; exit $${PIPESTATUS[0]}
+
+hold-share: gds
+	HOLD_ODB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/hold_share.tcl 2>&1 | tee $(REPORTS)/hold_share.log; \
+	  exit $${PIPESTATUS[0]}
+
+four-state-sim:
+	python3 scripts/four_state_sim.py --work $(BUILD)/four_state_sim
+
+check-topmetal2: gds
+	python3 scripts/check_topmetal2.py $(RESULTS)/6_final.gds --top korhogo_acq 2>&1 | tee $(REPORTS)/check_topmetal2.log; \
+	  exit $${PIPESTATUS[0]}
+
+# Skew, lead and tree transition from the sign-off extraction, one session a
+# corner, so this runs after the sign-off command.
+SIGNOFF_OUT ?= $(BUILD)/signoff_full
+clock-report:
+	CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SDC=$(CURDIR)/constraints/func.sdc CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/clock_report.tcl 2>&1 | tee $(REPORTS)/clock_report.log; \
+	  exit $${PIPESTATUS[0]}
+
+# Every own check runs even when one before it fails, and the target fails
+# if any did.
+signoff: gds
+	status=0; \
+	$(MAKE) --no-print-directory check-gds || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-clear-arcs || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory hold-share || status=1; \
+	$(MAKE) --no-print-directory four-state-sim || status=1; \
+	$(MAKE) --no-print-directory check-topmetal2 || status=1; \
+	$(MAKE) --no-print-directory power-sources || status=1; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	exit $$status
+
 # CI
+# Every step runs even when one before it fails, and the last line counts them.
+CI_STEPS = ci-function place check-floorplan early four-state-sim
+ci-function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff_function
+
 ci:
-	signoff run $(CONFIG) --only lock,design,bench
-	$(MAKE) place check-floorplan early
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

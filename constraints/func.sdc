@@ -67,9 +67,12 @@ set_output_delay {*}$core_clock -max 3.76 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 
 # RESETS
-# rst_n and s_axi_aresetn are asynchronous and carry no input delay. In this
-# mode each reaches only the first flop of its own two-flop synchroniser, so
-# the port path is bounded to one core period without clock latency.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
+# rst_n and s_axi_aresetn are asynchronous and carry no input delay. With the
+# scan bypass off, each reaches only the first flop of its own two-flop
+# synchroniser, so that path is bounded to one core period without clock
+# latency.
+set reset_ports [get_ports {rst_n s_axi_aresetn}]
+set reset_samplers [get_pins {u_clkrst/u_core_sync/stage_1*/D u_clkrst/u_axi_sync/stage_1*/D}]
+set_max_delay 7.5 -ignore_clock_latency -from $reset_ports -to $reset_samplers
 # The synchroniser resolves any arrival, so the hold check has no meaning.
-set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+set_false_path -hold -from $reset_ports -to $reset_samplers

@@ -64,9 +64,12 @@ set_output_delay {*}$axi_clock -max 12.0 -add_delay $scan_outputs
 set_output_delay {*}$axi_clock -min 0.0 -add_delay $scan_outputs
 
 # RESETS
-# rst_n and s_axi_aresetn are asynchronous and carry no input delay. In scan
-# mode they pass the synchronisers and drive the reset trees directly, so
-# every path from them is bounded to one core period without clock latency.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
-# The tester holds the resets still around shift edges, so no hold check applies.
-set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+# In scan mode the resets pass their synchronisers, clear the registers
+# straight from the ports and mask the AXI readies, so a reset port reaches
+# output ports as well as registers. The tester drives them as it drives the
+# other shift inputs, so they take the shift budget against the clock of
+# their own domain and every path from them is timed, hold included.
+set_input_delay {*}$core_clock -max 12.0 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
+set_input_delay {*}$axi_clock -max 12.0 [get_ports s_axi_aresetn]
+set_input_delay {*}$axi_clock -min 0.0 [get_ports s_axi_aresetn]

@@ -171,7 +171,22 @@ with our own steps before and after it.
 - The ``clk`` tree carries about 6,000 registers, the three clock gates
   (one for each lane, one in u_seq) and the 12 SRAM clock pins. Leaves take
   at most 8 sinks within 60 um, the Liberty fanout limit, and the trunk gets
-  a buffer every 100 um.
+  a buffer every 100 um. These go to the tree builder as ``CTS_ARGS``,
+  which replaces the separate settings.
+- The flow estimates clock nets as Metal4 wires. With the platform's own
+  clock estimate the tree step saw a register spread of 1.04 ns where the
+  routed tree of run ``route-1`` had 0.59 ns, and the repair after the
+  tree worked from the wrong latencies.
+- The tree builder puts the ``clk`` root buffer at the centre of the sinks,
+  which lies below the keep-out. The flow moves it onto the line from the
+  port to its children, 30 um west of the keep-out. The children stand
+  together, so the move lengthens their nets alike and adds no skew.
+- The tree builder hangs a few registers straight on upper tree nets, far
+  from their driver. Each is moved to the nearest leaf net of its own branch
+  that has room under the fanout limit. In the trial on the placed
+  database of run ``route-2`` this took the ``clk`` spread from 0.60 to
+  0.32 ns and the worst clock-pin transition from 0.28 to below 0.15 ns
+  (slow corner, placement parasitics).
 - The keep-out is a hard blockage with no rows, so no tree cell can be
   legalised inside it. The clock tree report counts every cell that
   overlaps it.
@@ -188,26 +203,77 @@ slow corner, which adds read margin and covers most of the SRAM inputs'
 hold. The tree builder would balance them with the registers, so they are
 taken off their nets before the tree is built and hung afterwards on a net
 of their own branch (``clk``, or the lane's gated clock). For each SRAM the
-flow finds the registers that drive its inputs or take its outputs, and
-picks the tree net whose driver arrives closest to 0.4 ns before their mean
-arrival, with a penalty of 0.3 ps for each um of distance and no net beyond
-the fanout limit. The report ``4_cts_sram_clocks.rpt`` gives each lead.
+flow finds the registers that drive its inputs or take its outputs. It
+takes the nearest tree net whose lead lies between 0.36 and 0.44 ns, and
+without one the net whose driver arrives closest to 0.4 ns before their
+mean arrival, with a penalty of 0.3 ps for each um of distance. No net goes
+beyond the fanout limit. Leads moved by up to 0.11 ns between the tree and
+the routed layout in run ``route-1``, hence the inner window. The report
+``4_cts_sram_clocks.rpt`` gives each lead.
 
-The constraints are read again after the tree is built, with
-``clock_tree_built`` set, so that the port budgets count from the measured
-mean clock arrival. Setup and hold are then repaired at both corners with
-margins of 0.1 ns and 0.05 ns.
+Timing repair
+-------------
 
-In the flow the scan enable is left free after the tree, so that the
-repair sees the shift paths (Q to SCD) and their hold at both corners.
-Sign-off times each mode with the case analysis of its own constraints.
+The flow reads the functional constraints with the scan enable left free
+(``constraints/flow.sdc``), so that placement buffers ``scan_en`` and the
+repair sees the shift paths (Q to SCD) and their hold. ``scan_en`` holds
+still in functional mode and has 28 ns in shift mode, so the flow gives it a
+whole core period. Sign-off times each mode with the case analysis of its
+own constraints.
+
+All three corners (slow, typical, fast) are loaded, because sign-off checks
+hold at each of them. Sign-off extracts the slow corner with 1.12 times the
+nominal wire capacitance and the fast corner with 0.88 times, and the flow
+scales its wire estimates the same way.
+
+- Setup is repaired after detailed placement with a margin of 0.1 ns.
+- The constraints are read again after the tree is built, with
+  ``clock_tree_built`` set, so that the port budgets count from the measured
+  mean clock arrival. Setup and hold are then repaired with margins of
+  0.1 ns.
+- Before global routing the flow removes every chain of ``rebuffer`` cells
+  that the repair after the tree left behind. In run ``route-1`` there were
+  127 of them, up to about 20 in a row on twiddle paths, worth about 2 ns on
+  the worst path. The list given to remove_buffers is never empty, since an
+  empty one strips every buffer, the clock tree included.
+- After global routing, slew, capacitance and fanout are repaired with
+  margins of 20%, then setup and hold again with the margins above, on
+  global-route parasitics. Hold is repaired with delay cells, which are
+  legalised into the reserve bands like any other cell.
+
+Flow guards
+-----------
+
+The flow stops through global placement on any of these faults, so CI
+fails on them.
+
+============================= ================== ===============================================
+Fault                         Step               Guard
+============================= ================== ===============================================
+a query that matches nothing  floorplan, tree    constraints read with OpenSTA's not-found
+                                                 warnings caught
+an unconstrained endpoint     global placement   check_setup after the chains are stitched
+an illegal macro              global placement   inside the core, on the manufacturing grid and
+                                                 a row boundary, two halos apart
+an unconnected supply pin     detailed placement check_power_grid on VDD and VSS
+============================= ================== ===============================================
+
+check_setup also lists the reset synchronisers' first flops, which only a
+set_max_delay times, so an endpoint counts once a timed path reaches it.
+Before the chains are stitched the flops' SCD and SCE pins, and the ports
+that the sign-off configuration lists as inserted, are let through.
+``make check-guards`` feeds each guard one broken input and expects it to
+stop.
 
 Routing and fill
 ----------------
 
-Global routing runs on Metal2 to Metal5 with adjustments of 0.65, 0.5, 0.15
-and 0.15, and stops on any overflow, so detailed routing never starts on a
-congested database. Before it, an antenna diode is placed beside each SRAM
+Global routing runs on Metal2 to Metal5 with adjustments of 0.5, 0.3, 0.1
+and 0.1 and up to 50 congestion iterations, and stops on any overflow, so
+detailed routing never starts on a congested database. The floorplan step
+stores the adjustments in the database, so they are set again before global
+routing. With the scan chains stitched, the earlier 0.65, 0.5, 0.15 and 0.15
+left overflow at the east mouth of the capture channel. Before it, an antenna diode is placed beside each SRAM
 input and beside each cell input on an SRAM output, because the SRAM LEFs
 carry no antenna values. The flow then repairs antennas after global and
 after detailed routing. Rows are filled with plain fill cells only, since
@@ -217,8 +283,9 @@ Scan
 ----
 
 Every flip-flop becomes sg13g2_sdfrbpq_1 at the floorplan step, before the
-power grid exists. The resizer may not use the other flop cells, so the
-placed database holds 6,003 sg13g2_sdfrbpq_1 and no other flop. The chains
-are stitched after global placement by the script that ``SCAN_STITCH_TCL``
-in the flow's settings names. While it is empty, the flow warns and leaves
-the SCD and SCE pins open, and global placement runs without timing.
+power grid exists. The resizer may not use the other flop cells, and the
+repair in the detailed placement hook sets that restriction again because
+the flow does not load it there. The chains are stitched after global
+placement by ``flow/scan_stitch.tcl``, which ``SCAN_STITCH_TCL`` in the
+flow's settings names. With the setting empty, the flow warns and leaves
+the SCD and SCE pins open.

@@ -9,7 +9,7 @@ export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = korhogo_acq
 export DESIGN_NICKNAME = korhogo_acq
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 export NUM_CORES = 8
 # The stock metrics time paths from every input, which never ends once the
 # scan enable reaches the clock gates ahead of the reference pins. Each
@@ -23,10 +23,14 @@ export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 SLOW_CELLS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 FAST_CELLS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TYP_CELLS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export SLOW_LIB_FILES = $(SLOW_CELLS) $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export TYP_LIB_FILES = $(TYP_CELLS) $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 export FAST_LIB_FILES = $(FAST_CELLS) $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
-export CORNERS = slow fast
+# Sign-off checks hold at all three corners, so repair sees all three.
+export CORNERS = slow typ fast
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # The platform bars sg13g2_slgcp_1, which the RTL instantiates behind its
 # clock gate wrapper, so the list is replaced here. Every flop must stay
@@ -70,22 +74,28 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 
 # Scan chain stitching, sourced by post_global_place.tcl after global
 # placement. Empty leaves the chains open and says so in the log.
-export SCAN_STITCH_TCL ?=
+export SCAN_STITCH_TCL ?= $(FLOW_DIR)/scan_stitch.tcl
+# Ports that the sign-off configuration lists as inserted. Before the chains
+# are stitched, only these and the flops' scan pins may be unconstrained.
+export INSERTED_PORTS := $(shell python3 -c 'import sys, tomllib; print(" ".join(port for entry in tomllib.load(open(sys.argv[1], "rb")).get("inserted", []) for port in entry.get("ports", [])))' $(PROJECT_DIR)/signoff/korhogo_acq.toml)
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 
 # REPAIR MARGINS
 # The flow drops the stock margin names before placement, so the placement
-# hook reads its own copy.
+# hook reads its own copy. A hold margin of 0.05 ns left slow-corner misses
+# at sign-off on the accumulator inputs.
 export SETUP_SLACK_MARGIN = 0.1
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export PLACE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree too, so leaves take at most 8
-# sinks and the trunk gets a buffer every 100 um.
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# sinks within 60 um and the trunk gets a buffer every 100 um. CTS_ARGS
+# replaces the separate settings, so every flag is given here.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -repair_clock_nets
 export CLOCK_MAX_TRANSITION = 0.75
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -97,13 +107,12 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
-# Timing is repaired after the tree. Repair at global route is left out
-# while setup still fails there, because the remaining misses are the RTL's
-# and that repair is slow.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Slew, capacitance, fanout, setup and hold are repaired again on global
+# route parasitics, after the rebuffer chains of the tree step are removed.
+export SKIP_INCREMENTAL_REPAIR = 0
 # No -allow_congestion, so global routing stops on overflow and detailed
 # routing never starts on a congested database.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
@@ -116,11 +125,12 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/post_final_report.tcl
 # The flow's own rules know only some of the hooks, so each stage also
 # depends on the scripts that it sources.
 $(RESULTS_DIR)/1_2_yosys.v: $(SYNTH_SCRIPT)
-$(RESULTS_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(FLOW_DIR)/keepout.tcl $(FLOW_DIR)/scan_replace.tcl $(MAKE_TRACKS) $(FASTROUTE_TCL)
+$(RESULTS_DIR)/1_2_yosys.v: $(PROJECT_DIR)/constraints/func.sdc
+$(RESULTS_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(FLOW_DIR)/guards.tcl $(LAYER_PARASITICS_FILE) $(FLOW_DIR)/keepout.tcl $(FLOW_DIR)/scan_replace.tcl $(MAKE_TRACKS) $(FASTROUTE_TCL)
 $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(FLOW_DIR)/reserve.tcl
 $(RESULTS_DIR)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
-$(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(SCAN_STITCH_TCL)
+$(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(SCAN_STITCH_TCL) $(FLOW_DIR)/guards.tcl
 $(RESULTS_DIR)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(FLOW_DIR)/reserve_bands.tcl $(FLOW_DIR)/placed_report.tcl
-$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/sram_clocks.tcl $(FLOW_DIR)/stage_report.tcl $(KORHOGO_SDC)
-$(RESULTS_DIR)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/stage_report.tcl
+$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/clock_root.tcl $(FLOW_DIR)/clock_sinks.tcl $(FLOW_DIR)/guards.tcl $(PROJECT_DIR)/constraints/func.sdc $(FLOW_DIR)/sram_clocks.tcl $(FLOW_DIR)/stage_report.tcl $(KORHOGO_SDC)
+$(RESULTS_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(FASTROUTE_TCL) $(FLOW_DIR)/stage_report.tcl
 $(LOG_DIR)/6_report.log: $(POST_FINAL_REPORT_TCL) $(FLOW_DIR)/stage_report.tcl $(FLOW_DIR)/sram_clocks.tcl

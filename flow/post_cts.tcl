@@ -1,21 +1,33 @@
+# CLOCK ROOT
+# The tree builder puts the clk root buffer at the centre of the sinks, below
+# the keep-out, and the port net then runs under the keep-out to reach it.
+# The root is moved onto the line from the port to its children, just west
+# of the keep-out. Its children stand together, so their nets grow alike
+# and the move adds no skew.
+source $::env(FLOW_DIR)/clock_root.tcl
+place_clock_root clk 30.0
+
+# STRAY CLOCK SINKS
+source $::env(FLOW_DIR)/clock_sinks.tcl
+rehang_stray_sinks clk 8
+rehang_stray_sinks aclk 8
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival at the registers, so the
 # constraints are read again now that the tree exists.
 set ::clock_tree_built 1
-source $::env(KORHOGO_SDC)
+source $::env(FLOW_DIR)/guards.tcl
+read_constraints_strict $::env(KORHOGO_SDC)
 set_max_transition $::env(CLOCK_MAX_TRANSITION) -clock_path [all_clocks]
-
-# The shift enable is left free in the flow, so that repair sees the scan
-# shift paths (Q to SCD) and their hold at both corners. Sign-off times each
-# mode with its own case analysis.
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # SRAM CLOCK PINS
 # Target lead 0.4 ns, the middle of the 0.3 to 0.5 ns window, with 0.3 ps of
-# penalty for each um between the driver and the clock pin.
+# penalty for each um between the driver and the clock pin. Leads moved by
+# up to 0.11 ns from the tree to the routed layout, so a net with a lead of
+# 0.36 to 0.44 ns is preferred wherever one exists.
 source $::env(FLOW_DIR)/sram_clocks.tcl
-connect_sram_clocks 0.4 0.0003 8
+connect_sram_clocks 0.4 0.0003 8 0.36 0.44
 estimate_parasitics -placement
 
 # SETUP AND HOLD REPAIR

@@ -1,7 +1,7 @@
 # FINAL FIGURES
 # The extracted parasitics are nominal, and the stock report reads them once.
 # Each corner reads them again here, so that both are annotated.
-foreach corner {slow fast} {
+foreach corner $::env(CORNERS) {
   read_spef -corner $corner [file join $::env(RESULTS_DIR) 6_final.spef]
 }
 source $::env(FLOW_DIR)/stage_report.tcl

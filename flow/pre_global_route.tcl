@@ -1,8 +1,47 @@
+# LAYER ADJUSTMENTS
+# The floorplan step stores the adjustments in the database, so they are set
+# again here for the routing that reads them.
+source $::env(FASTROUTE_TCL)
+
+# REBUFFER CHAINS
+# Setup repair after the tree strings buf_1 rebuffer cells into long chains
+# on side paths, which then load the critical ones. Every rebuffer cell that
+# drives or is driven by another is removed here, and the repair after
+# global routing buffers those nets again from routed estimates. The list is
+# never empty when remove_buffers is called, because an empty list strips
+# every buffer, the clock tree included.
+set block [ord::get_db_block]
+proc is_rebuffer {inst} {
+  return [expr {[string match *rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+set chained {}
+foreach inst [$block getInsts] {
+  if {![is_rebuffer $inst]} {
+    continue
+  }
+  set linked 0
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [is_rebuffer [$driver getInst]]} {
+    set linked 1
+  }
+  foreach sink [[[$inst findITerm X] getNet] getITerms] {
+    if {[$sink isInputSignal] && [is_rebuffer [$sink getInst]]} {
+      set linked 1
+    }
+  }
+  if {$linked} {
+    lappend chained [$inst getName]
+  }
+}
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+}
+utl::report "Rebuffer chains: [llength $chained] cells removed"
+
 # SRAM ANTENNA DIODES
 # The SRAM LEFs carry no antenna values, so the router cannot see the gates
 # behind their input pins, nor the gates that their outputs drive. A diode is
 # placed beside each SRAM input and beside each cell input on an SRAM output.
-set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set ::sram_diodes 0
 proc place_diode {block master net box} {

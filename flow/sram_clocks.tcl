@@ -129,10 +129,11 @@ proc taken_sram_clocks {} {
   return $by_inst
 }
 
-# Each SRAM's clock pins go to the tree net, below the net that they came
-# from, whose driver arrives closest to the target, with a penalty for
-# distance and no net beyond the fanout limit.
-proc connect_sram_clocks {target_lead distance_weight max_fanout} {
+# Each SRAM's clock pins go to a tree net below the net that they came from,
+# with no net beyond the fanout limit. The nearest net whose lead lies
+# within the inner window is taken. Without one, the net whose driver
+# arrives closest to the target wins, with a penalty for distance.
+proc connect_sram_clocks {target_lead distance_weight max_fanout inner_low inner_high} {
   set block [ord::get_db_block]
   dict for {inst_name pins} [taken_sram_clocks] {
     set inst [$block findInst $inst_name]
@@ -145,6 +146,8 @@ proc connect_sram_clocks {target_lead distance_weight max_fanout} {
 
     set best ""
     set best_cost inf
+    set inside ""
+    set inside_distance inf
     foreach candidate [tree_nets [$block findNet [lindex $pins 0 1]]] {
       lassign $candidate net driver place
       if {[llength [$net getITerms]] + [llength $pins] > $max_fanout + 1} {
@@ -152,11 +155,19 @@ proc connect_sram_clocks {target_lead distance_weight max_fanout} {
       }
       lassign $place x y
       set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+      set lead [expr {$target + $target_lead - [clock_arrival $driver]}]
+      if {$lead >= $inner_low && $lead <= $inner_high && $distance < $inside_distance} {
+        set inside $net
+        set inside_distance $distance
+      }
       set cost [expr {abs([clock_arrival $driver] - $target) + $distance_weight * $distance}]
       if {$cost < $best_cost} {
         set best $net
         set best_cost $cost
       }
+    }
+    if {$inside ne ""} {
+      set best $inside
     }
     if {$best eq ""} {
       error "no tree net can take the clock pins of $inst_name"

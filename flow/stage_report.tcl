@@ -3,7 +3,7 @@
 
 proc report_stage_timing {stage} {
   set report [open [file join $::env(REPORTS_DIR) ${stage}_timing.rpt] w]
-  foreach scene {slow fast} {
+  foreach scene {slow typ fast} {
     set found [sta::find_scene $scene]
     set setup [expr {1e9 * [sta::worst_slack_scene $found max]}]
     set setup_total [expr {1e9 * [sta::total_negative_slack_scene_cmd $found max]}]

@@ -14,45 +14,64 @@ tone in, and hands the frequency word to the phase loop. It is one flat level,
 
 The picture is the placed design of run `place-south-2` (SRAM strips in
 green, the empty rectangle is the keep-out of the die's process and
-temperature monitor).
+temperature monitor). It is made by `scripts/readme_image.tcl`.
 
-**Status: not signed off.** The design is at trial placement. It is not
-routed, no GDS exists yet, and no sign-off run has been made beyond the
-checks listed below.
+**Status: not signed off.** The design has been routed and streamed once
+(run `route-1`) and judged by the full `signoff` run, which failed on the
+items in `signoff/pending`. The flight revision (the hold and slew ECO) has
+not been started.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Runs are recorded in
-`runs/runs.csv` and `runs/*.rst`.
+The full sign-off figures come from `signoff run signoff/korhogo_acq.toml` on
+the routed database of run `route-1` (RTL of commit ae4790d, before the scan
+chains were stitched). Bench figures come from the bench check on the current
+RTL. Runs are recorded in `runs/runs.csv` and `runs/*.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner setup WNS at placement | -0.376 ns or better (5% of 7.518 ns) | -3.125 ns | place-south-2 |
-| Cells (ceiling at twice the planned 32,000) | 64,000 | 67,007 (63,974 logic cells) | synth-1 |
+| Setup slack, slow corner, func | at least 0 | -1.915 ns | route-1 sign-off |
+| Hold slack, func (slow, typical, fast) | at least 0 | -0.128, -0.015, -0.040 ns | route-1 sign-off |
+| Setup slack at placement, after repair | -0.376 ns or better | -0.061 ns | route-1 flow report |
+| Core-net transition | 1.0 ns | 327 pins over, worst 3.5 ns | route-1 sign-off |
+| Clock-pin slew, typical corner | 150 ps | 225 ps | route-1 sign-off |
+| Static IR drop per rail | 3% | 0.23% (2.7 mV) | route-1 sign-off |
+| Power (workload run) | none | 165.9 mW | route-1 sign-off |
+| Cells, logic cells | 64,000 | 62,380, 59,708 | route-1 sign-off |
 | Utilization at floorplan | 53% | 52.88% | place-south-2 |
-| Macro area | at least 667,000 um2 | 667,694 um2 | place-south-2 |
+| Macro area | at least 667,000 um2 | 667,694 um2 | route-1 sign-off |
 | Keep-out | 8% of the die at 60% width, mid-height | 8.12%, centre at 60.01% and 50.00% | place-south-2 |
-| Trial global route overflow | 0 | 0 | place-south-2 |
-| record_cycles | at most 512 | open | |
-| fll_latency_cycles | at most 8 | open | |
-| Hold (fast corner), IR drop, slew, DRC, LVS | sign-off limits | open: not routed | |
+| Global route overflow, router DRC | 0 | 0, 0 | route-1 |
+| DRC (KLayout deck, main and extra rules), LVS | clean | clean, clean | route-1 sign-off |
+| Hold buffers | under 8% of cell area | 2.25% | route-1, own script |
+| record_cycles | at most 512 | 512 | bench check |
+| fll_latency_cycles | at most 8 | 7 | bench check |
+| Line and branch coverage | 90% | 99.4%, 99.4% | route-1 sign-off |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 95.0% | bench check, current RTL |
+| clk skew, clk/aclk offset, SRAM lead (slow) | 200 ps, 100 ps, 0.3 to 0.5 ns | 402 ps, 2.07 ns, 0.276 to 0.401 ns | route-1, own script |
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification, interface description, design review table.
-- Full RTL at two lanes, trial synthesis and the lane count decision.
-- Constraints for the functional and shift modes, floorplan, power grid and
-  placement, with the floorplan check and `signoff run --early` passing on
-  the placed database.
+- Specification, interface description, integration notes, floorplan and
+  clocking notes, and the design review table.
+- Full RTL at two lanes with its reference model and self-checking testbench
+  (12 runs), coverage and mutants passing.
+- Constraints for the functional and shift modes, synthesis, floorplan, power
+  grid, placement, clock trees, routing and GDS, with the CI floorplan check
+  and `signoff run --early` passing on the placed database.
+- DRC and LVS clean on route-1. Static drop and power within limits.
 
-Open:
+Open (each stands in `signoff/pending`):
 
-- Placed setup timing (RTL paths in the sequencer and the lane twiddle
-  multipliers).
-- Cell count above the 64,000 ceiling.
-- Scan chains, clock trees, routing, GDS, the full sign-off run.
+- Setup, hold, slew and load limits after routing. Route-1 ran without repair
+  after global route.
+- The clock trees: skew, the clk/aclk offset and two SRAM clock leads.
+- Scan chains in the routed design. The stitching script and the shift
+  simulation pass on a placed copy, and route-1 predates them, so gate
+  simulation, equivalence and structure fail on route-1's floating scan pins.
+- The recorded sign-off figures and the flight revision.
 
 ## Building and testing
 
@@ -63,11 +82,16 @@ read_slang, Verilator, Icarus Verilog and KLayout, with the IHP SG13G2 PDK in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design and bench, the flow through placement, the floorplan check and the early sign-off |
-| `make synth`, `make floorplan`, `make place` | the flow stages, in `build/flow` |
+| `make ci` | the test command: sign-off of lock, design, bench and mutants, the flow through placement, the floorplan check and the early sign-off |
+| `make` | the flow from synthesis to GDS in `build/flow` |
+| `make synth`, `make place`, `make route`, `make gds` | single stages |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
-| `make check-floorplan-fault` | the same check on a deliberately broken copy, which must fail |
 | `make early` | `signoff run --early` on the placed database |
+
+Own checks, each with a target that shows it failing on a deliberately broken
+input, are in `scripts/`: the floorplan check, the clear-arc check, the scan
+shift simulation, the clock report, the hold-buffer share, the four-state
+reset simulation and the TopMetal2 spacing check.
 
 ## Layout of the repository
 
@@ -79,7 +103,7 @@ read_slang, Verilator, Icarus Verilog and KLayout, with the IHP SG13G2 PDK in
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | the OpenROAD-flow-scripts configuration and hooks |
 | `scripts/` | own checks and generators |
-| `signoff/` | the sign-off configuration and the locked limits |
-| `doc/` | specification, interface, floorplan and clocking, design review |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `doc/` | specification, interface, integration notes, floorplan and clocking, design review |
 | `runs/` | the runs table and run records |
-| `tests/cases/` | test inputs written by the project |
+| `tests/cases/` | test inputs and deliberate faults written by the project |
