@@ -85,9 +85,10 @@ Findings
      - A 7.5 ns input delay on rst_n leaves about -0.43 ns for recovery.
      - medium
      - Reset ports have no input delay and are bounded by set_max_delay to
-       the synchroniser's first flop, with set_false_path -hold.
-     - Sign-off sdc, constrained and slack checks, and ``signoff run
-       --early`` in CI.
+       the synchroniser's first flop, with set_false_path -hold, in
+       functional mode. In shift mode they take the 12 ns shift budget.
+     - Sign-off sdc, constrained and slack checks, ``signoff run --early``
+       in CI (both modes pass), and the flow's constraint guards.
    * - R7
      - A clock net between 0.75 and 1.0 ns could not be repaired in the ECO,
        which freezes the tree.

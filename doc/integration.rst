@@ -30,7 +30,9 @@ Resets
 - Each reset may be used alone. An AXI reset alone leaves pull-in, handoff
   and tracking running, so the laser is not disturbed by a software restart.
 - The reset ports are bounded by a maximum delay of 7.5 ns from the pin to
-  the synchroniser. The parent needs no timing of its own on them.
+  the synchroniser. The parent needs no timing of its own on them in
+  functional mode. In shift mode the tester drives them like the other shift
+  inputs, with the 12 ns shift budget against the clock of their own domain.
 
 Interfaces
 ----------

@@ -64,7 +64,9 @@ scan\_*      west     12 ns at 40 ns 12 ns at 40 ns
 ============ ======== ============== ========================
 
 ``rst_n`` and ``s_axi_aresetn`` have no input delay. They are bounded by a
-maximum delay of 7.5 ns to the first flop of their synchroniser.
+maximum delay of 7.5 ns to the first flop of their synchroniser. In shift mode
+the tester drives them like the other shift inputs, and they take the 12 ns
+shift budget against the clock of their own domain.
 
 LO port
 ~~~~~~~
