@@ -18,8 +18,11 @@ temperature monitor). It is made by `scripts/readme_image.tcl`.
 
 **Status: not signed off.** The design has been routed and streamed once
 (run `route-1`) and judged by the full `signoff` run, which failed on the
-items in `signoff/pending`. The flight revision (the hold and slew ECO) has
-not been started.
+items in `signoff/pending`. A second pass (run `route-2`), with the scan
+chains stitched and repair after global route, stopped in global routing:
+the reroute after timing repair ended with congestion. The committed flow is
+that of route-2, so `make` does not reproduce route-1 as it stands. The
+flight revision (the hold and slew ECO) has not been started.
 
 ## Targets and results
 
@@ -65,8 +68,11 @@ Closed:
 
 Open (each stands in `signoff/pending`):
 
+- Routing with the current flow: route-2 overflows in the incremental global
+  route after repair.
 - Setup, hold, slew and load limits after routing. Route-1 ran without repair
-  after global route.
+  after global route. The FLL error sum (stage 3) missed by 1.70 ns at global
+  route in route-2, with the register placed far from its logic.
 - The clock trees: skew, the clk/aclk offset and two SRAM clock leads.
 - Scan chains in the routed design. The stitching script and the shift
   simulation pass on a placed copy, and route-1 predates them, so gate
