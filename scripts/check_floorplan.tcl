@@ -15,6 +15,8 @@ set facing_depth 110.0
 set top_signal_layer Metal5
 set top_supply_layer TopMetal1
 set scan_flop sg13g2_sdfrbpq_1
+set lockup_latch sg13g2_dllrq_1
+set scan_chains 8
 set site_width 0.48
 set row_height 3.78
 
@@ -108,6 +110,7 @@ set macro_area 0.0
 set placed_area 0.0
 set macros {}
 set flops 0
+set lockups 0
 set other_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -121,6 +124,8 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   if {$name eq $scan_flop} {
     incr flops
+  } elseif {$name eq $lockup_latch && [string match scan_lockup_* [$inst getName]]} {
+    incr lockups
   } elseif {[string match sg13g2_df* $name] || [string match sg13g2_sdf* $name] ||
             [string match sg13g2_dlh* $name] || [string match sg13g2_dll* $name]} {
     lappend other_flops [$inst getName]
@@ -446,21 +451,73 @@ foreach net [$block getNets] {
 check {$high_signal == 0} layers/top "$high_signal shapes above $top_signal_layer (signals) or $top_supply_layer (supplies)"
 
 # SCAN
-check {![llength $other_flops]} scan/flops "$flops $scan_flop, [llength $other_flops] other flops [lrange $other_flops 0 4]"
-set stitched 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $scan_flop} {
-    set scan_enable [$inst findITerm SCE]
-    if {[$scan_enable getNet] ne "NULL"} {
-      incr stitched
-    }
-  }
-}
-if {[setting SCAN_CHAINS] eq ""} {
-  check {$stitched == 0} scan/unstitched "$stitched scan flops have SCE connected while the flow stitches no chains"
-  result "NOT CHECKED" scan/chains "the flow stitches no chains yet, so chain count, order and length are not checked"
+check {![llength $other_flops]} scan/flops "$flops $scan_flop, $lockups lockup latches, [llength $other_flops] other flops [lrange $other_flops 0 4]"
+if {[setting SCAN_STITCH_TCL] eq ""} {
+  result FAIL scan/stitching "the flow names no stitching script"
 } else {
-  check {$stitched == $flops} scan/chains "$stitched of $flops scan flops on a chain"
+  # Chain map written by the stitching script
+  set map_file [file join $::env(RESULTS_DIR) scan_chains.tsv]
+  if {![file exists $map_file]} {
+    result FAIL scan/map "no chain map at $map_file"
+  } else {
+    set handle [open $map_file]
+    set lines [lrange [split [string trim [read $handle]] \n] 1 end]
+    close $handle
+    set chain_flops {}
+    set chain_clocks {}
+    set chain_last {}
+    set mapped {}
+    foreach line $lines {
+      lassign [split $line \t] chain order instance clock
+      dict lappend chain_flops $chain $instance
+      dict lappend chain_clocks $chain $clock
+      dict set chain_last $chain $instance
+      dict set mapped $instance 1
+    }
+    check {[dict size $chain_flops] == $scan_chains} scan/chains "[dict size $chain_flops] chains in the map"
+    set mixed {}
+    set ends_on_first {}
+    foreach chain [dict keys $chain_flops] {
+      set domains [lsort -unique [lmap clock [dict get $chain_clocks $chain] {expr {[string match *aclk* $clock] ? "aclk" : "clk"}}]]
+      if {[llength $domains] != 1} {
+        lappend mixed $chain
+      }
+      if {[string match "*_sync/stage_1*" [dict get $chain_last $chain]]} {
+        lappend ends_on_first $chain
+      }
+    }
+    check {![llength $mixed]} scan/clocks "chains that mix the clk and aclk domains: [expr {[llength $mixed] ? $mixed : {none}}]"
+    check {![llength $ends_on_first]} scan/ends "chains ending on a synchroniser's first stage: [expr {[llength $ends_on_first] ? $ends_on_first : {none}}]"
+
+    # Every scan flop on a chain, its SCE on the scan enable
+    set unmapped 0
+    set loose 0
+    set scan_enable_net [$block findNet scan_en]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $scan_flop} {
+        continue
+      }
+      if {![dict exists $mapped [$inst getName]]} {
+        incr unmapped
+      }
+      set net [[$inst findITerm SCE] getNet]
+      if {$net eq "NULL"} {
+        incr loose
+      }
+    }
+    check {$unmapped == 0 && [dict size $mapped] == $flops} scan/mapped "[dict size $mapped] flops in the map, $flops scan flops, $unmapped not in the map"
+    check {$loose == 0} scan/enable "$loose scan flops with an open SCE"
+
+    # Every chain output driven
+    set open_outputs 0
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+      set port [$block findBTerm "scan_out\[$chain\]"]
+      if {$port eq "NULL" || [$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0} {
+        incr open_outputs
+      }
+    }
+    check {$open_outputs == 0} scan/outputs "$open_outputs scan outputs not driven by a chain"
+  }
 }
 
 puts "check_floorplan: $failures failed"
