@@ -6,3 +6,4 @@ place-south-1,cf09a1c,detailed placement,-3.234,-227.719,-0.264,0,,968026,"accum
 place-south-2,cf09a1c,detailed placement,-3.125,-301.253,-0.268,0,,966623,"rows cut one row beyond the keep-out after open VSS pins above it; supply check passes; trial global route 0 overflow, 20.56% usage (placement_timing.rst)"
 route-1,0f06386+worktree,GDS,-1.302,-17.865,-0.165,0,0,1021705,"first run to GDS; hold is the slow corner's (fast -0.027); RTL sha256 fe08c7db24eeb789 (the RTL of ae4790d); placed -0.061 after setup repair; scan unstitched; clk skew 0.59 ns; 2 flops resized to sdfrbpq_2 (route_1.rst)"
 route-2,6450d59,global route (stopped after repair),-1.701,-200.0,0.097,"0 at the first route, not 0 after repair (count not printed)",,,"scan stitched; RTL sha256 fe08c7db24eeb789 (as route-1); hold is the fast corner's after the tree; setup from the repair at global route; incremental route after repair stopped on congestion (GRT-0116), no detailed route; clk spread 0.717 after the tree; 1,027 hold buffers (1.61%) after the tree (route_2.rst)"
+signoff-route1,e2ecdf8 (configuration) on the route-1 database,sign-off,-1.915,-39.85,-0.128,0,0,1021705,"full signoff run: SIGNOFF OPEN, 21 checks pass (drc and lvs clean, ir 0.23%, 165.9 mW), open: gatesim, equiv, rtl, structure, constrained (no scan chains in route-1), slack, clocks, electrical, record (signoff_route1.rst)"

@@ -17,8 +17,9 @@ green, the empty rectangle is the keep-out of the die's process and
 temperature monitor). It is made by `scripts/readme_image.tcl`.
 
 **Status: not signed off.** The design has been routed and streamed once
-(run `route-1`) and judged by the full `signoff` run, which failed on the
-items in `signoff/pending`. A second pass (run `route-2`), with the scan
+(run `route-1`) and judged by the full `signoff` run, which gave SIGNOFF OPEN:
+21 checks pass and the rest stand in `signoff/pending`
+(`runs/signoff_route1.rst`). A second pass (run `route-2`), with the scan
 chains stitched and repair after global route, stopped in global routing:
 the reroute after timing repair ended with congestion. The committed flow is
 that of route-2, so `make` does not reproduce route-1 as it stands. The
@@ -28,7 +29,7 @@ flight revision (the hold and slew ECO) has not been started.
 
 The full sign-off figures come from `signoff run signoff/korhogo_acq.toml` on
 the routed database of run `route-1` (RTL of commit ae4790d, before the scan
-chains were stitched). Bench figures come from the bench check on the current
+chains were stitched), with the configuration of commit e2ecdf8. Bench figures come from the bench check on the current
 RTL. Runs are recorded in `runs/runs.csv` and `runs/*.rst`.
 
 | Target | Limit | Measured | Run |
