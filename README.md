@@ -89,7 +89,7 @@ read_slang, Verilator, Icarus Verilog and KLayout, with the IHP SG13G2 PDK in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench and mutants, the flow through placement, the floorplan check and the early sign-off |
+| `make ci` | the test command: sign-off of lock, design, bench and mutants, the flow through placement with its guards, the floorplan and scan check, the early sign-off and the four-state reset simulation; it ends with a count of passed and failed steps |
 | `make` | the flow from synthesis to GDS in `build/flow` |
 | `make synth`, `make place`, `make route`, `make gds` | single stages |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
