@@ -108,8 +108,9 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 # Slew, capacitance, fanout, setup and hold are repaired again on global
-# route parasitics, after the rebuffer chains of the tree step are removed.
-export SKIP_INCREMENTAL_REPAIR = 0
+# route parasitics in the pre-route hook, after the rebuffer chains of the
+# tree step are removed, so the stock repair after global routing is off.
+export SKIP_INCREMENTAL_REPAIR = 1
 # No -allow_congestion, so global routing stops on overflow and detailed
 # routing never starts on a congested database.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose

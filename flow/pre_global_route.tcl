@@ -81,3 +81,19 @@ utl::report "SRAM antenna diodes: $::sram_diodes"
 detailed_placement
 check_placement -verbose
 global_connect
+
+# REPAIR ON A FIRST GLOBAL ROUTE
+# The stock repair reroutes only the changed nets afterwards, and that
+# incremental route ended in congestion at the east mouth of the capture
+# channel where a full route of the same netlist had none. Repair therefore
+# runs here on a first full route, and the flow's own global route then
+# routes the repaired netlist from the start.
+global_route -congestion_iterations 50 -allow_congestion
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design_helper
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect

@@ -70,11 +70,38 @@ module korhogo_fll (
   logic signed [18:0] error;
   logic               error_valid;
 
+  // The eight terms are summed in a carry-save tree: each 3:2 compressor turns
+  // three words into a sum word and a carry word without carry propagation,
+  // and one adder ends the tree. A difference adds the inverted product and
+  // one, so the four ones enter as the constant 4. Every word is taken modulo
+  // 2^19, where the sum of the four differences always fits.
+  function automatic logic [37:0] compress(logic [18:0] a, logic [18:0] b, logic [18:0] c);
+    logic [18:0] carry;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, a ^ b ^ c};
+  endfunction
+
+  logic [18:0] term [9];
+  logic [18:0] level_1 [6];
+  logic [18:0] level_2 [4];
+  logic [18:0] level_3 [3];
+  logic [18:0] level_4 [2];
+
   always_comb begin
-    error_sum = '0;
     for (int m = 0; m < 4; m++) begin
-      error_sum = error_sum + 19'(product_iq[m]) - 19'(product_qi[m]);
+      term[m]     = 19'(product_iq[m]);
+      term[4 + m] = ~19'(product_qi[m]);
     end
+    term[8] = 19'd4;
+    {level_1[1], level_1[0]} = compress(term[0], term[1], term[2]);
+    {level_1[3], level_1[2]} = compress(term[3], term[4], term[5]);
+    {level_1[5], level_1[4]} = compress(term[6], term[7], term[8]);
+    {level_2[1], level_2[0]} = compress(level_1[0], level_1[1], level_1[2]);
+    {level_2[3], level_2[2]} = compress(level_1[3], level_1[4], level_1[5]);
+    {level_3[1], level_3[0]} = compress(level_2[0], level_2[1], level_2[2]);
+    level_3[2]               = level_2[3];
+    {level_4[1], level_4[0]} = compress(level_3[0], level_3[1], level_3[2]);
+    error_sum = $signed(level_4[0] + level_4[1]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
