@@ -26,7 +26,7 @@ OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 
 .PHONY: ci-function all synth floorplan place cts grt route final gds check-gds images routed-image \
-  check-floorplan check-floorplan-fault check-guards early trial-route ci \
+  check-floorplan check-floorplan-fault check-guards early trial-route ci eco \
   power-sources check-clear-arcs scan-sim hold-share four-state-sim check-topmetal2 clock-report signoff
 
 all: gds check-gds check-floorplan early
@@ -73,6 +73,31 @@ gds: final
 
 redo-%:
 	$(ORFS) do-$*
+
+# ECO
+# Slew, load, setup and hold repair on the routed database, with an
+# incremental route, in a work area of its own. The stock run target hides
+# the tool's exit status behind tee, so the step checks for its database.
+ECO_WORK ?= $(BUILD)/flow-eco
+ECO_RESULTS = $(ECO_WORK)/results
+ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  ACCUMULATOR_PLACEMENT=$(ACCUMULATOR_PLACEMENT) \
+  WORK_HOME=$(ECO_WORK) \
+  RESULTS_DIR=$(ECO_RESULTS) \
+  REPORTS_DIR=$(ECO_WORK)/reports \
+  LOG_DIR=$(ECO_WORK)/logs \
+  OBJECTS_DIR=$(ECO_WORK)/objects
+ECO_SDC = $(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/shift.sdc
+ECO_HOLD_MARGIN = 0.05
+ECO_SETUP_MARGIN = 0.05
+
+eco: gds
+	rm -rf $(ECO_WORK)
+	ECO_INPUT=$(RESULTS) ECO_SDC="$(ECO_SDC)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO) do-6_report do-gds
 
 check-gds: gds
 	klayout -b -r flow/check_gds.py -rd gds=$(RESULTS)/6_final.gds -rd def_file=$(RESULTS)/6_final.def -rd top=korhogo_acq \
@@ -185,7 +210,7 @@ signoff: gds
 # Every step runs even when one before it fails, and the last line counts them.
 CI_STEPS = ci-function place check-floorplan early four-state-sim
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff_function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_function
 
 ci:
 	passed=0; failed=0; \

@@ -12,6 +12,15 @@ source $::env(FLOW_DIR)/clock_sinks.tcl
 rehang_stray_sinks clk 8
 rehang_stray_sinks aclk 8
 
+# CLOCK BALANCE
+# The clk tree's far east leaves get branches of their own from upper tree
+# nets, and the aclk tree, about 2 ns shorter than the clk tree, is delayed
+# at its root so that both clocks arrive together where they exchange data.
+source $::env(FLOW_DIR)/clock_balance.tcl
+set_propagated_clock [all_clocks]
+branch_far_leaves clk 600 sg13g2_buf_16
+balance_clock_roots s_axi_aclk aclk clk sg13g2_dlygate4sd3_1 sg13g2_buf_1 0.1 $::env(CLOCK_MAX_TRANSITION)
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival at the registers, so the
 # constraints are read again now that the tree exists.

@@ -4,39 +4,43 @@
 source $::env(FASTROUTE_TCL)
 
 # REBUFFER CHAINS
-# Setup repair after the tree strings buf_1 rebuffer cells into long chains
-# on side paths, which then load the critical ones. Every rebuffer cell that
-# drives or is driven by another is removed here, and the repair after
-# global routing buffers those nets again from routed estimates. The list is
-# never empty when remove_buffers is called, because an empty list strips
-# every buffer, the clock tree included.
-set block [ord::get_db_block]
+# Setup repair strings buf_1 rebuffer cells into long chains on side paths,
+# which then load the critical ones. Every rebuffer cell that drives or is
+# driven by another is removed, and a later repair buffers those nets again.
+# The list is never empty when remove_buffers is called, because an empty
+# list strips every buffer, the clock tree included.
 proc is_rebuffer {inst} {
   return [expr {[string match *rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
 }
-set chained {}
-foreach inst [$block getInsts] {
-  if {![is_rebuffer $inst]} {
-    continue
-  }
-  set linked 0
-  set driver [[[$inst findITerm A] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [is_rebuffer [$driver getInst]]} {
-    set linked 1
-  }
-  foreach sink [[[$inst findITerm X] getNet] getITerms] {
-    if {[$sink isInputSignal] && [is_rebuffer [$sink getInst]]} {
+
+proc remove_rebuffer_chains {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_rebuffer $inst]} {
+      continue
+    }
+    set linked 0
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [is_rebuffer [$driver getInst]]} {
       set linked 1
     }
+    foreach sink [[[$inst findITerm X] getNet] getITerms] {
+      if {[$sink isInputSignal] && [is_rebuffer [$sink getInst]]} {
+        set linked 1
+      }
+    }
+    if {$linked} {
+      lappend chained [$inst getName]
+    }
   }
-  if {$linked} {
-    lappend chained [$inst getName]
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
   }
+  utl::report "Rebuffer chains: [llength $chained] cells removed"
 }
-if {[llength $chained]} {
-  remove_buffers {*}$chained
-}
-utl::report "Rebuffer chains: [llength $chained] cells removed"
+
+set block [ord::get_db_block]
+remove_rebuffer_chains
 
 # SRAM ANTENNA DIODES
 # The SRAM LEFs carry no antenna values, so the router cannot see the gates
@@ -94,6 +98,15 @@ estimate_parasitics -global_routing
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
 repair_timing_helper
+
+# The repair strings new chains (twelve buf_1 cells on a lane twiddle path in
+# route-3). They are removed, and setup is repaired once more on a second
+# route by sizing alone, followed by hold.
+remove_rebuffer_chains
+global_route -congestion_iterations 50 -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup -skip_buffering -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 global_connect
