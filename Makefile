@@ -26,10 +26,10 @@ OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 
 .PHONY: ci-function all synth floorplan place cts grt route final gds check-gds images routed-image \
-  check-floorplan check-floorplan-fault check-guards early trial-route ci eco \
+  check-floorplan check-floorplan-final check-floorplan-final-fault check-floorplan-fault check-guards early trial-route ci eco \
   power-sources check-clear-arcs scan-sim hold-share four-state-sim check-topmetal2 clock-report signoff
 
-all: gds check-gds check-floorplan early
+all: eco check-gds check-floorplan early
 
 # STAGES
 # Each stage writes its database under $(RESULTS) (3_place.odb, 4_cts.odb,
@@ -80,6 +80,8 @@ redo-%:
 # the tool's exit status behind tee, so the step checks for its database.
 ECO_WORK ?= $(BUILD)/flow-eco
 ECO_RESULTS = $(ECO_WORK)/results
+# The layout that sign-off and the own checks read
+FINAL = $(ECO_RESULTS)
 ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   ACCUMULATOR_PLACEMENT=$(ACCUMULATOR_PLACEMENT) \
@@ -92,15 +94,22 @@ ECO_SDC = $(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/shift.sdc
 ECO_HOLD_MARGIN = 0.05
 ECO_SETUP_MARGIN = 0.05
 
+# The ECO runs again when the routed layout of the main flow or one of its
+# own inputs is newer than its GDS.
+ECO_INPUTS = $(RESULTS)/6_final.gds $(CURDIR)/flow/eco.tcl $(ECO_SDC)
 eco: gds
-	rm -rf $(ECO_WORK)
-	ECO_INPUT=$(RESULTS) ECO_SDC="$(ECO_SDC)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	test -f $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS_ECO) do-6_report do-gds
+	@if [ -f $(ECO_RESULTS)/6_final.gds ] && [ -z "$$(find $(ECO_INPUTS) -newer $(ECO_RESULTS)/6_final.gds)" ]; then \
+	  echo "ECO: $(ECO_RESULTS)/6_final.gds is up to date"; \
+	else \
+	  set -e; rm -rf $(ECO_WORK); \
+	  ECO_INPUT=$(RESULTS) ECO_SDC="$(ECO_SDC)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco; \
+	  test -f $(ECO_RESULTS)/6_1_fill.odb; \
+	  $(ORFS_ECO) do-6_report do-gds; \
+	fi
 
-check-gds: gds
-	klayout -b -r flow/check_gds.py -rd gds=$(RESULTS)/6_final.gds -rd def_file=$(RESULTS)/6_final.def -rd top=korhogo_acq \
+check-gds: eco
+	klayout -b -r flow/check_gds.py -rd gds=$(FINAL)/6_final.gds -rd def_file=$(FINAL)/6_final.def -rd top=korhogo_acq \
 	  -rd macros="$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')" \
 	  2>&1 | tee $(REPORTS)/check_gds.log; exit $${PIPESTATUS[0]}
 
@@ -109,6 +118,23 @@ check-floorplan: place
 	RESULTS_DIR=$(RESULTS) FLOW_CONFIG=$(CURDIR)/flow/config.mk ACCUMULATOR_PLACEMENT=$(ACCUMULATOR_PLACEMENT) \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.log; \
 	  exit $${PIPESTATUS[0]}
+
+# The same targets on the final layout
+check-floorplan-final: eco
+	RESULTS_DIR=$(RESULTS) FLOORPLAN_ODB=$(FINAL)/6_final.odb FLOW_CONFIG=$(CURDIR)/flow/config.mk ACCUMULATOR_PLACEMENT=$(ACCUMULATOR_PLACEMENT) \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan_final.log; \
+	  exit $${PIPESTATUS[0]}
+
+check-floorplan-final-fault: eco
+	RESULTS_DIR=$(RESULTS) FAULT_DIR=$(BUILD)/floorplan_final_fault \
+	  $(OPENROAD) tests/cases/floorplan_final_fault.tcl
+	if RESULTS_DIR=$(BUILD)/floorplan_final_fault FLOORPLAN_ODB=$(BUILD)/floorplan_final_fault/6_final.odb \
+	  FLOW_CONFIG=$(CURDIR)/flow/config.mk ACCUMULATOR_PLACEMENT=$(ACCUMULATOR_PLACEMENT) \
+	  $(OPENROAD) scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a broken final database"; exit 1; \
+	else \
+	  echo "check_floorplan failed on the broken final database, as it must"; \
+	fi
 
 check-floorplan-fault: place
 	RESULTS_DIR=$(RESULTS) FAULT_DIR=$(BUILD)/floorplan_fault \
@@ -158,44 +184,45 @@ routed-image: final
 # The drop analysis is fed at the parent's grid crossings, which follow the
 # routed stripes, so the feed points are written from the final database
 # before the sign-off run reads them.
-power-sources: gds
-	SOURCES_ODB=$(RESULTS)/6_final.odb SOURCES_TOML=$(CURDIR)/signoff/power_sources.toml \
+power-sources: eco
+	SOURCES_ODB=$(FINAL)/6_final.odb SOURCES_TOML=$(CURDIR)/signoff/power_sources.toml \
 	  $(OPENROAD) scripts/power_sources.tcl
 
-check-clear-arcs: gds
-	CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SDC=$(RESULTS)/6_final.sdc \
+check-clear-arcs: eco
+	CHECK_ODB=$(FINAL)/6_final.odb CHECK_SDC=$(FINAL)/6_final.sdc \
 	  $(OPENROAD) scripts/check_clear_arcs.tcl 2>&1 | tee $(REPORTS)/check_clear_arcs.log; \
 	  exit $${PIPESTATUS[0]}
 
-scan-sim: gds
-	python3 scripts/scan_shift_sim.py --netlist $(RESULTS)/6_final.v --map $(RESULTS)/scan_chains.tsv \
+scan-sim: eco
+	python3 scripts/scan_shift_sim.py --netlist $(FINAL)/6_final.v --map $(RESULTS)/scan_chains.tsv \
 	  --work $(BUILD)/scan_sim 2>&1 | tee $(REPORTS)/scan_sim.log; exit $${PIPESTATUS[0]}
 
-hold-share: gds
-	HOLD_ODB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/hold_share.tcl 2>&1 | tee $(REPORTS)/hold_share.log; \
+hold-share: eco
+	HOLD_ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/hold_share.tcl 2>&1 | tee $(REPORTS)/hold_share.log; \
 	  exit $${PIPESTATUS[0]}
 
 four-state-sim:
 	python3 scripts/four_state_sim.py --work $(BUILD)/four_state_sim
 
-check-topmetal2: gds
-	python3 scripts/check_topmetal2.py $(RESULTS)/6_final.gds --top korhogo_acq 2>&1 | tee $(REPORTS)/check_topmetal2.log; \
+check-topmetal2: eco
+	python3 scripts/check_topmetal2.py $(FINAL)/6_final.gds --top korhogo_acq 2>&1 | tee $(REPORTS)/check_topmetal2.log; \
 	  exit $${PIPESTATUS[0]}
 
 # Skew, lead and tree transition from the sign-off extraction, one session a
 # corner, so this runs after the sign-off command.
 SIGNOFF_OUT ?= $(BUILD)/signoff_full
 clock-report:
-	CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SDC=$(CURDIR)/constraints/func.sdc CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	CLOCK_ODB=$(FINAL)/6_final.odb CLOCK_SDC=$(CURDIR)/constraints/func.sdc CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/clock_report.tcl 2>&1 | tee $(REPORTS)/clock_report.log; \
 	  exit $${PIPESTATUS[0]}
 
 # Every own check runs even when one before it fails, and the target fails
 # if any did.
-signoff: gds
+signoff: eco
 	status=0; \
 	$(MAKE) --no-print-directory check-gds || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory check-clear-arcs || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory hold-share || status=1; \

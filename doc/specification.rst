@@ -394,3 +394,12 @@ about 0.4 ns. The SRAM clock pins are therefore taken from a higher level of
 the clock tree so that they lead their interface registers by 0.3 to 0.5 ns
 at the slow corner, and the rest is repaired with delay cells in the reserve
 bands.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c86a799, whose FLL error sum is the last RTL
+change. Its synthesised and final netlists pass all 12 bench runs at
+sign-off, and line and branch coverage are 99.4% (the limit is 90%). CI runs
+the coverage check from this commit on. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit message.

@@ -42,12 +42,17 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# Buffering and sizing only. Pin swaps and buffer removal change the pins of
-# nets that keep their old wires, so they are left out.
+# Buffering for slew, load and hold, and sizing alone for setup. Pin swaps
+# and buffer removal change the pins of nets that keep their old wires, so
+# they are left out.
 remove_fillers
 global_route -start_incremental
+# scan_mode is constant in the functional constraints, so the resizer would
+# leave its net alone, although sign-off holds it to the slew limit too.
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
+set_case_analysis 0 [get_ports scan_mode]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -verbose

@@ -97,15 +97,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
-repair_timing_helper
 
-# The repair strings new chains (twelve buf_1 cells on a lane twiddle path in
-# route-3). They are removed, and setup is repaired once more on a second
-# route by sizing alone, followed by hold.
-remove_rebuffer_chains
-global_route -congestion_iterations 50 -allow_congestion
-estimate_parasitics -global_routing
-repair_timing -setup -skip_buffering -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+# Setup repair here leaves out the rebuffer move, which strung twelve buf_1
+# cells on a lane twiddle path in route-3 (-0.536 ns at global route).
+# Removing such chains after this repair crashes the global router, so they
+# are not made at all.
+repair_timing -setup -sequence unbuffer,sizeup,swap,clone,split -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

@@ -7,3 +7,5 @@ place-south-2,cf09a1c,detailed placement,-3.125,-301.253,-0.268,0,,966623,"rows 
 route-1,0f06386+worktree,GDS,-1.302,-17.865,-0.165,0,0,1021705,"first run to GDS; hold is the slow corner's (fast -0.027); RTL sha256 fe08c7db24eeb789 (the RTL of ae4790d); placed -0.061 after setup repair; scan unstitched; clk skew 0.59 ns; 2 flops resized to sdfrbpq_2 (route_1.rst)"
 route-2,6450d59,global route (stopped after repair),-1.701,-200.0,0.097,"0 at the first route, not 0 after repair (count not printed)",,,"scan stitched; RTL sha256 fe08c7db24eeb789 (as route-1); hold is the fast corner's after the tree; setup from the repair at global route; incremental route after repair stopped on congestion (GRT-0116), no detailed route; clk spread 0.717 after the tree; 1,027 hold buffers (1.61%) after the tree (route_2.rst)"
 signoff-route1,e2ecdf8 (configuration) on the route-1 database,sign-off,-1.915,-39.85,-0.128,0,0,1021705,"full signoff run: SIGNOFF OPEN, 21 checks pass (drc and lvs clean, ir 0.23%, 165.9 mW), open: gatesim, equiv, rtl, structure, constrained (no scan chains in route-1), slack, clocks, electrical, record (signoff_route1.rst)"
+route-3,c86a799,GDS,0.049,0.000,0.062,0,0,1052455,"first routed layout with scan chains; repair on a first full global route, then a full route (0 overflow); FLL error as a carry-save tree; WNS and hold from the flow's own extraction (slow setup, fast hold); global route -0.536 before extraction (route_3.rst)"
+signoff-route3,c86a799 (configuration of that commit) on the route-3 database,sign-off,-0.151,-0.151,-1.417,0,0,1052455,"full signoff run: 21 checks pass (gatesim, equiv, rtl, structure, constrained and clocks for the first time; drc and lvs clean; ir 0.176%; 137.2 mW); open: slack (one twiddle path with a rebuffer chain; shift hold from scan_in against the early aclk tree), electrical (29 slews at slow, most on scan_mode), record (route_3.rst)"

@@ -67,8 +67,15 @@ proc register_clocks {name} {
 }
 
 # Clear arcs into output ports
+# The scan outputs carry nothing in functional mode, and in shift mode the
+# tester holds the reset ports inactive, so they are left out.
+set functional_outputs [lmap port [all_outputs] {
+    if {[string match scan_out* [get_name $port]]} continue
+    set port
+  }]
+puts "output ports judged: [llength $functional_outputs] (scan outputs left out)"
 set failures 0
-foreach pair [clear_paths $live [all_outputs]] {
+foreach pair [clear_paths $live $functional_outputs] {
   lassign $pair start end
   puts "FAIL: $start reaches port $end through a clear arc"
   incr failures

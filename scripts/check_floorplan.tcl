@@ -78,7 +78,13 @@ set accumulator_placement [setting ACCUMULATOR_PLACEMENT]
 check {$accumulator_placement in {east south}} setting/accumulator "ACCUMULATOR_PLACEMENT $accumulator_placement"
 
 # DATABASE
-read_db [file join $::env(RESULTS_DIR) 3_place.odb]
+# The placed database by default, or the final one named by FLOORPLAN_ODB.
+set database [file join $::env(RESULTS_DIR) 3_place.odb]
+if {[info exists ::env(FLOORPLAN_ODB)]} {
+  set database $::env(FLOORPLAN_ODB)
+}
+puts "database $database"
+read_db $database
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set die [box_um [$block getDieArea]]
@@ -355,9 +361,15 @@ foreach inst $macros {
 
 # RESERVE BANDS
 # The rows one to two halos off each pin edge, under a 60% partial blockage.
+# Fill cells take the free rows of the final layout, so the bands are judged
+# on the placed database only.
 foreach inst $macros {
   set name [$inst getName]
   set edge [dict get $edges $name]
+  if {[info exists ::env(FLOORPLAN_ODB)]} {
+    result "NOT CHECKED" reserve/$edge "$name: placement target, judged on 3_place.odb"
+    continue
+  }
   set box [box_um [$inst getBBox]]
   set band [front $box $edge [expr {2 * $halo}]]
   lassign [front $box $edge $halo] nx1 ny1 nx2 ny2
@@ -441,8 +453,11 @@ foreach net [$block getNets] {
       }
     }
   } elseif {[$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $signal_limit} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+          && [[$decoder getLayer] getRoutingLevel] > $signal_limit} {
         incr high_signal
       }
     }

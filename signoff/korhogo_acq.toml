@@ -4,8 +4,8 @@ related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/flow/results/1_2_yosys.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+odb = "build/flow-eco/results/6_final.odb"
+gds = "build/flow-eco/results/6_final.gds"
 
 [[mode]]
 name = "func"

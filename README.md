@@ -10,49 +10,59 @@ mean. On a detection it stops the sweep, lets a frequency-locked loop pull the
 tone in, and hands the frequency word to the phase loop. It is one flat level,
 `korhogo_acq`, in IHP SG13G2 at 133 MHz, with seven SRAMs.
 
-![Placed korhogo_acq](doc/images/placement.png)
+![Routed korhogo_acq](doc/images/routed.png)
 
-The picture is the placed design of run `place-south-2` (SRAM strips in
-green, the empty rectangle is the keep-out of the die's process and
-temperature monitor). It is made by `scripts/readme_image.tcl`.
+The picture is the routed design of run `route-3` (SRAM strips with their
+Metal5 straps, the empty rectangle is the keep-out of the die's process and
+temperature monitor, which carries only Metal4 and Metal5 wires). It is made
+by `flow/routed_image.tcl` (`make routed-image`).
 
-**Status: not signed off.** The design has been routed and streamed once
-(run `route-1`) and judged by the full `signoff` run, which gave SIGNOFF OPEN:
-21 checks pass and the rest stand in `signoff/pending`
-(`runs/signoff_route1.rst`). A second pass (run `route-2`), with the scan
-chains stitched and repair after global route, stopped in global routing:
-the reroute after timing repair ended with congestion. The committed flow is
-that of route-2, so `make` does not reproduce route-1 as it stands. The
-flight revision (the hold and slew ECO) has not been started.
+**Status: not signed off.** The latest full `signoff` run judged run
+`route-3` (commit c86a799, the first routed layout with scan chains):
+21 checks pass, including gate simulation, both equivalence checks, DRC and
+LVS, and slack, electrical and record stand in `signoff/pending`
+(`runs/route_3.rst`). The committed flow adds the clock balance, a repair at
+global route without the rebuffer move, and an ECO stage on the routed
+database, and has not yet been judged in full.
+
+**RTL freeze** is declared at commit c86a799 (the last RTL change, the FLL
+error sum). CI runs the coverage check from then on, and a later RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The full sign-off figures come from `signoff run signoff/korhogo_acq.toml` on
-the routed database of run `route-1` (RTL of commit ae4790d, before the scan
-chains were stitched), with the configuration of commit e2ecdf8. Bench figures come from the bench check on the current
-RTL. Runs are recorded in `runs/runs.csv` and `runs/*.rst`.
+The full sign-off figures come from `signoff run signoff/korhogo_acq.toml -j 4`
+on the routed database of run `route-3` (RTL and flow of commit c86a799).
+Runs are recorded in `runs/runs.csv` and `runs/*.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, slow corner, func | at least 0 | -1.915 ns | route-1 sign-off |
-| Hold slack, func (slow, typical, fast) | at least 0 | -0.128, -0.015, -0.040 ns | route-1 sign-off |
-| Setup slack at placement, after repair | -0.376 ns or better | -0.061 ns | route-1 flow report |
-| Core-net transition | 1.0 ns | 327 pins over, worst 3.5 ns | route-1 sign-off |
-| Clock-pin slew, typical corner | 150 ps | 225 ps | route-1 sign-off |
-| Static IR drop per rail | 3% | 0.23% (2.7 mV) | route-1 sign-off |
-| Power (workload run) | none | 165.9 mW | route-1 sign-off |
-| Cells, logic cells | 64,000 | 62,380, 59,708 | route-1 sign-off |
-| Utilization at floorplan | 53% | 52.88% | place-south-2 |
-| Macro area | at least 667,000 um2 | 667,694 um2 | route-1 sign-off |
-| Keep-out | 8% of the die at 60% width, mid-height | 8.12%, centre at 60.01% and 50.00% | place-south-2 |
-| Global route overflow, router DRC | 0 | 0, 0 | route-1 |
-| DRC (KLayout deck, main and extra rules), LVS | clean | clean, clean | route-1 sign-off |
-| Hold buffers | under 8% of cell area | 2.25% | route-1, own script |
-| record_cycles | at most 512 | 512 | bench check |
-| fll_latency_cycles | at most 8 | 7 | bench check |
-| Line and branch coverage | 90% | 99.4%, 99.4% | route-1 sign-off |
-| Mutants caught (all, control) | 85%, 70% | 93.3%, 95.0% | bench check, current RTL |
-| clk skew, clk/aclk offset, SRAM lead (slow) | 200 ps, 100 ps, 0.3 to 0.5 ns | 402 ps, 2.07 ns, 0.276 to 0.401 ns | route-1, own script |
+| Setup slack, func (slow, typical, fast) | at least 0 | -0.151, +1.586, +2.201 ns | route-3 sign-off |
+| Hold slack, func (slow, typical, fast) | at least 0 | +0.199, +0.162, +0.069 ns | route-3 sign-off |
+| Hold slack, shift (slow, typical, fast) | at least 0 | -1.417, -0.943, -0.696 ns | route-3 sign-off |
+| Setup slack at placement, after repair | -0.376 ns or better | -0.077 ns | route-3 flow report |
+| Core-net transition | 1.0 ns | 29 pins over at slow, worst 1.408 ns | route-3 sign-off |
+| Clock-pin slew, typical corner | 150 ps | 93 ps | route-3 sign-off |
+| Static IR drop per rail | 3% | 0.176% (2.1 mV) | route-3 sign-off |
+| Power (workload run) | none | 137.2 mW | route-3 sign-off |
+| Cells, logic cells | 64,000 | 62,391, 59,732 | route-3 sign-off |
+| Utilization at floorplan, final | 53% | 52.86%, 62.47% | route-3, floorplan check |
+| Macro area | at least 667,000 um2 | 667,694 um2 | route-3 sign-off |
+| Keep-out | 8% of the die at 60% width, mid-height | 8.16%, centre at 60.00% and 50.00% | route-3, floorplan check |
+| Global route overflow, router DRC | 0 | 0, 0 | route-3 |
+| DRC (KLayout deck, main and extra rules), LVS | clean | clean, clean | route-3 sign-off |
+| Hold buffers | under 8% of cell area | 2.24% | route-3, own script |
+| Scan chains flushed | 8 | 8, 0 mismatches | route-3, own script |
+| record_cycles | at most 512 | 512 | route-3 sign-off |
+| fll_latency_cycles | at most 8 | 7 | route-3 sign-off |
+| Line and branch coverage | 90% | 99.4%, 99.4% | route-3 sign-off |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 95.0% | route-3 sign-off |
+| clk skew, clk/aclk offset, SRAM lead (slow) | 200 ps, 100 ps, 0.3 to 0.5 ns | 0.746 ns spread, 1.96 ns, 0.361 to 0.395 ns | route-3 tree step report |
+
+Mutant survivors: the lane clock gate's test enable stuck at 1 (only power
+changes), and `u_seq.event_first` and `u_peak.stage2_last` without reset
+(each is loaded from D in every cycle, and D is constant while the reset is
+held with the clocks running, so the ports cannot tell).
 
 ## What is closed and what is open
 
@@ -61,24 +71,19 @@ Closed:
 - Specification, interface description, integration notes, floorplan and
   clocking notes, and the design review table.
 - Full RTL at two lanes with its reference model and self-checking testbench
-  (12 runs), coverage and mutants passing.
+  (12 runs), coverage and mutants passing. RTL freeze at c86a799.
 - Constraints for the functional and shift modes, synthesis, floorplan, power
-  grid, placement, clock trees, routing and GDS, with the CI floorplan check
-  and `signoff run --early` passing on the placed database.
-- DRC and LVS clean on route-1. Static drop and power within limits.
+  grid, placement, scan stitching, clock trees, routing and GDS.
+- On route-3: DRC, LVS, antenna, routing, grid, static drop, power, gate
+  simulation, equivalence, structure, constraints, clocks, crossings.
 
 Open (each stands in `signoff/pending`):
 
-- Routing with the current flow: route-2 overflows in the incremental global
-  route after repair.
-- Setup, hold, slew and load limits after routing. Route-1 ran without repair
-  after global route. The FLL error sum (stage 3) missed by 1.70 ns at global
-  route in route-2, with the register placed far from its logic.
-- The clock trees: skew, the clk/aclk offset and two SRAM clock leads.
-- Scan chains in the routed design. The stitching script and the shift
-  simulation pass on a placed copy, and route-1 predates them, so gate
-  simulation, equivalence and structure fail on route-1's floating scan pins.
-- The recorded sign-off figures and the flight revision.
+- Setup on one lane twiddle path and shift hold from the scan inputs
+  (route-3). The committed flow addresses both and has not been run in full.
+- 29 slews at slow, mostly on `scan_mode` (route-3).
+- The recorded sign-off figures (`runs/signoff.csv`), the clk skew target
+  of 200 ps, and the flight revision.
 
 ## Building and testing
 
@@ -89,8 +94,9 @@ read_slang, Verilator, Icarus Verilog and KLayout, with the IHP SG13G2 PDK in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench and mutants, the flow through placement with its guards, the floorplan and scan check, the early sign-off and the four-state reset simulation; it ends with a count of passed and failed steps |
-| `make` | the flow from synthesis to GDS in `build/flow` |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through placement with its guards, the floorplan and scan check, the early sign-off and the four-state reset simulation; it ends with a count of passed and failed steps |
+| `make` | the flow from synthesis to GDS in `build/flow`, then the ECO stage in `build/flow-eco` |
+| `make signoff` | the flow, the ECO, the own checks on the final layout and the full `signoff` run |
 | `make synth`, `make place`, `make route`, `make gds` | single stages |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
