@@ -91,8 +91,11 @@ ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   LOG_DIR=$(ECO_WORK)/logs \
   OBJECTS_DIR=$(ECO_WORK)/objects
 ECO_SDC = $(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/shift.sdc
+# Sign-off reads the slow corner with 1.12 times the nominal capacitance of
+# the flow's extraction, which cost 0.20 ns on route-3's worst path, so the
+# setup margin covers that.
 ECO_HOLD_MARGIN = 0.05
-ECO_SETUP_MARGIN = 0.05
+ECO_SETUP_MARGIN = 0.2
 
 # The ECO runs again when the routed layout of the main flow or one of its
 # own inputs is newer than its GDS.
@@ -211,6 +214,8 @@ check-topmetal2: eco
 # Skew, lead and tree transition from the sign-off extraction, one session a
 # corner, so this runs after the sign-off command.
 SIGNOFF_OUT ?= $(BUILD)/signoff_full
+# For example --record, to write the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 clock-report:
 	CLOCK_ODB=$(FINAL)/6_final.odb CLOCK_SDC=$(CURDIR)/constraints/func.sdc CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/clock_report.tcl 2>&1 | tee $(REPORTS)/clock_report.log; \
@@ -229,7 +234,7 @@ signoff: eco
 	$(MAKE) --no-print-directory four-state-sim || status=1; \
 	$(MAKE) --no-print-directory check-topmetal2 || status=1; \
 	$(MAKE) --no-print-directory power-sources || status=1; \
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) -j 8 --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	exit $$status
 
