@@ -194,6 +194,13 @@ with our own steps before and after it.
   flight revision's limit, because the ECO cannot change the tree. The
   limit is a flow constraint (``CLOCK_MAX_TRANSITION``) and not part of
   the sign-off constraints.
+- The ``aclk`` tree (246 registers) is about 2 ns shorter than the ``clk``
+  tree. After the tree is built, delay gates are added one at a time at the
+  ``aclk`` root, measuring after each, until the mean arrivals at the
+  registers that exchange data between the clocks lie within 100 ps at the
+  slow corner. The ``clk`` leaves east of the keep-out, more than 600 um
+  from their driver, get a branch of two buffers from the upper tree net
+  whose arrival lies closest to the mean (``flow/clock_balance.tcl``).
 - Targets: 200 ps of skew among the registers of one clock, 100 ps between
   the mean arrivals of ``clk`` and ``aclk`` at registers that exchange
   data, and at most 150 ps of clock-pin slew at the typical corner.
@@ -236,10 +243,35 @@ scales its wire estimates the same way.
   127 of them, up to about 20 in a row on twiddle paths, worth about 2 ns on
   the worst path. The list given to remove_buffers is never empty, since an
   empty one strips every buffer, the clock tree included.
-- After global routing, slew, capacitance and fanout are repaired with
-  margins of 20%, then setup and hold again with the margins above, on
-  global-route parasitics. Hold is repaired with delay cells, which are
-  legalised into the reserve bands like any other cell.
+- Before the flow's own global route, a first full global route gives the
+  parasitics on which slew, capacitance and fanout are repaired with
+  margins of 20%, then setup and hold with the margins above. The flow's
+  global route then routes the repaired netlist from the start. The stock
+  order (repair after the route, then an incremental reroute of the changed
+  nets) overflowed at the east mouth of the capture channel in run
+  ``route-2``, where a full route of the same netlist had none.
+- The setup repair at global route leaves out the rebuffer move. In run
+  ``route-3`` it strung twelve buf_1 cells on a lane twiddle path, and
+  removing them afterwards crashed the global router.
+- Hold is repaired with delay cells, which are legalised into the reserve
+  bands like any other cell.
+
+ECO
+---
+
+``make eco`` repairs the routed layout in a work area of its own
+(``build/flow-eco``), and sign-off and the own checks read that layout. It
+reads the flow's extraction for every corner and the functional
+constraints, buffers for slew and load (with ``scan_mode`` left free, since
+the functional constraints hold it constant and the flow never buffers it),
+repairs setup by sizing, pin swaps, cloning and load splitting with a
+margin of 0.2 ns (sign-off reads the slow corner with 1.12 times the
+nominal capacitance) and buffers for hold with a margin of 0.05 ns. It then
+reads the shift constraints over the functional ones and repairs hold
+again. The rebuffer move and buffer removal are left out. Unchanged cells
+are locked while the new ones are legalised, the wires of every net whose
+pins or cells changed are removed, and those nets are routed again globally
+and in detail before fill.
 
 Flow guards
 -----------

@@ -14,7 +14,10 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_INPUT)/6_final.spef
 }
 set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
+# New nets have no parasitics until they are routed, so the resizer sees no
+# wire on them. On route-3 it drove 0.2 pF of routed fanout from a buf_1
+# (0.96 ns), so the two smallest buffers are not used here.
+set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1 sg13g2_buf_2]
 source $::env(FLOW_DIR)/stage_report.tcl
 report_stage_timing eco_before
 
@@ -42,9 +45,10 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# Buffering for slew, load and hold, and sizing alone for setup. Pin swaps
-# and buffer removal change the pins of nets that keep their old wires, so
-# they are left out.
+# Setup repair leaves out the rebuffer move, which strings buf_1 chains on
+# side paths, and buffer removal, which crashed the global router once it
+# held routes. Every net whose pins change loses its wire below, so pin
+# swaps and clones are routed again like new cells.
 remove_fillers
 global_route -start_incremental
 # scan_mode is constant in the functional constraints, so the resizer would
@@ -52,10 +56,8 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_mode]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup -skip_pin_swap -skip_gate_cloning \
-  -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning \
-  -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap,clone,split -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Each further mode is read over the first and repaired for hold only. Its
 # clocks, case analysis and port delays replace those of the first mode.
@@ -63,8 +65,7 @@ foreach sdc [lrange $sdc_files 1 end] {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
   report_worst_slack -min
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning \
-    -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
 
 # LEGALISATION
