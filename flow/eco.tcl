@@ -54,6 +54,10 @@ global_route -start_incremental
 # scan_mode is constant in the functional constraints, so the resizer would
 # leave its net alone, although sign-off holds it to the slew limit too.
 unset_case_analysis [get_ports scan_mode]
+# The resizer counts antenna diodes as fanout and sign-off does not. On
+# route-3 it split two nets that sign-off passed, so fanout is not repaired
+# here.
+set_max_fanout 1000 [current_design]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap,clone,split -verbose
