@@ -150,4 +150,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(ECO_INPUT)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The flow's own constraints, which the final report and the clear-arc check read
+foreach name {6_1_fill.sdc 6_final.sdc} {
+  file copy -force $::env(ECO_INPUT)/6_1_fill.sdc $::env(RESULTS_DIR)/$name
+}
