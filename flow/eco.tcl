@@ -16,8 +16,10 @@ foreach corner $::env(CORNERS) {
 set_propagated_clock [all_clocks]
 # New nets have no parasitics until they are routed, so the resizer sees no
 # wire on them. On route-3 it drove 0.2 pF of routed fanout from a buf_1
-# (0.96 ns), so the two smallest buffers are not used here.
-set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1 sg13g2_buf_2]
+# (0.96 ns), so the two smallest buffers are not used here. Without them it
+# took delay gates as buffers on route-4 and cost the reset tree 1.3 ns, so
+# delay gates wait for the hold repair.
+set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1]
 source $::env(FLOW_DIR)/stage_report.tcl
 report_stage_timing eco_before
 
@@ -61,6 +63,7 @@ set_max_fanout 1000 [current_design]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap,clone,split -verbose
+unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Each further mode is read over the first and repaired for hold only. Its

@@ -57,7 +57,7 @@ Runs are recorded in `runs/runs.csv` and `runs/*.rst`.
 | fll_latency_cycles | at most 8 | 7 | route-3 sign-off |
 | Line and branch coverage | 90% | 99.4%, 99.4% | route-3 sign-off |
 | Mutants caught (all, control) | 85%, 70% | 93.3%, 95.0% | route-3 sign-off |
-| clk skew, clk/aclk offset, SRAM lead (slow) | 200 ps, 100 ps, 0.3 to 0.5 ns | 0.746 ns spread, 1.96 ns, 0.361 to 0.395 ns | route-3 tree step report |
+| clk skew, clk/aclk offset, SRAM lead (slow) | 200 ps, 100 ps, 0.3 to 0.5 ns | 0.746 ns spread, 1.96 ns, 0.361 to 0.386 ns | route-3 tree step report |
 
 Mutant survivors: the lane clock gate's test enable stuck at 1 (only power
 changes), and `u_seq.event_first` and `u_peak.stage2_last` without reset
