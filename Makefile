@@ -97,9 +97,10 @@ ECO_SDC = $(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/shift.sdc
 ECO_HOLD_MARGIN = 0.05
 ECO_SETUP_MARGIN = 0.2
 
-# The ECO runs again when the routed layout of the main flow or one of its
-# own inputs is newer than its GDS.
-ECO_INPUTS = $(RESULTS)/6_final.gds $(CURDIR)/flow/eco.tcl $(ECO_SDC)
+# The ECO runs again when the routed database of the main flow or one of its
+# own inputs is newer than its GDS. The main GDS is left out, because the
+# stock flow merges it again on every call.
+ECO_INPUTS = $(RESULTS)/6_final.odb $(CURDIR)/flow/eco.tcl $(ECO_SDC)
 eco: gds
 	@if [ -f $(ECO_RESULTS)/6_final.gds ] && [ -z "$$(find $(ECO_INPUTS) -newer $(ECO_RESULTS)/6_final.gds)" ]; then \
 	  echo "ECO: $(ECO_RESULTS)/6_final.gds is up to date"; \
