@@ -77,13 +77,11 @@ Findings
      - The reserve band is the rows 20 to 40 um off each pin edge, held
        below 60%. SRAM clock pins lead their interface registers by 0.3 to
        0.5 ns.
-     - CI floorplan check (reserve-band density 28% to 39%). On the routed
-       design of run ``route-1`` the own clock report measured SRAM leads of
-       0.276 to 0.401 ns at the slow corner, one strip under 0.3 ns, and the
-       own hold-share script 2.25% of cell area. Run ``route-2`` put all
-       seven leads at 0.337 to 0.407 ns after the tree but did not finish
-       routing. The lead on a routed design and the flight ECO record are
-       open.
+     - CI floorplan check (reserve-band density 28% to 43%). On the final
+       layout of run ``release-1`` the own clock report measured SRAM leads
+       of 0.333 to 0.442 ns at the slow corner, the own hold-share script
+       1.29% of cell area, and sign-off found no hold miss in either mode at
+       any corner. The flight ECO record is open.
    * - R6
      - A 7.5 ns input delay on rst_n leaves about -0.43 ns for recovery.
      - medium
@@ -98,8 +96,8 @@ Findings
      - medium
      - The base tree is built to 0.75 ns at the slow corner.
      - The flow builds the tree to 0.75 ns at the slow corner. The own
-       clock report on the routed design of run ``route-1`` found a worst
-       clock-tree transition of 0.400 ns at the slow corner.
+       clock report on the final layout of run ``release-1`` found a worst
+       clock-tree transition of 0.289 ns at the slow corner.
    * - R8
      - With power >> 6 the 2^32 - 1 saturation could never act.
      - low
@@ -130,10 +128,11 @@ Findings
      - low
      - The integration notes require aligned edges at the pins and state
        the offset that the block tolerates.
-     - Integration notes and the inter-domain hold slack at sign-off. Open:
-       on run ``route-1`` the mean clk arrival at registers that exchange
-       data with aclk lay 2.07 ns after aclk's at the slow corner (own clock
-       report, target 100 ps), so the trees are not balanced yet.
+     - Integration notes and the inter-domain hold slack at sign-off. The
+       flow delays the aclk root after the tree is built. On the final
+       layout of run ``release-1`` the mean arrivals at registers that
+       exchange data differ by 30 ps at the slow corner (own clock report,
+       target 100 ps), against 2.07 ns on run ``route-1``.
    * - R13
      - Two strips and a 40 um gap leave about 360 um in the north-west
        corner, and 4,500 scan flops alone take 0.29 mm2.

@@ -12,18 +12,21 @@ tone in, and hands the frequency word to the phase loop. It is one flat level,
 
 ![Routed korhogo_acq](doc/images/routed.png)
 
-The picture is the routed design of run `route-3` (SRAM strips with their
-Metal5 straps, the empty rectangle is the keep-out of the die's process and
-temperature monitor, which carries only Metal4 and Metal5 wires). It is made
-by `flow/routed_image.tcl` (`make routed-image`).
+The picture is the routed design of run `release-1` after its ECO (SRAM
+strips with their Metal5 straps, the empty rectangle is the keep-out of the
+die's process and temperature monitor, which carries only Metal4 and Metal5
+wires). It is made by `flow/routed_image.tcl` (`make routed-image`).
 
-**Status: not signed off.** The latest full `signoff` run judged run
-`route-3` (commit c86a799, the first routed layout with scan chains):
-21 checks pass, including gate simulation, both equivalence checks, DRC and
-LVS, and slack, electrical and record stand in `signoff/pending`
-(`runs/route_3.rst`). The committed flow adds the clock balance, a repair at
-global route without the rebuffer move, and an ECO stage on the routed
-database, and has not yet been judged in full.
+**Status: not signed off (SIGNOFF OPEN).** Run `release-1` is `make signoff
+SIGNOFF_ARGS=--record` on a clean checkout of commit b0ef3d3 with an empty
+build folder: the flow from synthesis to GDS, the ECO stage, the own checks
+and the full `signoff` run, whose figures are recorded in
+`runs/signoff.csv`. 27 checks passed, and slack and electrical stand in
+`signoff/pending` with their figures. The record check failed in that run
+only because its pending row was still there; with the row removed it
+passes on the same results (`--only record,slack,electrical`, SIGNOFF
+PARTIAL with slack and electrical open). `make signoff` therefore ends with
+exit status 2. The run is described in `runs/release_1.rst`.
 
 **RTL freeze** is declared at commit c86a799 (the last RTL change, the FLL
 error sum). CI runs the coverage check from then on, and a later RTL change
@@ -31,33 +34,43 @@ needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The full sign-off figures come from `signoff run signoff/korhogo_acq.toml -j 4`
-on the routed database of run `route-3` (RTL and flow of commit c86a799).
-Runs are recorded in `runs/runs.csv` and `runs/*.rst`.
+Sign-off figures come from `signoff run signoff/korhogo_acq.toml -j 8
+--record` in run `release-1` (commit b0ef3d3), and the own checks' figures
+from the same run. Runs are recorded in `runs/runs.csv` and `runs/*.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, func (slow, typical, fast) | at least 0 | -0.151, +1.586, +2.201 ns | route-3 sign-off |
-| Hold slack, func (slow, typical, fast) | at least 0 | +0.199, +0.162, +0.069 ns | route-3 sign-off |
-| Hold slack, shift (slow, typical, fast) | at least 0 | -1.417, -0.943, -0.696 ns | route-3 sign-off |
-| Setup slack at placement, after repair | -0.376 ns or better | -0.077 ns | route-3 flow report |
-| Core-net transition | 1.0 ns | 29 pins over at slow, worst 1.408 ns | route-3 sign-off |
-| Clock-pin slew, typical corner | 150 ps | 93 ps | route-3 sign-off |
-| Static IR drop per rail | 3% | 0.176% (2.1 mV) | route-3 sign-off |
-| Power (workload run) | none | 137.2 mW | route-3 sign-off |
-| Cells, logic cells | 64,000 | 62,391, 59,732 | route-3 sign-off |
-| Utilization at floorplan, final | 53% | 52.86%, 62.47% | route-3, floorplan check |
-| Macro area | at least 667,000 um2 | 667,694 um2 | route-3 sign-off |
-| Keep-out | 8% of the die at 60% width, mid-height | 8.16%, centre at 60.00% and 50.00% | route-3, floorplan check |
-| Global route overflow, router DRC | 0 | 0, 0 | route-3 |
-| DRC (KLayout deck, main and extra rules), LVS | clean | clean, clean | route-3 sign-off |
-| Hold buffers | under 8% of cell area | 2.24% | route-3, own script |
-| Scan chains flushed | 8 | 8, 0 mismatches | route-3, own script |
-| record_cycles | at most 512 | 512 | route-3 sign-off |
-| fll_latency_cycles | at most 8 | 7 | route-3 sign-off |
-| Line and branch coverage | 90% | 99.4%, 99.4% | route-3 sign-off |
-| Mutants caught (all, control) | 85%, 70% | 93.3%, 95.0% | route-3 sign-off |
-| clk skew, clk/aclk offset, SRAM lead (slow) | 200 ps, 100 ps, 0.3 to 0.5 ns | 0.746 ns spread, 1.96 ns, 0.361 to 0.386 ns | route-3 tree step report |
+| Setup slack, func (slow, typical, fast) | at least 0 | -0.109 (7 endpoints, -0.389 in all), +2.025, +2.570 ns | release-1 sign-off |
+| Hold slack, func (slow, typical, fast) | at least 0 | +0.201, +0.145, +0.078 ns | release-1 sign-off |
+| Setup slack, shift (slow, typical, fast) | at least 0 | +17.43, +18.31, +18.81 ns | release-1 sign-off |
+| Hold slack, shift (slow, typical, fast) | at least 0 | +0.137, +0.081, +0.030 ns | release-1 sign-off |
+| Setup slack at placement, after repair | -0.376 ns or better | -0.077 ns | release-1 flow report |
+| Core-net transition | 1.0 ns | 9 pins over at slow, worst 1.135 ns; typical and fast pass | release-1 sign-off |
+| Clock-pin slew, typical corner | 150 ps | 91 ps | release-1 sign-off |
+| Static IR drop per rail | 3% | 0.175% (2.1 mV) | release-1 sign-off |
+| Power (workload run) | none | 137.5 mW | release-1 sign-off |
+| Cells, logic cells | 64,000 | 62,391, 59,732 | release-1 sign-off |
+| Utilization at floorplan, final | 53% | 52.86%, 62.03% | release-1, floorplan check |
+| Macro area | at least 667,000 um2 | 667,694 um2 | release-1 sign-off |
+| Keep-out | 8% of the die at 60% width, mid-height | 8.16%, centre at 60.00% and 50.00% | release-1, floorplan check |
+| Global route overflow, router DRC | 0 | 0, 0 | release-1 |
+| DRC (KLayout deck, 862 rules), LVS | clean | clean, clean (150,116 instances) | release-1 sign-off |
+| Antenna, routing, supply grid | clean | clean | release-1 sign-off |
+| Hold buffers | under 8% of cell area | 1.29% | release-1, own script |
+| Scan chains flushed | 8 | 8, 0 mismatches | release-1, own script |
+| record_cycles | at most 512 | 512 | release-1 sign-off |
+| fll_latency_cycles | at most 8 | 7 | release-1 sign-off |
+| Line and branch coverage | 90% | 99.4%, 99.4% | release-1 sign-off |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 95.0% | release-1 sign-off |
+| clk skew at slow (typical, fast) | 200 ps | 369 ps (267, 212) | release-1, own clock report |
+| clk/aclk offset at slow | 100 ps | -30 ps | release-1, own clock report |
+| SRAM clock lead at slow | 0.3 to 0.5 ns | 0.333 to 0.442 ns | release-1, own clock report |
+
+Stage times in `release-1` at 8 threads: synthesis 55 s, floorplan 11 s,
+placement 4 min 26 s, clock tree 9 min 41 s, global route 14 min 5 s,
+detailed route 27 min 35 s (with a second 8-thread run beside it), final
+report 3 min 11 s, ECO 11 min 17 s and its final report 3 min 6 s, GDS 6 s
+each, sign-off about 21 minutes at -j 8.
 
 Mutant survivors: the lane clock gate's test enable stuck at 1 (only power
 changes), and `u_seq.event_first` and `u_peak.stage2_last` without reset
@@ -73,17 +86,31 @@ Closed:
 - Full RTL at two lanes with its reference model and self-checking testbench
   (12 runs), coverage and mutants passing. RTL freeze at c86a799.
 - Constraints for the functional and shift modes, synthesis, floorplan, power
-  grid, placement, scan stitching, clock trees, routing and GDS.
-- On route-3: DRC, LVS, antenna, routing, grid, static drop, power, gate
-  simulation, equivalence, structure, constraints, clocks, crossings.
+  grid, placement, scan stitching, clock trees with the clk/aclk balance,
+  routing, the ECO stage and GDS, rebuilt by `make` from a clean checkout.
+- In `release-1`: gate simulation, both equivalence checks, structure,
+  crossings, constraints, exceptions, clocks, hold in both modes and every
+  corner, DRC, LVS, antenna, routing, grid, static drop, power, the
+  record; and the own checks (GDS vias, floorplan on the placed and the
+  final layout, clear arcs, scan shift through all eight chains, hold
+  share, four-state reset simulation, TopMetal2).
 
-Open (each stands in `signoff/pending`):
+Open:
 
-- Setup on one lane twiddle path and shift hold from the scan inputs
-  (route-3). The committed flow addresses both and has not been run in full.
-- 29 slews at slow, mostly on `scan_mode` (route-3).
-- The recorded sign-off figures (`runs/signoff.csv`), the clk skew target
-  of 200 ps, and the flight revision.
+- Setup at the slow corner, -0.109 ns on seven synchronous reset paths
+  (`signoff/pending`). The registered core reset reaches its loads through a
+  chain of buf_1 fanout buffers that placement repair built, and the ECO
+  judged setup on the nominal extraction, where these paths met its margin.
+  Best figures so far: -1.915 ns (route-1), -0.151 ns (route-3), -0.109 ns
+  (release-1).
+- Nine slews at the slow corner, worst 1.135 ns (`signoff/pending`), for the
+  same reason: the ECO's 20% slew margin on the nominal extraction is less
+  than sign-off's 1.12 times the capacitance at slow.
+- clk skew 369 ps against 200 ps at slow (own clock report). The tree
+  builder balances the gated lane branches against the free register
+  branch only coarsely, and the far leaves east of the keep-out came in
+  late until the flow gave them branches of their own.
+- The flight revision (the hold and slew ECO with its own limits).
 
 ## Building and testing
 
@@ -94,11 +121,12 @@ read_slang, Verilator, Icarus Verilog and KLayout, with the IHP SG13G2 PDK in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through placement with its guards, the floorplan and scan check, the early sign-off and the four-state reset simulation; it ends with a count of passed and failed steps |
+| `make ci` | the test command (`.ci/run` installs what is missing and calls it): sign-off of lock, design, bench, coverage and mutants, the flow through placement with its guards, the floorplan and scan check, the early sign-off and the four-state reset simulation; it ends with a count of passed and failed steps |
 | `make` | the flow from synthesis to GDS in `build/flow`, then the ECO stage in `build/flow-eco` |
 | `make signoff` | the flow, the ECO, the own checks on the final layout and the full `signoff` run |
-| `make synth`, `make place`, `make route`, `make gds` | single stages |
-| `make check-floorplan` | floorplan and scan targets on the placed database |
+| `make synth`, `make place`, `make route`, `make gds`, `make eco` | single stages (the ECO repairs slew, load, setup and hold on the routed database) |
+| `make check-floorplan`, `make check-floorplan-final` | floorplan and scan targets on the placed database, and on the final layout |
+| `make signoff SIGNOFF_ARGS=--record` | as `make signoff`, and writes the run's figures to `runs/signoff.csv` |
 | `make early` | `signoff run --early` on the placed database |
 
 Own checks, each with a target that shows it failing on a deliberately broken
