@@ -108,7 +108,7 @@ ECO_CAP_MARGIN = 20
 # stock flow merges it again on every call. 'make eco-stage' runs the ECO on
 # the main flow's results as they stand, without asking ORFS about their dates.
 ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(CURDIR)/flow/eco.tcl \
-  $(CURDIR)/flow/corner_parasitics.tcl $(ECO_SDC)
+  $(CURDIR)/flow/eco_route.tcl $(CURDIR)/flow/corner_parasitics.tcl $(ECO_SDC)
 # 'make eco-layout' builds the layout without judging it, for the own checks,
 # which run whatever the ECO check says.
 .PHONY: eco-stage eco-build eco-layout eco-check eco-check-fault
@@ -131,7 +131,7 @@ eco-build:
 	else \
 	  set -e; rm -rf $(ECO_WORK); \
 	  ECO_INPUT=$(RESULTS) ECO_SDC="$(ECO_SDC)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SLEW_LIMIT=$(ECO_CHECK_SLEW_LIMIT) \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco; \
 	  test -f $(ECO_RESULTS)/6_1_fill.odb; \
 	  $(ORFS_ECO) do-6_report do-gds; \

@@ -34,7 +34,7 @@ FLIGHT_CAP_MARGIN = 20
 
 # The stage runs again when the base layout or one of its own inputs is newer
 # than its GDS. The flight constraints source the base ones.
-FLIGHT_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(CURDIR)/flow/eco_flight.tcl \
+FLIGHT_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(CURDIR)/flow/eco_flight.tcl $(CURDIR)/flow/eco_route.tcl \
   $(CURDIR)/flow/corner_parasitics.tcl $(CURDIR)/flow/eco_check.tcl $(CURDIR)/flight.mk $(FLIGHT_SDC) \
   $(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/shift.sdc
 

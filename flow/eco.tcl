@@ -34,27 +34,9 @@ source $::env(FLOW_DIR)/stage_report.tcl
 report_stage_timing eco_before
 
 # STATE BEFORE THE REPAIR
+source $::env(FLOW_DIR)/eco_route.tcl
 set block [ord::get_db_block]
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-set connections [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set connections [$net getName] [net_pins $net]
-  }
-}
+eco_snapshot
 
 # REPAIR
 # Setup repair leaves out the rebuffer move, which strings buf_1 chains on
@@ -75,24 +57,25 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MA
 # repair_design places repeaters by Steiner estimates of the wires, which
 # fall short of the extraction on detoured nets, and it can resize no flop.
 # A net that it left as it was still carries its extraction, so a slew over
-# the limit there is real, and the net gets a buf_8 beside its driver.
-sta::redirect_string_begin
-report_check_types -max_slew -violators -digits 3
-set text [sta::redirect_string_end]
-set over [dict create]
-foreach line [split $text "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> name]} {
-    continue
+# the limit there is real, and the net gets a buf_8 beside its driver. SRAM
+# inputs, whose own limit lies below the design's, are held to the repair's
+# margin under it.
+set names [slew_violators $::env(ECO_SLEW_LIMIT)]
+foreach name [macro_slew_pins [expr {1 - $::env(ECO_SLEW_MARGIN) / 100.0}] $::env(ECO_SLEW_LIMIT)] {
+  if {[lsearch -exact $names $name] < 0} {
+    lappend names $name
   }
+}
+set over [dict create]
+foreach name $names {
   set pin [get_pins -quiet $name]
   if {$pin ne ""} {
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   } else {
     set net [[$block findBTerm $name] getNet]
   }
-  set net_name [$net getName]
-  if {[dict exists $connections $net_name] && [dict get $connections $net_name] eq [net_pins $net]} {
-    dict set over $net_name $net
+  if {[eco_net_unchanged $net]} {
+    dict set over [$net getName] $net
   }
 }
 set inserted 0
@@ -130,85 +113,6 @@ foreach sdc [lrange $sdc_files 1 end] {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
 
-# LEGALISATION
-# Unchanged cells are locked, so that only new and resized cells move.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] ne [$inst getLocation] && [lsearch -exact $changed $inst] < 0} {
-    lappend changed $inst
-  }
-}
-check_placement -verbose
-
-# STALE WIRES
-# A net loses its wire when its pins changed or one of its cells moved or
-# changed size. The incremental global route then gives it new guides.
-set stale [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set stale [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
-    dict set stale $name $net
-  }
-}
-set destroyed 0
-dict for {name net} $stale {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-utl::report "ECO: [llength $changed] cells new, resized or moved, [dict size $stale] nets touched, $destroyed wires removed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# DETAILED ROUTE AND ANTENNAS
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  error "ECO: the design has unrouted nets"
-}
-
-# FILL AND WRITE
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-# The flow's own constraints, which the final report and the clear-arc check read
-foreach name {6_1_fill.sdc 6_final.sdc} {
-  file copy -force $::env(ECO_INPUT)/6_1_fill.sdc $::env(RESULTS_DIR)/$name
-}
+# LEGALISATION, ROUTE AND FILL
+eco_legalise_and_route eco
+eco_fill_and_write $::env(ECO_INPUT)

@@ -100,16 +100,7 @@ dict for {name inst} $tree_cells {
 utl::report "Flight ECO: [dict size $clock_nets] clock nets and [dict size $tree_cells] tree cells held"
 
 # STATE BEFORE THE REPAIR
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
+source $::env(FLOW_DIR)/eco_route.tcl
 # Fill cells are placed afresh after the route and are left out.
 set placed [dict create]
 foreach inst [$block getInsts] {
@@ -151,18 +142,19 @@ repair_design -slew_margin $::env(FLIGHT_SLEW_MARGIN) -cap_margin $::env(FLIGHT_
 # were, such as flop outputs, the LO word ports and buf_1 fanout buffers. Such
 # a net still carries its extraction, so its slew is real, and it gets a buf_8
 # beside its driver. The target is found by tightening the transition limit
-# for one report.
+# for one report. SRAM inputs get the same margin against their own, lower
+# limit.
 set slew_limit $::env(FLIGHT_SLEW_LIMIT)
-set_max_transition [expr {$slew_limit * (1 - $::env(FLIGHT_SLEW_MARGIN) / 100.0)}] [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators -no_line_splits -digits 3
-set text [sta::redirect_string_end]
+set slew_keep [expr {1 - $::env(FLIGHT_SLEW_MARGIN) / 100.0}]
+set names [slew_violators [expr {$slew_limit * $slew_keep}]]
 set_max_transition $slew_limit [current_design]
-set over [dict create]
-foreach line [split $text "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> name]} {
-    continue
+foreach name [macro_slew_pins $slew_keep $slew_limit] {
+  if {[lsearch -exact $names $name] < 0} {
+    lappend names $name
   }
+}
+set over [dict create]
+foreach name $names {
   set pin [get_pins -quiet $name]
   set port [$block findBTerm $name]
   if {$pin ne ""} {

@@ -1,0 +1,174 @@
+# Steps that the ECO stages on a routed database share: the state before an
+# edit, legalisation of only the new and resized cells, new wires for every
+# net whose pins changed or moved, detailed routing with antenna repair, and
+# fill. Sourced by the clock balance and the base ECO.
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Where each cell stands and which pins each net joins, before the edits
+proc eco_snapshot {} {
+  set block [ord::get_db_block]
+  set ::eco_placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set ::eco_placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set ::eco_connections [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set ::eco_connections [$net getName] [net_pins $net]
+    }
+  }
+}
+
+# A net that still joins the pins it joined before the edits
+proc eco_net_unchanged {net} {
+  set name [$net getName]
+  return [expr {[dict exists $::eco_connections $name] && [dict get $::eco_connections $name] eq [net_pins $net]}]
+}
+
+# LEGALISATION AND ROUTE
+# Unchanged cells are locked, so that only new and resized cells move. A net
+# loses its wire when its pins changed or one of its cells moved or changed
+# size, and the incremental global route then gives it new guides. The
+# detailed route and the antenna repair follow.
+proc eco_legalise_and_route {tag} {
+  set block [ord::get_db_block]
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::eco_placed $name] && [dict get $::eco_placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::eco_placed $name] && [lindex [dict get $::eco_placed $name] 0] ne [$inst getLocation] && [lsearch -exact $changed $inst] < 0} {
+      lappend changed $inst
+    }
+  }
+  check_placement -verbose
+
+  set stale [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set stale [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![eco_net_unchanged $net]} {
+      dict set stale [$net getName] $net
+    }
+  }
+  set destroyed 0
+  dict for {name net} $stale {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  utl::report "ECO: [llength $changed] cells new, resized or moved, [dict size $stale] nets touched, $destroyed wires removed"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${tag}.rpt
+
+  set route_args [list -output_drc $::env(REPORTS_DIR)/${tag}_route_drc.rpt -verbose 1]
+  detailed_route {*}$route_args
+  set rounds 0
+  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/${tag}_antennas.log
+  if {![design_is_routed]} {
+    error "ECO: the design has unrouted nets"
+  }
+}
+
+# FILL AND WRITE
+# The flow's own constraints go with the database, for the final report and
+# the clear-arc check.
+proc eco_fill_and_write {sdc_input} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  foreach name {6_1_fill.sdc 6_final.sdc} {
+    file copy -force $sdc_input/6_1_fill.sdc $::env(RESULTS_DIR)/$name
+  }
+}
+
+# SLEW TARGETS
+# Pins over a transition limit, found by setting the design's limit to it for
+# one report. The caller sets the design's own limit again.
+proc slew_violators {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits -digits 3
+  set text [sta::redirect_string_end]
+  set names {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> name]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# The SRAM inputs' own limit in the slow Liberty (0.5952 ns) lies below the
+# design's, so a target taken from the design's limit leaves them no margin:
+# on release-2 two A_DIN pins at 0.582 ns of the base layout rose to 0.601 ns
+# once the flight ECO rerouted their neighbours. Macro input pins over the
+# given share of their own limit are returned.
+proc macro_slew_pins {keep design_limit} {
+  set macro_limit ""
+  foreach file $::env(SLOW_LIB_FILES) {
+    if {![string match *RM_IHPSG13_* [file tail $file]]} {
+      continue
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    foreach {match value} [regexp -all -inline {\smax_transition\s*:\s*"?([0-9.]+)"?\s*;} $text] {
+      if {$macro_limit eq "" || $value < $macro_limit} {
+        set macro_limit $value
+      }
+    }
+  }
+  if {$macro_limit eq ""} {
+    error "ECO: no max_transition found in the SRAM views of the slow corner"
+  }
+  set target [expr {min($design_limit, $macro_limit) * $keep}]
+  set pins {}
+  foreach name [slew_violators $target] {
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend pins $name
+    }
+  }
+  set_max_transition $design_limit [current_design]
+  utl::report [format "ECO: %d macro pins over %.3f ns, %.0f%% of their own limit of %.4f ns" \
+    [llength $pins] $target [expr {100 * $keep}] $macro_limit]
+  return $pins
+}
