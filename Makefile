@@ -103,11 +103,53 @@ ECO_HOLD_MARGIN = 0.05
 ECO_SLEW_MARGIN = 20
 ECO_CAP_MARGIN = 20
 
+# CLOCK BALANCE ON THE ROUTED LAYOUT
+# Stages of their own between the flow's routed layout and the ECO: pads of
+# the clk tree are taken out or added on the layout's extraction, and the
+# layout is routed and extracted again (run record clock_skew). The second
+# round measures the first one's result and corrects it. The ECO starts from
+# the last round's final layout.
+CLOCK_ECO_ROUNDS = 1 2
+CLOCK_ECO_WORK ?= $(BUILD)/flow-clock
+CLOCK_ECO_RESULTS = $(CLOCK_ECO_WORK)-$(lastword $(CLOCK_ECO_ROUNDS))/results
+ORFS_CLOCK_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  ACCUMULATOR_PLACEMENT=$(ACCUMULATOR_PLACEMENT) \
+  WORK_HOME=$$work \
+  RESULTS_DIR=$$work/results \
+  REPORTS_DIR=$$work/reports \
+  LOG_DIR=$$work/logs \
+  OBJECTS_DIR=$$work/objects
+CLOCK_ECO_SCRIPTS = $(CURDIR)/flow/eco_clock.tcl \
+  $(CURDIR)/flow/clock_routed.tcl $(CURDIR)/flow/clock_leaves.tcl $(CURDIR)/flow/clock_root.tcl \
+  $(CURDIR)/flow/eco_route.tcl $(CURDIR)/flow/corner_parasitics.tcl $(ECO_SDC)
+# Each round runs again when its input layout or one of the scripts is newer
+# than its extraction.
+.PHONY: clock-eco-build
+clock-eco-build:
+	@input=$(RESULTS); \
+	for round in $(CLOCK_ECO_ROUNDS); do \
+	  work=$(CLOCK_ECO_WORK)-$$round; \
+	  if [ -f $$work/results/6_final.spef ] && \
+	    [ -z "$$(find $$input/6_final.odb $$input/6_final.spef $(CLOCK_ECO_SCRIPTS) -newer $$work/results/6_final.spef)" ]; then \
+	    echo "Clock balance round $$round: $$work/results/6_final.spef is up to date"; \
+	  else \
+	    set -e; rm -rf $$work; \
+	    CLOCK_ECO_INPUT=$$input ECO_SDC="$(ECO_SDC)" \
+	      $(ORFS_CLOCK_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=6_0_clock; \
+	    test -f $$work/results/6_1_fill.odb; \
+	    $(ORFS_CLOCK_ECO) do-6_report; \
+	    test -f $$work/results/6_final.spef; \
+	    set +e; \
+	  fi; \
+	  input=$$work/results; \
+	done
+
 # The ECO runs again when the routed database of the main flow or one of its
 # own inputs is newer than its GDS. The main GDS is left out, because the
 # stock flow merges it again on every call. 'make eco-stage' runs the ECO on
 # the main flow's results as they stand, without asking ORFS about their dates.
-ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(CURDIR)/flow/eco.tcl \
+ECO_INPUTS = $(CLOCK_ECO_RESULTS)/6_final.odb $(CLOCK_ECO_RESULTS)/6_final.spef $(CURDIR)/flow/eco.tcl \
   $(CURDIR)/flow/eco_route.tcl $(CURDIR)/flow/corner_parasitics.tcl $(ECO_SDC)
 # 'make eco-layout' builds the layout without judging it, for the own checks,
 # which run whatever the ECO check says.
@@ -125,12 +167,12 @@ eco-stage: eco-build
 	fi
 	@$(ECO_CHECK_VERDICT)
 
-eco-build:
+eco-build: clock-eco-build
 	@if [ -f $(ECO_RESULTS)/6_final.gds ] && [ -z "$$(find $(ECO_INPUTS) -newer $(ECO_RESULTS)/6_final.gds)" ]; then \
 	  echo "ECO: $(ECO_RESULTS)/6_final.gds is up to date"; \
 	else \
 	  set -e; rm -rf $(ECO_WORK); \
-	  ECO_INPUT=$(RESULTS) ECO_SDC="$(ECO_SDC)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_INPUT=$(CLOCK_ECO_RESULTS) ECO_SDC="$(ECO_SDC)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SLEW_LIMIT=$(ECO_CHECK_SLEW_LIMIT) \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco; \
 	  test -f $(ECO_RESULTS)/6_1_fill.odb; \

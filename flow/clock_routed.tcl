@@ -1,0 +1,361 @@
+# Balance of a routed clock tree on its own extraction. The tree step pads
+# early subtrees on placement estimates, and the routed tree spreads them
+# again where its nets run round the SRAM strips and the keep-out. Here the
+# arrivals come from the extraction that sign-off reads, so the pads that
+# left their subtree late are taken out and early subtrees get new ones.
+# Nothing here estimates parasitics: nets that an edit creates or joins carry
+# no wire until the layout is routed and extracted again, so each change is
+# predicted from the delays measured before it, and the next extraction
+# gives the true figure.
+# Needs clock_leaves.tcl (tree walk, pads) and sram_clocks.tcl.
+
+proc routed_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc routed_pin {inst iterm} {
+  return [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+}
+
+# Arrival at a cell's clock input and output, and the transition at both
+proc tree_cell_timing {inst} {
+  set input [routed_pin $inst [tree_input $inst]]
+  set output [routed_pin $inst [tree_output $inst]]
+  return [list [routed_arrival $input] [routed_arrival $output] \
+    [get_property $input slew_max] [get_property $output slew_max]]
+}
+
+# Arrival below which the given share of the flip-flops lie
+proc arrival_quantile {flops share} {
+  set arrivals [lsort -real [lmap pin [dict values $flops] {routed_arrival $pin}]]
+  set index [expr {min([llength $arrivals] - 1, int($share * [llength $arrivals]))}]
+  return [lindex $arrivals $index]
+}
+
+# Flip-flop arrivals with the predicted change of each subtree applied
+proc predicted_spread {order sinks shift} {
+  set low $::clock_pad_none
+  set high -$::clock_pad_none
+  foreach inst $order {
+    set change [dict get $shift [$inst getName]]
+    foreach pin [dict get $sinks [$inst getName]] {
+      set arrival [expr {[routed_arrival $pin] + $change}]
+      set low [expr {min($low, $arrival)}]
+      set high [expr {max($high, $arrival)}]
+    }
+  }
+  return [list $low $high]
+}
+
+# The window is [floor, floor + window]. Parents come before children, and
+# each cell carries the change that the edits above it are predicted to
+# bring.
+# - A pad whose subtree ends above the window is taken out when its subtree
+#   still starts inside the window without it. Its loads then see the
+#   transition of its input net, so the gain is its delay less a share of the
+#   slower input transition at the next cells (slew_weight).
+# - The floor then rises, if need be, to the window's width under the latest
+#   flip-flop that is left, since no edit here makes that one earlier.
+# - A cell whose subtree starts below the floor and ends low enough for a
+#   pad gets one, of the predicted delay pad_delay, ahead of its input.
+# Returns the pads taken out, the cells padded and the predicted change at
+# each cell.
+proc plan_routed_balance {clock port_name floor window pad_delay pad_headroom slew_weight} {
+  set flops [flop_clock_pins $clock]
+  lassign [clock_tree_cells $port_name $flops] roots order children sinks
+  set bounds [subtree_arrivals $order $children $sinks]
+
+  # Pads out
+  set ceiling [expr {$floor + $window}]
+  set shift [dict create]
+  foreach inst $roots {
+    dict set shift [$inst getName] 0.0
+  }
+  set removed {}
+  foreach inst $order {
+    set name [$inst getName]
+    set change [dict get $shift $name]
+    lassign [dict get $bounds $name] low high
+    if {[string match clkpad_* $name] && $high > -$::clock_pad_none && [tree_output $inst] ne "NULL" &&
+        $high + $change > $ceiling} {
+      lassign [tree_cell_timing $inst] in_arrival out_arrival in_slew out_slew
+      set delay [expr {$out_arrival - $in_arrival}]
+      set gain [expr {$delay - $slew_weight * max(0.0, $in_slew - $out_slew)}]
+      if {$low + $change - $delay >= $floor} {
+        lappend removed [list $inst $gain [expr {$low + $change}] [expr {$high + $change}]]
+        set change [expr {$change - $gain}]
+      }
+    }
+    dict set shift $name $change
+    foreach child [dict get $children $name] {
+      dict set shift [$child getName] $change
+    }
+  }
+  lassign [predicted_spread $order $sinks $shift] low high
+  if {$high - $window > $floor} {
+    set floor [expr {$high - $window}]
+    set ceiling $high
+  }
+
+  # Pads in
+  set padded {}
+  set added [dict create]
+  foreach inst $roots {
+    dict set added [$inst getName] 0.0
+  }
+  foreach inst $order {
+    set name [$inst getName]
+    set extra [dict get $added $name]
+    set change [expr {[dict get $shift $name] + $extra}]
+    lassign [dict get $bounds $name] low high
+    if {$high > -$::clock_pad_none && [tree_output $inst] ne "NULL" &&
+        $low + $change < $floor && $high + $change + $pad_delay + $pad_headroom <= $ceiling} {
+      lappend padded [list $inst [expr {$low + $change}] [expr {$high + $change}]]
+      set extra [expr {$extra + $pad_delay}]
+    }
+    dict set shift $name [expr {[dict get $shift $name] + $extra}]
+    foreach child [dict get $children $name] {
+      dict set added [$child getName] $extra
+    }
+  }
+  lassign [predicted_spread $order $sinks $shift] low high
+  utl::report [format "Clock balance: %s window %.3f to %.3f ns, %d pads to take out, %d cells to pad, flip-flops predicted from %.3f to %.3f ns" \
+    $clock $floor $ceiling [llength $removed] [llength $padded] $low $high]
+  # Flip-flops that stay outside the window, by the cell that drives them
+  foreach inst $order {
+    set name [$inst getName]
+    set pins [dict get $sinks $name]
+    if {![llength $pins]} {
+      continue
+    }
+    set change [dict get $shift $name]
+    set arrivals [lmap pin $pins {expr {[routed_arrival $pin] + $change}}]
+    set first [tcl::mathfunc::min {*}$arrivals]
+    set last [tcl::mathfunc::max {*}$arrivals]
+    if {$first < $floor || $last > $ceiling} {
+      utl::report [format "Clock balance: %s drives %d flip-flops predicted at %.3f to %.3f ns, outside the window" \
+        $name [llength $pins] $first $last]
+    }
+  }
+  return [list $removed $padded $shift]
+}
+
+# A cell name with the prefix that no cell has yet, since each round of the
+# balance adds cells to those of the rounds before it
+proc free_cell_name {prefix} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst $prefix$index] ne "NULL" || [$block findNet ${prefix}${index}_net] ne "NULL"} {
+    incr index
+  }
+  return $prefix$index
+}
+
+proc apply_routed_balance {plan pad_master} {
+  lassign $plan removed padded
+  set master [[ord::get_db] findMaster $pad_master]
+  if {$master eq "NULL"} {
+    error "no cell $pad_master"
+  }
+  foreach entry $removed {
+    set pad [lindex $entry 0]
+    utl::report [format "Clock balance: %s taken out, subtree %.3f to %.3f ns, predicted gain %.3f ns" \
+      [$pad getName] [lindex $entry 2] [lindex $entry 3] [lindex $entry 1]]
+    remove_pad $pad
+  }
+  foreach entry $padded {
+    lassign $entry inst low high
+    set name [free_cell_name clkpad_routed_]
+    insert_pad $inst $master $name
+    utl::report [format "Clock balance: %s ahead of %s, subtree %.3f to %.3f ns" $name [$inst getName] $low $high]
+  }
+}
+
+# SRAM LEAD
+# Predicted change of each flip-flop clock pin and of each tree cell's
+# output, by name, from a plan's changes
+proc pin_changes {clock port_name shift} {
+  set flops [flop_clock_pins $clock]
+  lassign [clock_tree_cells $port_name $flops] roots order children sinks
+  set changes [dict create]
+  foreach inst $order {
+    set change [dict get $shift [$inst getName]]
+    dict set changes [$inst getName] $change
+    foreach pin [dict get $sinks [$inst getName]] {
+      dict set changes [get_full_name $pin] $change
+    }
+  }
+  return $changes
+}
+
+proc predicted_arrival {pin changes} {
+  set name [get_full_name $pin]
+  set change 0.0
+  if {[dict exists $changes $name]} {
+    set change [dict get $changes $name]
+  }
+  return [expr {[routed_arrival $pin] + $change}]
+}
+
+# Lead of one SRAM port: the mean arrival at the flip-flops on paths into its
+# inputs or out of its outputs, less the arrival at its clock pin, with the
+# predicted changes. The clock pin takes the change of the tree cell that
+# drives it.
+proc sram_port_lead {macro port changes} {
+  set clock_pin [get_pins -quiet [get_full_name $macro]/${port}_CLK]
+  if {$clock_pin eq ""} {
+    return ""
+  }
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects $macro -filter "name=~${port}_*"] {
+    if {$pin eq $clock_pin} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } elseif {[get_property $pin direction] eq "output"} {
+      lappend outputs $pin
+    }
+  }
+  set cells {}
+  if {[llength $inputs]} {
+    lappend cells {*}[get_fanin -to $inputs -startpoints_only -only_cells -trace_arcs timing]
+  }
+  if {[llength $outputs]} {
+    lappend cells {*}[get_fanout -from $outputs -endpoints_only -only_cells -trace_arcs timing]
+  }
+  set arrivals {}
+  foreach cell $cells {
+    if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+      continue
+    }
+    set pin [get_pins -quiet -of_objects $cell -filter "is_register_clock==1"]
+    if {[llength $pin] == 1} {
+      lappend arrivals [predicted_arrival $pin $changes]
+    }
+  }
+  if {![llength $arrivals]} {
+    return ""
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set driver_change 0.0
+  foreach iterm [[[sta::sta_to_db_pin $clock_pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [dict exists $changes [[$iterm getInst] getName]]} {
+      set driver_change [dict get $changes [[$iterm getInst] getName]]
+    }
+  }
+  return [list $clock_pin [expr {$mean - [routed_arrival $clock_pin] - $driver_change}]]
+}
+
+# A port whose clock is predicted to lead its registers by more than the
+# high bar gets a cell ahead of its clock pin, when the lead less the cell's
+# predicted delay stays above the low bar. Returns the clock pins to pad.
+proc plan_sram_pads {low high pad_delay changes} {
+  set chosen {}
+  foreach macro [get_cells -hierarchical -filter "ref_name=~RM_IHPSG13_*" *] {
+    foreach port {A B} {
+      set lead [sram_port_lead $macro $port $changes]
+      if {$lead eq ""} {
+        continue
+      }
+      lassign $lead clock_pin value
+      set padded [expr {$value > $high && $value - $pad_delay >= $low}]
+      utl::report [format "Clock balance: %s lead predicted %.3f ns%s" [get_full_name $clock_pin] $value \
+        [expr {$padded ? [format ", %.3f ns with a pad" [expr {$value - $pad_delay}]] : ""}]]
+      if {$padded} {
+        lappend chosen [sta::sta_to_db_pin $clock_pin]
+      }
+    }
+  }
+  return $chosen
+}
+
+proc apply_sram_pads {iterms pad_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $pad_master]
+  foreach iterm $iterms {
+    set net [$iterm getNet]
+    set name [free_cell_name clkpad_sram_]
+    set pad [odb::dbInst_create $block $master $name]
+    set pad_net [odb::dbNet_create $block ${name}_net]
+    $pad_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $pad_net
+    [$pad findITerm A] connect $net
+    [$pad findITerm X] connect $pad_net
+    lassign [$iterm getAvgXY] found x y
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    utl::report "Clock balance: $name ahead of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+
+# CLK AND ACLK OFFSET
+# Mean arrival of the flip-flops of one clock that exchange data with the
+# other, with the predicted changes, for each direction: clk mean less aclk
+# mean.
+proc exchange_mean {clock other changes} {
+  set other_data [all_registers -clock $other -edge_triggered -data_pins]
+  set other_outputs [all_registers -clock $other -edge_triggered -output_pins]
+  set own [dict create]
+  foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+    if {![string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+      dict set own [get_full_name $cell] $cell
+    }
+  }
+  set cells [concat [get_fanin -to $other_data -startpoints_only -only_cells -trace_arcs timing] \
+    [get_fanout -from $other_outputs -endpoints_only -only_cells -trace_arcs timing]]
+  set names [lsort -unique [lmap cell $cells {get_full_name $cell}]]
+  set arrivals {}
+  foreach name $names {
+    if {[dict exists $own $name]} {
+      set pin [get_pins -of_objects [dict get $own $name] -filter "is_register_clock==1"]
+      lappend arrivals [predicted_arrival $pin $changes]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no $clock flip-flop exchanges data with $other"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+
+proc predicted_offset {changes} {
+  return [expr {[exchange_mean clk aclk $changes] - [exchange_mean aclk clk $changes]}]
+}
+
+# Median delay of the tree's pads of one master, on the extraction
+proc median_pad_delay {port_name clock pad_master} {
+  set flops [flop_clock_pins $clock]
+  lassign [clock_tree_cells $port_name $flops] roots order children sinks
+  set delays {}
+  foreach inst $order {
+    if {[string match clkpad_* [$inst getName]] && [[$inst getMaster] getName] eq $pad_master} {
+      lassign [tree_cell_timing $inst] in_arrival out_arrival
+      lappend delays [expr {$out_arrival - $in_arrival}]
+    }
+  }
+  if {[llength $delays] < 3} {
+    error "only [llength $delays] pads of $pad_master to measure"
+  }
+  set delays [lsort -real $delays]
+  return [lindex $delays [expr {[llength $delays] / 2}]]
+}
+
+# The cells of the chain at the root of a tree, before its first branch:
+# each drives one tree cell and no flip-flop. Returns each with its delay.
+proc root_chain {port_name clock} {
+  set flops [flop_clock_pins $clock]
+  lassign [clock_tree_cells $port_name $flops] roots order children sinks
+  if {[llength $roots] != 1} {
+    return {}
+  }
+  set chain {}
+  set inst [lindex $roots 0]
+  while {[llength [dict get $children [$inst getName]]] == 1 && ![llength [dict get $sinks [$inst getName]]]} {
+    lassign [tree_cell_timing $inst] in_arrival out_arrival
+    lappend chain [list $inst [expr {$out_arrival - $in_arrival}]]
+    set inst [lindex [dict get $children [$inst getName]] 0]
+  }
+  return $chain
+}

@@ -1,0 +1,107 @@
+# CLOCK BALANCE ON THE ROUTED LAYOUT
+# A stage between the routed layout and the ECO. The tree step balanced clk
+# on placement estimates; routed, its flip-flops spread over 0.296 ns at the
+# slow corner on release-2, against the plan's 0.200 ns, since tree nets in
+# the east run round the SRAM strips and the keep-out, and pads that the tree
+# step put on estimates left those subtrees late. Here the tree is measured
+# on the extraction that sign-off reads: pads whose subtree ends above the
+# window are taken out, early subtrees get a pad, and SRAM ports whose clock
+# then leads its registers by more than 0.47 ns get one ahead of the clock
+# pin. The clk/aclk offset is kept by taking buffers out of the aclk root
+# chain. The changes are predicted from the measured delays, and the
+# layout's final report and the clock report give the routed figures.
+
+# LOAD
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(CLOCK_ECO_INPUT)/6_final.odb
+source $::env(FLOW_DIR)/guards.tcl
+set ::clock_tree_built 1
+remove_fillers
+global_route -start_incremental
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+set ::env(CORNER_SPEF) $::env(CLOCK_ECO_INPUT)/6_final.spef
+set ::env(CORNER_SPEF_DIR) [file join $::env(OBJECTS_DIR) input_parasitics]
+source $::env(FLOW_DIR)/corner_parasitics.tcl
+report_parasitic_annotation
+read_constraints_strict [lindex $::env(ECO_SDC) 0]
+set_propagated_clock [all_clocks]
+
+source $::env(FLOW_DIR)/clock_leaves.tcl
+source $::env(FLOW_DIR)/clock_routed.tcl
+source $::env(FLOW_DIR)/eco_route.tcl
+eco_snapshot
+
+# WINDOW
+# The floor is the arrival below which 2% of the clk flip-flops lie, or the
+# window's width under the latest flip-flop that no pad leaves, if that is
+# higher. The window of 0.16 ns leaves 40 ps of the plan's 0.200 ns for the
+# reroute and for the predictions. A pad's delay is the median of the tree's buf_8
+# pads, and a pad goes only where its subtree then ends 30 ps under the
+# ceiling. A taken-out pad's loads see its input transition, and a quarter
+# of the difference is counted as delay at the next cell.
+set pad_master sg13g2_buf_8
+set window 0.16
+set flops [flop_clock_pins clk]
+lassign [arrival_spread $flops] low high
+utl::report [format "Clock balance: clk %d flip-flops from %.3f to %.3f ns, spread %.3f ns on the extraction" \
+  [dict size $flops] $low $high [expr {$high - $low}]]
+set floor [arrival_quantile $flops 0.02]
+set pad_delay [median_pad_delay clk clk $pad_master]
+utl::report [format "Clock balance: %s pads add %.3f ns (median)" $pad_master $pad_delay]
+set plan [plan_routed_balance clk clk $floor $window $pad_delay 0.03 0.25]
+set changes [pin_changes clk clk [lindex $plan 2]]
+
+# CLK AND ACLK OFFSET
+# Buffers leave the aclk root chain, each with its measured delay, while that
+# brings the predicted offset closer to zero. Where clk is predicted late,
+# copies of the chain's first buffer join it instead.
+set offset_before [predicted_offset [dict create]]
+set offset [predicted_offset $changes]
+utl::report [format "Clock balance: clk/aclk offset %.3f ns, predicted %.3f ns" $offset_before $offset]
+set chain [root_chain s_axi_aclk aclk]
+set chain_removed {}
+set chain_added 0
+set aclk_change 0.0
+foreach entry $chain {
+  lassign $entry inst delay
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || abs($offset + $delay) >= abs($offset)} {
+    continue
+  }
+  lappend chain_removed $inst
+  set aclk_change [expr {$aclk_change - $delay}]
+  set offset [expr {$offset + $delay}]
+  utl::report [format "Clock balance: %s (%.3f ns) leaves the aclk root chain, offset predicted %.3f ns" \
+    [$inst getName] $delay $offset]
+}
+if {[llength $chain] && ![llength $chain_removed]} {
+  lassign [lindex $chain 0] head head_delay
+  while {[string match sg13g2_buf_* [[$head getMaster] getName]] && abs($offset - $head_delay) < abs($offset) && $chain_added < 3} {
+    incr chain_added
+    set aclk_change [expr {$aclk_change + $head_delay}]
+    set offset [expr {$offset - $head_delay}]
+    utl::report [format "Clock balance: a copy of %s (%.3f ns) joins the aclk root chain, offset predicted %.3f ns" \
+      [$head getName] $head_delay $offset]
+  }
+}
+foreach pin [dict values [flop_clock_pins aclk]] {
+  dict set changes [get_full_name $pin] $aclk_change
+}
+
+# SRAM LEAD
+set sram_pins [plan_sram_pads 0.3 0.47 $pad_delay $changes]
+
+# EDITS, ROUTE AND FILL
+apply_routed_balance $plan $pad_master
+foreach inst $chain_removed {
+  remove_pad $inst
+}
+for {set index 0} {$index < $chain_added} {incr index} {
+  set name [free_cell_name clkdelay_routed_]
+  insert_pad $head [$head getMaster] $name
+  utl::report "Clock balance: $name ahead of [$head getName]"
+}
+apply_sram_pads $sram_pins $pad_master
+eco_legalise_and_route clock
+eco_fill_and_write $::env(CLOCK_ECO_INPUT)
