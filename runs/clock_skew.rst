@@ -105,3 +105,64 @@ tree.
 At the typical and fast corners the skew is 0.187 and 0.149 ns, the SRAM
 leads 0.239 to 0.317 and 0.160 to 0.215 ns, and the clk/aclk offset
 -0.011 and -0.001 ns.
+
+Attempt 4: balance on the routed extraction
+-------------------------------------------
+
+The fourth attempt leaves the tree step as it is and corrects the routed
+tree on its own extraction, in two rounds of a stage between the flow's
+routed layout and the base ECO (``flow/eco_clock.tcl`` with the procedures
+in ``flow/clock_routed.tcl``; ``make`` runs them in ``build/flow-clock-1``
+and ``build/flow-clock-2``). Each round reads the layout's extraction with
+the capacitance scaled to the slow corner, which is sign-off's, and plans:
+
+- Pads of the tree step whose subtree ends above the window are taken out,
+  parents first, where the subtree still starts inside the window without
+  them. The gain counted is the pad's delay less a quarter of the slower
+  transition that its loads then see.
+- The window is 0.16 ns wide. Its floor is the arrival below which 2% of
+  the clk flip-flops lie, or 0.16 ns under the latest flip-flop that no
+  pad leaves, if that is higher.
+- Every subtree that starts below the floor gets a buf_8 pad at its root,
+  parents first, where it then still ends 30 ps under the ceiling. A pad
+  counts as the median delay of the tree's buf_8 pads.
+- An SRAM port whose clock is predicted to lead its registers by more than
+  0.47 ns gets a buf_8 ahead of its clock pin.
+- Buffers leave the aclk root chain, or copies of its first one join it,
+  while that brings the predicted clk/aclk offset closer to zero.
+
+The edits are legalised with every other cell locked, the touched nets are
+routed again, and the final report extracts the layout. Nets that an edit
+creates or joins have no wire until then, so each change is predicted from
+the delays measured before it. The second round measures the first round's
+result and corrects it.
+
+Trial ``clock-routed``, on ``release-2``'s routed flow layout at 4 threads,
+own clock report at the slow corner on the extraction of each round:
+
+=========================== ============== ============== ============== ==============
+Figure (slow corner)        flow layout    round 1        round 2        Target
+=========================== ============== ============== ============== ==============
+clk skew                    0.298          0.203          0.150          0.200
+clk insertion min / max     2.898 / 3.196  2.931 / 3.134  2.978 / 3.129
+clk/aclk offset             -0.044         -0.022         +0.009         within 0.100
+SRAM leads                  0.380-0.506    0.345-0.455    0.363-0.460    0.300-0.500
+Worst tree transition       0.243          0.289          0.289          0.750
+Pads out / in / SRAM pads   -              15 / 17 / 4    0 / 42 / 2
+Round time                  -              13 min 12 s    16 min 28 s
+=========================== ============== ============== ============== ==============
+
+The stage's own session reads arrivals about 25 ps lower than the clock
+report on the same layout and extraction, alike at every flip-flop, so its
+spreads agree with the report's to 4 ps.
+
+The first round predicted 0.159 ns and measured 0.203 ns: two pads taken
+out at the east end of ``clk_regs`` (``clkpad_147`` and ``clkpad_148``)
+gained 0.062 ns at ``u_power/lane_sum[22]`` where 0.15 ns was predicted,
+because their loads now see the 0.29 ns transition of the tree net that fed
+the pads, whose driver stands about 670 um away (Manhattan). The second round took
+nothing out, moved the floor to 0.16 ns under those registers
+(``u_power/lane_sum``) and padded 42 early subtrees; it predicted 0.159 ns
+and measured 0.150 ns. One buffer left the aclk root chain in the
+first round. The worst tree transition is the input of
+``clkbuf_leaf_124_clk_regs`` on that long net.

@@ -16,3 +16,5 @@ place-driven,5fc116e (GPL_TIMING_DRIVEN 1),global route,-0.136,-1.181,0.061,0,,,
 clock-skew,cb42744 (tree step on release-1's placement),global route,-0.470,,0.026,0,,,"early subtrees padded and trimmed, tree nets re-hung round the SRAMs: clk skew 0.279 to 0.162 ns at the tree step and 0.697 to 0.369 ns on global-route estimates (clock_skew.rst)"
 release-2,b0e49c6,sign-off,0.567,0.000,0.010,0,0,1015137,"make signoff --record on a clean checkout, both revisions: base SIGNOFF PASS (28 checks), ECO check equal to sign-off to the ps; own clock report: clk skew 0.296 ns at slow and one SRAM lead 0.504 ns missed; hold 1.37% (release_2.rst)"
 flight-2,b0e49c6 (flight ECO on release-2's base layout),sign-off,0.072,0.000,0.054,0,0,1016939,"flight revision of release-2: 3 hold and 81 slew or setup buffers, 34 resized, 14 cells moved (0.020%); SIGNOFF FAIL on electrical only (two SRAM data inputs 0.601 ns against their 0.595 ns limit at slow); frozen passes (flight_eco.rst)"
+flight-fix,928b158 (flight ECO on release-2's base layout),ECO check,0.071,0.000,0.054,0,0,,"SRAM inputs buffered at the driver above 80% of their own 0.5952 ns limit: worst slew at slow 0.601 to 0.487 ns; ECO check of each mode alone at each corner passes (flight_eco.rst)"
+clock-routed,f19567c (two rounds on release-2's routed flow layout),final report,,,,0,0,,"clk balanced on the routed extraction: skew at slow 0.298 to 0.203 (round 1) and 0.150 ns (round 2), SRAM leads 0.363-0.460 ns, offset +0.009 ns (clock_skew.rst)"
