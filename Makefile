@@ -106,10 +106,10 @@ ECO_CAP_MARGIN = 20
 # CLOCK BALANCE ON THE ROUTED LAYOUT
 # Stages of their own between the flow's routed layout and the ECO: pads of
 # the clk tree are taken out or added on the layout's extraction, and the
-# layout is routed and extracted again (run record clock_skew). The second
-# round measures the first one's result and corrects it. The ECO starts from
-# the last round's final layout.
-CLOCK_ECO_ROUNDS = 1 2
+# layout is routed and extracted again (run record clock_skew). Each later
+# round measures the one before and corrects it. The ECO starts from the
+# last round's final layout.
+CLOCK_ECO_ROUNDS = 1 2 3
 CLOCK_ECO_WORK ?= $(BUILD)/flow-clock
 CLOCK_ECO_RESULTS = $(CLOCK_ECO_WORK)-$(lastword $(CLOCK_ECO_ROUNDS))/results
 ORFS_CLOCK_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \

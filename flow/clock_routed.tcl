@@ -51,16 +51,19 @@ proc predicted_spread {order sinks shift} {
 # each cell carries the change that the edits above it are predicted to
 # bring.
 # - A pad whose subtree ends above the window is taken out when its subtree
-#   still starts inside the window without it. Its loads then see the
-#   transition of its input net, so the gain is its delay less a share of the
-#   slower input transition at the next cells (slew_weight).
+#   still starts inside the window without its whole delay. Its loads then
+#   see the slower transition of its input net and load the net that drove
+#   it, so the gain counted is its delay less half the difference in
+#   transition and less loss_floor. On the first round of run release-3,
+#   14 pads with a delay of 0.11 to 0.20 ns gained 0.07 to 0.18 ns, and this
+#   rule came within 0.065 ns of each, at most 6 ps above what it gained.
 # - The floor then rises, if need be, to the window's width under the latest
 #   flip-flop that is left, since no edit here makes that one earlier.
 # - A cell whose subtree starts below the floor and ends low enough for a
 #   pad gets one, of the predicted delay pad_delay, ahead of its input.
 # Returns the pads taken out, the cells padded and the predicted change at
 # each cell.
-proc plan_routed_balance {clock port_name floor window pad_delay pad_headroom slew_weight} {
+proc plan_routed_balance {clock port_name floor window pad_delay pad_headroom slew_weight loss_floor} {
   set flops [flop_clock_pins $clock]
   lassign [clock_tree_cells $port_name $flops] roots order children sinks
   set bounds [subtree_arrivals $order $children $sinks]
@@ -80,7 +83,7 @@ proc plan_routed_balance {clock port_name floor window pad_delay pad_headroom sl
         $high + $change > $ceiling} {
       lassign [tree_cell_timing $inst] in_arrival out_arrival in_slew out_slew
       set delay [expr {$out_arrival - $in_arrival}]
-      set gain [expr {$delay - $slew_weight * max(0.0, $in_slew - $out_slew)}]
+      set gain [expr {max(0.0, $delay - $slew_weight * max(0.0, $in_slew - $out_slew) - $loss_floor)}]
       if {$low + $change - $delay >= $floor} {
         lappend removed [list $inst $gain [expr {$low + $change}] [expr {$high + $change}]]
         set change [expr {$change - $gain}]

@@ -102,13 +102,15 @@ unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_stage_timing eco_repaired
 
-# Each further mode is read over the first and repaired for hold only. Its
-# clocks, case analysis and port delays replace those of the first mode, but
-# the first mode's exceptions stay, so every mode is timed alone once the
-# layout is routed and extracted again.
+# Each further mode is timed alone and repaired for hold only. Read over
+# the first mode, the shift constraints kept its exceptions and its port
+# budgets: on the clock balance trial the ECO saw +0.06 ns of shift hold,
+# and the shift mode alone had -0.008 ns at the fast corner on the rst_n
+# input of the core reset synchroniser. Nets that the repair above changed
+# carry the input's extraction of their old pins or none, until they are
+# routed again, and every mode is timed alone again once they are.
 foreach sdc [lrange $sdc_files 1 end] {
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
+  time_mode $sdc
   report_worst_slack -min
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }

@@ -39,8 +39,8 @@ eco_snapshot
 # higher. The window of 0.16 ns leaves 40 ps of the plan's 0.200 ns for the
 # reroute and for the predictions. A pad's delay is the median of the tree's buf_8
 # pads, and a pad goes only where its subtree then ends 30 ps under the
-# ceiling. A taken-out pad's loads see its input transition, and a quarter
-# of the difference is counted as delay at the next cell.
+# ceiling. A taken-out pad counts as its delay less half the difference
+# between its input and output transitions and less 30 ps.
 set pad_master sg13g2_buf_8
 set window 0.16
 set flops [flop_clock_pins clk]
@@ -50,7 +50,7 @@ utl::report [format "Clock balance: clk %d flip-flops from %.3f to %.3f ns, spre
 set floor [arrival_quantile $flops 0.02]
 set pad_delay [median_pad_delay clk clk $pad_master]
 utl::report [format "Clock balance: %s pads add %.3f ns (median)" $pad_master $pad_delay]
-set plan [plan_routed_balance clk clk $floor $window $pad_delay 0.03 0.25]
+set plan [plan_routed_balance clk clk $floor $window $pad_delay 0.03 0.5 0.03]
 set changes [pin_changes clk clk [lindex $plan 2]]
 
 # CLK AND ACLK OFFSET

@@ -12,26 +12,7 @@ set ::env(CORNER_SPEF) $::env(FLIGHT_INPUT)/6_final.spef
 set ::env(CORNER_SPEF_DIR) [file join $::env(OBJECTS_DIR) base_parasitics]
 source $::env(FLOW_DIR)/corner_parasitics.tcl
 
-# Each mode is timed alone, as sign-off times it. The timer is cleared, and
-# the extraction is read before the constraints, so that the clock arrival
-# helper measures the routed tree, and again after them, because the helper
-# leaves reduced load models behind. Clearing the timer drops every input
-# delay, so the helper's record of ports with a reference pin is emptied too,
-# or it would refuse the next mode's delays on those ports.
-proc time_mode {sdc} {
-  sta::clear_sta
-  if {[info exists ::clock_arrival::referenced]} {
-    set ::clock_arrival::referenced {}
-  }
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [file join $::env(CORNER_SPEF_DIR) $corner.spef]
-  }
-  read_constraints_strict $sdc
-  set_propagated_clock [all_clocks]
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [file join $::env(CORNER_SPEF_DIR) $corner.spef]
-  }
-}
+source $::env(FLOW_DIR)/eco_route.tcl
 
 set sdc_files $::env(FLIGHT_SDC)
 set main_sdc [lindex $sdc_files 0]
@@ -100,7 +81,6 @@ dict for {name inst} $tree_cells {
 utl::report "Flight ECO: [dict size $clock_nets] clock nets and [dict size $tree_cells] tree cells held"
 
 # STATE BEFORE THE REPAIR
-source $::env(FLOW_DIR)/eco_route.tcl
 # Fill cells are placed afresh after the route and are left out.
 set placed [dict create]
 foreach inst [$block getInsts] {

@@ -1,7 +1,30 @@
-# Steps that the ECO stages on a routed database share: the state before an
-# edit, legalisation of only the new and resized cells, new wires for every
-# net whose pins changed or moved, detailed routing with antenna repair, and
-# fill. Sourced by the clock balance and the base ECO.
+# Steps that the ECO stages on a routed database share: timing one mode
+# alone, the state before an edit, legalisation of only the new and resized
+# cells, new wires for every net whose pins changed or moved, detailed
+# routing with antenna repair, fill, and the slew targets. Sourced by the
+# clock balance, the base ECO and the flight ECO.
+
+# ONE MODE ALONE
+# Each mode is timed alone, as sign-off times it. The timer is cleared, and
+# the extraction is read before the constraints, so that the clock arrival
+# helper measures the routed tree, and again after them, because the helper
+# leaves reduced load models behind. Clearing the timer drops every input
+# delay, so the helper's record of ports with a reference pin is emptied too,
+# or it would refuse the next mode's delays on those ports.
+proc time_mode {sdc} {
+  sta::clear_sta
+  if {[info exists ::clock_arrival::referenced]} {
+    set ::clock_arrival::referenced {}
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file join $::env(CORNER_SPEF_DIR) $corner.spef]
+  }
+  read_constraints_strict $sdc
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file join $::env(CORNER_SPEF_DIR) $corner.spef]
+  }
+}
 
 proc net_pins {net} {
   set pins {}
