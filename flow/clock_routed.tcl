@@ -100,7 +100,11 @@ proc plan_routed_balance {clock port_name floor window pad_delay pad_headroom sl
     set ceiling $high
   }
 
-  # Pads in
+  # Pads in, never at a pad that is to be taken out
+  set taken [dict create]
+  foreach entry $removed {
+    dict set taken [[lindex $entry 0] getName] 1
+  }
   set padded {}
   set added [dict create]
   foreach inst $roots {
@@ -111,7 +115,7 @@ proc plan_routed_balance {clock port_name floor window pad_delay pad_headroom sl
     set extra [dict get $added $name]
     set change [expr {[dict get $shift $name] + $extra}]
     lassign [dict get $bounds $name] low high
-    if {$high > -$::clock_pad_none && [tree_output $inst] ne "NULL" &&
+    if {$high > -$::clock_pad_none && [tree_output $inst] ne "NULL" && ![dict exists $taken $name] &&
         $low + $change < $floor && $high + $change + $pad_delay + $pad_headroom <= $ceiling} {
       lappend padded [list $inst [expr {$low + $change}] [expr {$high + $change}]]
       set extra [expr {$extra + $pad_delay}]
@@ -154,23 +158,26 @@ proc free_cell_name {prefix} {
   return $prefix$index
 }
 
+# New pads go in before any pad comes out, since the database hands the
+# number of a destroyed cell to the next new one, and a planned cell is held
+# by its number.
 proc apply_routed_balance {plan pad_master} {
   lassign $plan removed padded
   set master [[ord::get_db] findMaster $pad_master]
   if {$master eq "NULL"} {
     error "no cell $pad_master"
   }
-  foreach entry $removed {
-    set pad [lindex $entry 0]
-    utl::report [format "Clock balance: %s taken out, subtree %.3f to %.3f ns, predicted gain %.3f ns" \
-      [$pad getName] [lindex $entry 2] [lindex $entry 3] [lindex $entry 1]]
-    remove_pad $pad
-  }
   foreach entry $padded {
     lassign $entry inst low high
     set name [free_cell_name clkpad_routed_]
     insert_pad $inst $master $name
     utl::report [format "Clock balance: %s ahead of %s, subtree %.3f to %.3f ns" $name [$inst getName] $low $high]
+  }
+  foreach entry $removed {
+    set pad [lindex $entry 0]
+    utl::report [format "Clock balance: %s taken out, subtree %.3f to %.3f ns, predicted gain %.3f ns" \
+      [$pad getName] [lindex $entry 2] [lindex $entry 3] [lindex $entry 1]]
+    remove_pad $pad
   }
 }
 
