@@ -78,17 +78,17 @@ Findings
        below 60%. SRAM clock pins lead their interface registers by 0.3 to
        0.5 ns.
      - CI floorplan check (reserve-band density 28% to 43%). On the base
-       revision's final layout of run ``release-2`` the own clock report
-       measured SRAM leads of 0.380 to 0.504 ns at the slow corner (one,
-       ``u_lane_1/u_delay_64`` port B, 4 ps over the window, listed as open),
-       the own hold-share script 1.37% of cell area, and sign-off found no
-       hold miss in either mode at any corner. In the flight revision of the
-       same run (60 ps hold uncertainty) sign-off found no hold miss either
-       (func +0.186, +0.135 and +0.054 ns, shift +0.270, +0.135 and
-       +0.054 ns at slow, typical and fast). Its ECO added three hold
-       buffers, none at an SRAM pin or in a reserve band: two behind the
-       reset ports for shift mode and one on ``ho_release``. The hold
-       share stayed at 1.37% (run record ``flight_eco``).
+       revision's final layout of run ``release-3`` the own clock report
+       measured SRAM leads of 0.358 to 0.465 ns at the slow corner, the own
+       hold-share script 1.38% of cell area, and sign-off found no hold miss
+       in either mode at any corner. In the flight revision of the same run
+       (60 ps hold uncertainty) the ECO added 12 hold buffers: four in the
+       reserve band of ``u_lane_0/u_delay_32``, one in the accumulator's,
+       one behind ``rst_n``, one beside ``u_lane_0/u_delay_64`` and five in
+       ``u_power``. Its check then found func hold +0.095, +0.129 and
+       +0.051 ns and shift hold +0.230, +0.129 and +0.052 ns at slow,
+       typical and fast, and the hold share was 1.39% (run records
+       ``flight_eco`` and ``release_3``).
    * - R6
      - A 7.5 ns input delay on rst_n leaves about -0.43 ns for recovery.
      - medium
@@ -104,12 +104,11 @@ Findings
      - The base tree is built to 0.75 ns at the slow corner.
      - The flow builds the tree to 0.75 ns at the slow corner. The own
        clock report on the base revision's final layout of run
-       ``release-2`` found a worst clock-tree transition of 0.244 ns at the
-       slow corner. The flight ECO of the same run held every clock net and
-       tree cell, sign-off's frozen check found the clock tree unchanged,
-       and the flight layout had no pin over 0.75 ns. Its only slew misses
-       are two SRAM data inputs against the SRAM's own 0.595 ns limit
-       (0.601 ns, listed as open).
+       ``release-3``, after the clock balance on the routed layout, found a
+       worst clock-tree transition of 0.300 ns at the slow corner. The
+       flight ECO of the same run held every clock net and tree cell,
+       sign-off's frozen check found the clock tree unchanged, and the
+       flight layout had no pin over its limit (worst 0.467 ns at slow).
    * - R8
      - With power >> 6 the 2^32 - 1 saturation could never act.
      - low

@@ -242,15 +242,16 @@ with our own steps before and after it.
   hung again, and a second padding pass follows. This costs about 0.28 ns
   of insertion delay (run ``clock-skew``).
 - Routed, the tree spreads again where its nets run round the SRAM strips
-  and the keep-out, and some pads leave their subtree late. Two rounds of a
-  stage between the routed layout and the ECO therefore balance ``clk`` on
+  and the keep-out, and some pads leave their subtree late. Three rounds of
+  a stage between the routed layout and the ECO therefore balance ``clk`` on
   the layout's own extraction at the slow corner (``flow/eco_clock.tcl``):
   pads whose subtree ends above a 0.16 ns window are taken out, early
   subtrees get a buf_8 pad at their root, an SRAM port whose clock would
   lead its registers by more than 0.47 ns gets a buf_8 ahead of its clock
   pin, and the ``aclk`` root chain loses or gains a buffer to keep the
-  offset. Each round is routed and extracted again, and the second corrects
-  the first (run ``clock-routed``, ``runs/clock_skew.rst``).
+  offset. Each round is routed and extracted again, and each later round
+  corrects the one before (runs ``clock-routed`` and ``release-3``,
+  ``runs/clock_skew.rst``).
 - The ``aclk`` tree (246 registers) is about 2 ns shorter than the ``clk``
   tree. After the tree is built, delay gates are added one at a time at the
   ``aclk`` root, measuring after each, until the mean arrivals at the
@@ -316,8 +317,8 @@ ECO
 
 ``make eco`` repairs the routed layout in a work area of its own
 (``build/flow-eco``), and sign-off and the own checks read that layout. Its
-input is the layout of the second clock balance round
-(``build/flow-clock-2``), whose final report gives the extraction.
+input is the layout of the last clock balance round
+(``build/flow-clock-3``), whose final report gives the extraction.
 
 - It reads the input's own extraction with the capacitance scaled for each
   corner as sign-off scales it (1.12 at slow, 0.88 at fast), over placement
@@ -333,8 +334,11 @@ input is the layout of the second clock balance round
   (0.5952 ns at slow), which lies below the design's.
 - It repairs setup by sizing, pin swaps, cloning and load splitting with a
   margin of 0.1 ns, and hold with delay cells and a margin of 0.05 ns. It
-  then reads the shift constraints over the functional ones and repairs
-  hold again. The rebuffer move and buffer removal are left out.
+  then clears the timer, reads the shift constraints alone and repairs hold
+  again. Read over the functional ones, they had kept the functional port
+  budgets and hidden a shift hold miss of 8 ps at the fast corner on
+  ``rst_n`` (run ``eco-modes``). The rebuffer move and buffer removal are
+  left out.
 - Unchanged cells are locked while the new ones are legalised, the wires of
   every net whose pins or cells changed are removed, and those nets are
   routed again globally and in detail before fill.

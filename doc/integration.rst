@@ -11,12 +11,10 @@ interface description, and the floorplan, grid and clock trees in the
 Korhogo-ACQ floorplan and clocking notes.
 
 These notes give what the parent must provide and how the views that it
-takes are made. The views of run ``release-2`` were built by ``make -j2
-views-base`` (5 min 11 s) and ``make -j2 views-flight-files`` (4 min 39 s) in
-the clone of that run, after its two sign-off runs had started, and every
-read-back passed for both revisions. Figures below that name release-1 come
-from the first views trial on that run's layout, which missed setup by
-0.109 ns and the transition limit at nine pins at the slow corner.
+takes are made. The views of run ``release-3`` were built by ``make -j2
+views-base`` (4 min 44 s) in the clone of that run while its base sign-off
+ran, and by ``make -j2 views-flight`` after both sign-off runs, and every
+read-back passed for both revisions.
 
 Outline and pins
 ----------------
@@ -55,18 +53,19 @@ per corner) in the views run.
 Corner clk to aclk  clk to aclk  aclk to clk  aclk to clk  mean arrival
        setup (ns)   hold (ns)    setup (ns)   hold (ns)    clk, aclk (ns)
 ====== ============ ============ ============ ============ ============
-slow   -0.039       0.345        1.637        0.727        2.582, 2.613
-typ    2.920        0.198        3.902        0.420        1.656, 1.649
-fast   4.567        0.124        5.132        0.243        1.141, 1.122
+slow   0.624        0.406        2.642        0.439        2.878, 2.847
+typ    3.166        0.235        4.471        0.248        1.834, 1.798
+fast   4.607        0.140        5.487        0.143        1.254, 1.226
 ====== ============ ============ ============ ============ ============
 
-``aclk`` may therefore lag ``clk`` at the pins by up to 0.124 ns, set by the
-hold at the fast corner. It may not lead ``clk`` at all until the setup miss at
-the slow corner is repaired. That worst path runs from the registered core
-reset ``u_clkrst/u_core_sync/data_out`` to ``u_regs/s_axi_rdata[4]``, one of
-the synchronous reset paths that sign-off lists as open. The last column is
-the mean clock arrival at the registers, which the parent's tree sees as the
-block's insertion delay. The timing models carry it as clock tree path arcs.
+In the base revision of run ``release-3``, ``aclk`` may therefore lag ``clk``
+at the pins by up to 0.140 ns and lead it by up to 0.143 ns, both set by
+hold at the fast corner. The worst setup path from ``clk`` to ``aclk`` at
+the slow corner runs from the registered core reset
+``u_clkrst/u_core_sync/data_out`` to ``u_regs/axi_config[177]``. The last
+column is the mean clock arrival at the registers, which the parent's tree
+sees as the block's insertion delay. The timing models carry it as clock
+tree path arcs.
 
 Resets
 ------
@@ -141,12 +140,13 @@ crossings of that grid with the block's TopMetal1 stripes of the same net.
   (block y = 60.18, 210.18, ... um), and VSS lines 75 um above those (block
   y = 135.18, 285.18, ... um).
 - Every crossing of a line with a stripe of its own net carries a via stack
-  from TopMetal2 to TopMetal1. In release-1 these are 256 VDD and 258 VSS
+  from TopMetal2 to TopMetal1. In release-3 these are 256 VDD and 258 VSS
   feed points, listed in the sign-off configuration's power sources, which
   ``make power-sources`` writes from the final layout.
 
-With exactly these feed points the block's static drop was 0.229% (2.7 mV)
-on VDD and 0.203% on VSS in the release-2 sign-off of the base revision. The specification's limit of 3% per
+With exactly these feed points the block's static drop was 0.227% (2.7 mV)
+on VDD and 0.204% on VSS in the release-3 sign-off of the base revision
+(0.229% and 0.203% in release-2). The specification's limit of 3% per
 rail holds for the drop from the chip's supply to the block's cells, and the
 drops of the two levels add. The parent's grid may therefore drop at most
 2.7% at the feed points. A parent grid with another pitch or other offsets
@@ -355,17 +355,15 @@ For the parent this means:
   the port delay numbers should stay those of the base revision.
 - The extra 20 ps of hold uncertainty comes out of the offset between
   ``clk`` and ``aclk`` that the block takes, unless the ECO adds hold slack
-  on those paths. The flight views run reports the figure.
+  on those paths. The flight views run reports the figure (below).
 
 ``make views-flight`` reads the flight layout from ``build/flow-flight``.
-In run ``release-2`` the flight ECO's own check failed on two SRAM data
-inputs (6 ps over their limit at slow), so ``make views-flight``, which
-builds the revision first, stops there. The views were written with ``make
-views-flight-files`` from the same layout, and every read-back passed, with
+In run ``release-3`` it took 5 min 9 s, and every read-back passed, with
 450 and 452 port slacks agreeing with the project's constraints within
-0.03 ps. In that run the flight revision lets ``aclk`` lag ``clk`` at the
-pins by up to 0.126 ns and lead it by up to 0.142 ns (fast corner), against
-0.146 and 0.162 ns for the base revision.
+0.04 ps. In that run the flight revision lets ``aclk`` lag ``clk`` at the
+pins by up to 0.120 ns and lead it by up to 0.123 ns (fast corner), against
+0.140 and 0.143 ns for the base revision: the extra 20 ps of hold
+uncertainty comes out of both.
 
 What is not covered
 -------------------

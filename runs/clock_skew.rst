@@ -166,3 +166,32 @@ nothing out, moved the floor to 0.16 ns under those registers
 and measured 0.150 ns. One buffer left the aclk root chain in the
 first round. The worst tree transition is the input of
 ``clkbuf_leaf_124_clk_regs`` on that long net.
+
+Run of record: release-3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three rounds ran in run ``release-3`` (8 threads) on that run's routed flow
+layout, with the trial's rule for a taken-out pad replaced by its delay less
+half its transition difference and less 30 ps (commit 50e8b0a, from the
+first round of an attempt that was stopped), and with new pads put in
+before any old one is taken out (commit cda76ee). In that stopped first
+round a stale handle of a destroyed cell had put two pads in series ahead
+of ``clkpad_27`` and made 36 lane 0 registers 0.211 ns later. Own clock
+report at the slow corner on each round's extraction:
+
+=========================== ============== ============== ============== ==============
+Figure (slow corner)        flow layout    round 1        round 2        round 3
+=========================== ============== ============== ============== ==============
+clk skew                    0.299          0.200          0.157          0.148
+clk insertion min / max     2.904 / 3.204  2.943 / 3.143  2.987 / 3.143  2.996 / 3.144
+clk/aclk offset             -0.038         -0.010         +0.021         +0.037
+Worst tree transition       0.248          0.300          0.300          0.300
+Pads out / in / SRAM pads   -              15 / 36 / 4    0 / 21 / 0     0 / 13 / 0
+aclk root chain             -              one buf_1 out  unchanged      unchanged
+Round time                  -              12 min 37 s    13 min 50 s    18 min 27 s
+=========================== ============== ============== ============== ==============
+
+The flow layout's clock report also failed the lead of
+``u_lane_1/u_delay_64`` port B (0.506 ns); the first round's SRAM pads
+brought every lead inside the window. The figures on the final layouts,
+after the ECO, are in ``runs/release_3.rst``.

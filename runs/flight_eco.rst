@@ -16,15 +16,94 @@ What the ECO does
 - It holds every clock net and tree cell (``dont_touch``) and locks every
   unchanged cell while the new and resized ones are legalised.
 - In the functional mode it runs repair_design to 0.6 ns (20% under the
-  limit), buffers at its driver each net that repair_design left over the
-  limit, and repairs setup to +0.1 ns and hold to +0.05 ns. It then clears
+  limit), buffers at its driver each unchanged net that is left over that
+  target, and each unchanged net into an SRAM input over 80% of the SRAM's
+  own Liberty limit (0.476 ns of 0.5952 ns at slow), and repairs setup to
+  +0.1 ns and hold to +0.05 ns. It then clears
   the timer, reads the shift constraints alone and repairs hold again.
 - Touched nets are routed again incrementally, with antenna repair. The
   stage then times each mode alone at each corner in a session of its own
   (``flow/eco_check.tcl``) and fails unless every session passes.
 
-Run of record: release-2
+Run of record: release-3
 ------------------------
+
+The flight ECO of run ``release-3`` ran on that run's base layout (after
+its clock balance and base ECO), beside the base revision's checks (8
+threads, 17 min 15 s, and 4 min 57 s for its final report and GDS). From
+its log::
+
+    Stage timing: flight_before slow setup WNS 0.614 TNS 0.000 hold WNS 0.085 TNS 0.000
+    Stage timing: flight_before fast setup WNS 2.577 TNS 0.000 hold WNS 0.036 TNS 0.000
+    Flight ECO: 1559 clock nets and 1840 tree cells held
+    [INFO RSZ-0034] Found 95 slew violations.
+    [INFO RSZ-0039] Resized 30 instances.
+    [INFO RSZ-0038] Inserted 69 buffers in 68 nets.
+    ECO: 1 macro pins over 0.476 ns, 80% of their own limit of 0.5952 ns
+    Flight ECO: 7 nets left over the slew target, each buffered at its driver
+    [INFO RSZ-0032] Inserted 11 hold buffers.
+    Stage timing: flight_repaired slow setup WNS 0.564 TNS 0.000 hold WNS 0.094 TNS 0.000
+    Stage timing: flight_repaired fast setup WNS 2.577 TNS 0.000 hold WNS 0.051 TNS 0.000
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    Flight ECO: 16 of 70170 base instances moved
+    Flight ECO: 118 cells new, resized or moved, 235 nets touched, 147 wires removed
+
+The reroute ended with 0 violations, and one more detailed route after one
+antenna diode ended with 0 as well. The ECO record (``make eco-record``)::
+
+    RECORD hold_buffers_added 12
+    RECORD slew_setup_buffers_added 76
+    RECORD antenna_diodes_added 1
+    RECORD cells_resized 30
+    RECORD instances_moved 16
+    RECORD instances_moved_pct 0.023
+    RECORD nets_rerouted 203
+    RECORD nets_added 88
+    RECORD hold_buffers_in_band u_lane_0/u_delay_32/u_macro 4
+    RECORD hold_buffers_in_band u_power/u_accumulator/u_macro 1
+    RECORD hold_buffers_outside_bands 7
+
+Before and after, each mode alone at each corner on sign-off's parasitics
+(before: ``make check-eco-flight`` on the base layout of the same run with
+the flight constraints, run in its clone after the run; after: the stage's
+own check on the flight layout, equal to the flight sign-off to the
+picosecond). Times in ns.
+
+=============================== ======================== ========================
+Figure                          before (base layout)     after (flight layout)
+=============================== ======================== ========================
+func setup, slow / typ / fast   +0.614 / +1.977 / +2.577 +0.624 / +1.989 / +2.577
+func hold, slow / typ / fast    +0.085 / +0.114 / +0.036 +0.095 / +0.129 / +0.051
+shift setup, slow / typ / fast  +13.03 / +14.10 / +14.71 +13.03 / +14.10 / +14.71
+shift hold, slow / typ / fast   +0.197 / +0.114 / +0.038 +0.230 / +0.129 / +0.052
+pins over their limit, slow     25 (worst 0.836 ns)      0 (worst 0.467 ns)
+worst slew slack, typ / fast    met / met                met / met
+moved cells                                              16 of 70,170 (0.023%)
+hold buffers (share of area)    1.38%                    1.39%
+=============================== ======================== ========================
+
+The extra 20 ps of hold uncertainty took 20 ps from every hold slack; none
+went negative, and the repair brought those under its 0.05 ns margin up
+to it. Setup stayed where it was: the shift-mode hold that had put a 0.98 ns
+delay cell on ``ho_release`` in run ``release-2`` is now repaired by the
+base ECO, which times the shift mode alone.
+
+Where the cells fell
+~~~~~~~~~~~~~~~~~~~~
+
+.. image:: ../doc/images/flight_eco.png
+
+The picture (``flow/flight_image.tcl``, ``make flight-image``) marks the
+cells that the ECO added. Five hold buffers fell in the reserve bands at
+SRAM pin edges: four at ``u_lane_0/u_delay_32`` (y = 1194.48 um) and one
+at the accumulator. One sits at the west edge behind the ``rst_n`` port,
+one beside ``u_lane_0/u_delay_64`` outside its band, and five in
+``u_power`` (x = 1571 to 1719 um, y = 688 to 748 um). The slew buffers
+follow the long LO, handoff and control nets and the twiddle fanouts.
+
+
+Run release-2
+-------------
 
 The flight ECO of run ``release-2`` ran on that run's base layout, beside
 the base revision's checks (8 threads, 17 min 28 s, and 5 min 40 s for its
@@ -82,11 +161,9 @@ shift hold at the fast corner to -0.010 ns, which the ECO repaired.
 Where the cells fell
 ~~~~~~~~~~~~~~~~~~~~
 
-.. image:: ../doc/images/flight_eco.png
-
-The picture (``flow/flight_image.tcl``, ``make flight-image``) marks the
-cells that the ECO added. No hold buffer fell in a reserve band, and none
-at an SRAM pin. The three hold buffers sit at input ports: one at the west
+The ECO record of that run placed the cells as follows (its picture has
+been replaced by release-3's). No hold buffer fell in a reserve band, and
+none at an SRAM pin. The three hold buffers sit at input ports: one at the west
 edge behind ``rst_n`` and one at the south edge behind ``s_axi_aresetn``,
 both for hold in shift mode, and one at the east edge on ``ho_release``.
 The SRAM inputs kept their hold at 60 ps because the base tree's SRAM clock
@@ -111,7 +188,12 @@ design's transition limit to 0.6 ns for one report, which does not tighten
 the SRAM pins' lower Liberty limit, and repair_design left the net as it
 was, so it stayed unbuffered and rose by 19 ps when its neighbours were
 routed again. The pass needs a target below each pin's own limit, not only
-below the design's. That fix was not made or run in this session.
+below the design's. The pass now also reports with the design's limit set
+to 80% of the SRAM inputs' own limit and keeps the macro pins from that
+report. Run ``flight-fix`` ran the flight ECO so changed on ``release-2``'s
+base layout (4 threads): it buffered the A_DIN nets at their drivers, and
+its check of each mode alone at each corner passed with a worst slew of
+0.487 ns at slow.
 
 Setup fell from +0.518 ns (the repair's estimate) to +0.072 ns after the
 reroute. The worst path runs from the ``ho_release`` port to

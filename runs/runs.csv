@@ -18,3 +18,6 @@ release-2,b0e49c6,sign-off,0.567,0.000,0.010,0,0,1015137,"make signoff --record 
 flight-2,b0e49c6 (flight ECO on release-2's base layout),sign-off,0.072,0.000,0.054,0,0,1016939,"flight revision of release-2: 3 hold and 81 slew or setup buffers, 34 resized, 14 cells moved (0.020%); SIGNOFF FAIL on electrical only (two SRAM data inputs 0.601 ns against their 0.595 ns limit at slow); frozen passes (flight_eco.rst)"
 flight-fix,928b158 (flight ECO on release-2's base layout),ECO check,0.071,0.000,0.054,0,0,,"SRAM inputs buffered at the driver above 80% of their own 0.5952 ns limit: worst slew at slow 0.601 to 0.487 ns; ECO check of each mode alone at each corner passes (flight_eco.rst)"
 clock-routed,f19567c (two rounds on release-2's routed flow layout),final report,,,,0,0,,"clk balanced on the routed extraction: skew at slow 0.298 to 0.203 (round 1) and 0.150 ns (round 2), SRAM leads 0.363-0.460 ns, offset +0.009 ns (clock_skew.rst)"
+eco-modes,50e8b0a (base ECO on a clock balance trial layout),ECO check,0.568,0.000,0.051,0,0,,"further modes timed alone in the ECO: read over func (36a79f7, on the first trial layout) the ECO left shift hold at fast at -0.008 ns on rst_n; timed alone it saw -0.01 ns, added 1 hold buffer and every mode passed at every corner, shift fast hold +0.061 ns (floorplan.rst, ECO)"
+release-3,cda76ee (flow built at 4c9e5b6; pending list 0087e37 for the flight sign-off),sign-off,0.614,0.000,0.056,0,0,1016363,"make signoff --record on a clean checkout, both revisions: base SIGNOFF PASS (28 checks); three clock balance rounds took clk skew at slow from 0.299 to 0.148 ns, own clock report 0.149 ns with SRAM leads 0.358-0.465 ns and offset +0.037 ns; every own check passes; hold 1.38% (release_3.rst)"
+flight-3,0087e37 (flight ECO of release-3 on its base layout),sign-off,0.624,0.000,0.051,0,0,1018163,"flight revision of release-3: 12 hold and 76 slew or setup buffers, 30 resized, 16 cells moved (0.023%); worst slew 0.467 ns at slow; SIGNOFF PASS (29 checks) once release-2's pending row was removed; frozen passes; clock report 0.152 ns (flight_eco.rst, release_3.rst)"
