@@ -84,7 +84,7 @@ Findings
        in either mode at any corner. In the flight revision of the same run
        (60 ps hold uncertainty) the ECO added 12 hold buffers: four in the
        reserve band of ``u_lane_0/u_delay_32``, one in the accumulator's,
-       one behind ``rst_n``, one beside ``u_lane_0/u_delay_64`` and five in
+       one behind the ``scan_in[6]`` port, one beside ``u_lane_0/u_delay_64`` and five in
        ``u_power``. Its check then found func hold +0.095, +0.129 and
        +0.051 ns and shift hold +0.230, +0.129 and +0.052 ns at slow,
        typical and fast, and the hold share was 1.39% (run records

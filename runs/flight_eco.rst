@@ -84,9 +84,10 @@ hold buffers (share of area)    1.38%                    1.39%
 
 The extra 20 ps of hold uncertainty took 20 ps from every hold slack; none
 went negative, and the repair brought those under its 0.05 ns margin up
-to it. Setup stayed where it was: the shift-mode hold that had put a 0.98 ns
-delay cell on ``ho_release`` in run ``release-2`` is now repaired by the
-base ECO, which times the shift mode alone.
+to it. Setup did not fall as it had in run ``release-2``, where a 0.98 ns
+shift-mode hold cell on ``ho_release`` took it to +0.072 ns; which paths
+this run's 12 hold buffers sit on was not traced beyond the places listed
+below.
 
 Where the cells fell
 ~~~~~~~~~~~~~~~~~~~~
@@ -96,8 +97,8 @@ Where the cells fell
 The picture (``flow/flight_image.tcl``, ``make flight-image``) marks the
 cells that the ECO added. Five hold buffers fell in the reserve bands at
 SRAM pin edges: four at ``u_lane_0/u_delay_32`` (y = 1194.48 um) and one
-at the accumulator. One sits at the west edge behind the ``rst_n`` port,
-one beside ``u_lane_0/u_delay_64`` outside its band, and five in
+at the accumulator. One sits at the west edge behind the ``scan_in[6]``
+port, for shift-mode hold, one beside ``u_lane_0/u_delay_64`` outside its band, and five in
 ``u_power`` (x = 1571 to 1719 um, y = 688 to 748 um). The slew buffers
 follow the long LO, handoff and control nets and the twiddle fanouts.
 

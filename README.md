@@ -89,7 +89,7 @@ from `make eco-record`) added 12 hold buffers, 76 slew and setup buffers
 and 1 antenna diode, resized 30 cells, moved 16 of the base layout's
 70,170 placed instances (0.023%) and rerouted 203 nets beside 88 new ones.
 Five hold buffers fell in reserve bands at SRAM pin edges (four at
-`u_lane_0/u_delay_32`, one at the accumulator), one at the `rst_n` port and
+`u_lane_0/u_delay_32`, one at the accumulator), one at the `scan_in[6]` port and
 six elsewhere, five of them in `u_power`.
 
 Stage times in `release-3` at 8 threads: synthesis 1 min 25 s, floorplan
