@@ -35,6 +35,7 @@ FLIGHT_CAP_MARGIN = 20
 # The stage runs again when the base layout or one of its own inputs is newer
 # than its GDS. The flight constraints source the base ones.
 FLIGHT_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(CURDIR)/flow/eco_flight.tcl $(CURDIR)/flow/eco_route.tcl \
+  $(CURDIR)/flow/guards.tcl $(CURDIR)/flow/layer_rc.tcl $(CURDIR)/flow/stage_report.tcl \
   $(CURDIR)/flow/corner_parasitics.tcl $(CURDIR)/flow/eco_check.tcl $(CURDIR)/flight.mk $(FLIGHT_SDC) \
   $(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/shift.sdc
 
@@ -148,22 +149,31 @@ check-topmetal2-flight: eco-flight-layout
 
 # ECO RECORD
 # Buffers added, cells resized and moved, nets rerouted and where the hold
-# buffers fell, from the base and the flight databases.
+# buffers fell, from the base and the flight databases. The picture reads the
+# record file, which the script replaces whole, and never the log, because
+# another make that starts the record on the same folder (signoff-flight
+# beside flight-image) truncates the log at once.
+FLIGHT_RECORD = $(FLIGHT_REPORTS)/eco_record.txt
 eco-record: eco-flight-layout
 	mkdir -p $(FLIGHT_REPORTS)
-	RECORD_BASE_ODB=$(ECO_RESULTS)/6_final.odb RECORD_FLIGHT_ODB=$(FLIGHT_RESULTS)/6_final.odb \
+	RECORD_BASE_ODB=$(ECO_RESULTS)/6_final.odb RECORD_FLIGHT_ODB=$(FLIGHT_RESULTS)/6_final.odb RECORD_FILE=$(FLIGHT_RECORD) \
 	  $(OPENROAD) scripts/eco_record.tcl 2>&1 | tee $(FLIGHT_REPORTS)/eco_record.log; exit $${PIPESTATUS[0]}
 
-# The record must stop on a flight database that is not there.
+# The record must stop on a flight database that is not there, and remove the
+# record file that an earlier run left.
 eco-record-fault: eco-layout
 	@mkdir -p $(FLIGHT_REPORTS); \
-	if RECORD_BASE_ODB=$(ECO_RESULTS)/6_final.odb RECORD_FLIGHT_ODB=$(FLIGHT_WORK)/missing.odb \
+	fault_record=$(FLIGHT_REPORTS)/eco_record_fault.txt; \
+	touch $$fault_record; \
+	if RECORD_BASE_ODB=$(ECO_RESULTS)/6_final.odb RECORD_FLIGHT_ODB=$(FLIGHT_WORK)/missing.odb RECORD_FILE=$$fault_record \
 	  $(OPENROAD) scripts/eco_record.tcl > $(FLIGHT_REPORTS)/eco_record_fault.log 2>&1; then \
 	  echo "eco_record passed a missing flight database"; exit 1; \
-	elif grep -q '^FAIL: RECORD_FLIGHT_ODB' $(FLIGHT_REPORTS)/eco_record_fault.log; then \
-	  echo "eco_record failed on the missing flight database, as it must"; \
-	else \
+	elif ! grep -q '^FAIL: RECORD_FLIGHT_ODB' $(FLIGHT_REPORTS)/eco_record_fault.log; then \
 	  echo "eco_record failed, but not on the missing database (see $(FLIGHT_REPORTS)/eco_record_fault.log)"; exit 1; \
+	elif [ -e $$fault_record ]; then \
+	  echo "eco_record failed on the missing flight database but left $$fault_record"; exit 1; \
+	else \
+	  echo "eco_record failed on the missing flight database and removed the old record, as it must"; \
 	fi
 
 # SIGN-OFF
@@ -191,7 +201,8 @@ signoff-flight: eco-flight-layout
 	$(MAKE) --no-print-directory clock-report-flight || status=1; \
 	exit $$status
 
-# The flight layout with the cells that its ECO added, from the ECO record
+# The flight layout with the cells that its ECO added, resized or moved, from
+# the ECO record
 flight-image: eco-record
-	FLIGHT_RESULTS=$(FLIGHT_RESULTS) FLIGHT_RECORD=$(FLIGHT_REPORTS)/eco_record.log FLIGHT_IMAGE=$(FLIGHT_REPORTS)/flight.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/flight_image.tcl
+	FLIGHT_RESULTS=$(FLIGHT_RESULTS) FLIGHT_RECORD=$(FLIGHT_RECORD) FLIGHT_IMAGE=$(FLIGHT_REPORTS)/flight.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 1 -gui -exit flow/flight_image.tcl

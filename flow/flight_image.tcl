@@ -1,34 +1,130 @@
 # FLIGHT PICTURE
-# The flight layout with the cells that its ECO added, hold delay cells in
-# one colour and slew and setup buffers in another, as the ECO record lists
-# them.
 read_db [file join $::env(FLIGHT_RESULTS) 6_final.odb]
 set block [ord::get_db_block]
+
+# RECORD
+# Every line must be of a known kind, and the cells listed must agree with
+# the record's own counts, so that a partial record stops here.
+set listed [dict create hold {} buffer {} antenna {} other {} resized {} moved {}]
+set counts [dict create]
 set record [open $::env(FLIGHT_RECORD)]
-set marked 0
-foreach line [split [read $record] "\n"] {
-  if {![regexp {^ADDED (\S+) (\S+) } $line -> kind name]} {
-    continue
+foreach line [split [string trim [read $record]] "\n"] {
+  switch -regexp -matchvar fields -- $line {
+    {^ADDED (hold|buffer|antenna|other) (\S+) \S+ \S+ \S+ \S+$} {
+      dict lappend listed [lindex $fields 1] [lindex $fields 2]
+    }
+    {^RESIZED (\S+) \S+ \S+ \S+ \S+$} {
+      dict lappend listed resized [lindex $fields 1]
+    }
+    {^MOVED (\S+) \S+ \S+ \S+ \S+ \S+$} {
+      dict lappend listed moved [lindex $fields 1]
+    }
+    {^RECORD hold_buffers_in_band \S+ \d+$} - {^REMOVED \S+$} - {^database \S+$} {}
+    {^RECORD (\S+) (\S+)$} {
+      dict set counts [lindex $fields 1] [lindex $fields 2]
+    }
+    default {
+      error "flight picture: unknown line in the record: '$line'"
+    }
   }
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "flight picture: $name from the record is not in the layout"
-  }
-  gui::highlight_inst $name [expr {$kind eq "hold" ? 0 : 1}]
-  incr marked
 }
 close $record
-if {$marked == 0} {
+
+set count_names {hold hold_buffers_added buffer slew_setup_buffers_added antenna antenna_diodes_added
+  other other_cells_added resized cells_resized moved instances_moved}
+dict for {kind name} $count_names {
+  if {![dict exists $counts $name]} {
+    error "flight picture: the record has no $name figure"
+  }
+  if {[llength [dict get $listed $kind]] != [dict get $counts $name]} {
+    error "flight picture: the record lists [llength [dict get $listed $kind]] $kind cells against its $name of [dict get $counts $name]"
+  }
+}
+set added [expr {[llength [dict get $listed hold]] + [llength [dict get $listed buffer]] +
+  [llength [dict get $listed antenna]] + [llength [dict get $listed other]]}]
+if {$added == 0} {
   error "flight picture: the record lists no added cell"
 }
 
+# MARKS
+# Each cell gets a symbol of fixed size at its centre, because a buffer is
+# two pixels wide at this scale. A cell both resized and moved is marked as
+# moved. Hold buffers are drawn last, on top.
+set styles {
+  resized {"#00e0e0" "\u25a0" "resized in place"}
+  moved   {"#ff40ff" "\u25c6" "moved cell"}
+  other   {"#40a040" "x" "other added cell"}
+  antenna {"#40ff40" "+" "antenna diode"}
+  buffer  {"#ffff00" "\u25b2" "slew or setup buffer"}
+  hold    {"#ff3030" "\u25cf" "hold buffer"}
+}
+set in_place {}
+foreach name [dict get $listed resized] {
+  if {$name ni [dict get $listed moved]} {
+    lappend in_place $name
+  }
+}
+dict set listed resized $in_place
+set marked 0
+dict for {kind style} $styles {
+  lassign $style color symbol
+  foreach name [dict get $listed $kind] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "flight picture: $name from the record is not in the layout"
+    }
+    set box [$inst getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    add_label -position [list $x $y] -anchor center -color $color -size 9 $symbol
+    incr marked
+  }
+}
+
+# SRAMS AND KEEP-OUT
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  add_label -position [list $x $y] -anchor center -color "#c0c0c0" -size 10 [file dirname [$inst getName]]
+}
+set blockages [$block getBlockages]
+if {[llength $blockages] != 1 || [[lindex $blockages 0] isSoft] || [[lindex $blockages 0] getMaxDensity] != 0} {
+  error "flight picture: [llength $blockages] placement blockages, expected the hard keep-out alone"
+}
+select -type Blockage -highlight 7
+set box [[lindex $blockages 0] getBBox]
+add_label -position [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+  [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] -anchor center -color "#c0c0c0" -size 10 "keep-out"
+
+# LEGEND
+# A strip below the die, with each kind and its count from the record. Label
+# text keeps its size in pixels, and at 1000 pixels across the die a
+# character takes about 14 um.
 set die [$block getDieArea]
-set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+lassign [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}] x1 y1 x2 y2
+set margin 20.0
+set strip 130.0
+set legend_x [expr {$x1 + $margin}]
+set legend_y [expr {$y1 - $strip / 2}]
+foreach kind {hold buffer resized moved antenna other} {
+  set count [llength [dict get $listed $kind]]
+  if {$kind ni {hold buffer resized moved} && $count == 0} {
+    continue
+  }
+  lassign [dict get $styles $kind] color symbol text
+  add_label -position [list $legend_x $legend_y] -anchor "left center" -color $color -size 10 "$symbol $text ($count)"
+  set legend_x [expr {$legend_x + 14.0 * [string length $text] + 150.0}]
+}
+
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-save_image -area $area -width 800 $::env(FLIGHT_IMAGE)
-utl::report "Flight picture: $marked added cells marked"
+gui::set_display_controls "Misc/Labels" visible true
+save_image -area [list [expr {$x1 - $margin}] [expr {$y1 - $strip}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] \
+  -width 1000 $::env(FLIGHT_IMAGE)
+utl::report "Flight picture: $marked cells marked, $added of them added"

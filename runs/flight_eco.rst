@@ -94,11 +94,26 @@ Where the cells fell
 
 .. image:: ../doc/images/flight_eco.png
 
-The picture (``flow/flight_image.tcl``, ``make flight-image``) marks the
-cells that the ECO added. Five hold buffers fell in the reserve bands at
-SRAM pin edges: four at ``u_lane_0/u_delay_32`` (y = 1194.48 um) and one
-at the accumulator. One sits at the west edge behind the ``scan_in[6]``
-port, for shift-mode hold, one beside ``u_lane_0/u_delay_64`` outside its band, and five in
+The picture is ``make flight-image`` (``flow/flight_image.tcl``) on the ECO
+record of the base and flight layouts of run ``release-3``. The SRAM strips
+are outlined and named, and the keep-out is the blue rectangle. Every cell
+that the ECO changed carries a mark.
+
+================= ========================== =====
+Mark              Cell                       Count
+================= ========================== =====
+red dot           hold buffer                12
+yellow triangle   slew or setup buffer       76
+cyan square       cell resized in place      14
+magenta diamond   moved cell                 16
+green cross       antenna diode              1
+================= ========================== =====
+
+The 16 moved cells were all resized as well and carry the moved mark
+alone. Five hold buffers fell in the reserve bands at SRAM pin edges: four
+at ``u_lane_0/u_delay_32`` (y = 1194.48 um) and one at the accumulator.
+One sits at the west edge behind the ``scan_in[6]`` port, for shift-mode
+hold, one beside ``u_lane_0/u_delay_64`` outside its band, and five in
 ``u_power`` (x = 1571 to 1719 um, y = 688 to 748 um). The slew buffers
 follow the long LO, handoff and control nets and the twiddle fanouts.
 

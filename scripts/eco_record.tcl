@@ -1,37 +1,55 @@
 # Compares the flight layout with the routed base layout that its ECO started
-# from. Every figure is one line "RECORD name value", and each added cell one
-# line "ADDED class name master x y place". Exits non-zero on a database that
-# is missing or holds no design.
+# from. Every figure is one line "RECORD name value", each added cell one line
+# "ADDED class name master x y place", each resized cell "RESIZED name old new
+# x y" and each moved cell "MOVED name master x y new_x new_y". Exits non-zero
+# on a database that is missing or holds no design.
 set halo 20.0
 set failures 0
+set lines {}
 proc fail {message} {
   global failures
   puts "FAIL: $message"
   incr failures
 }
+proc emit {line} {
+  global lines
+  puts $line
+  lappend lines $line
+}
+
+# A failed run removes the record file, so that no picture is drawn from a
+# record of an older layout.
+if {![info exists ::env(RECORD_FILE)] || $::env(RECORD_FILE) eq ""} {
+  puts "FAIL: RECORD_FILE is not set"
+  exit 1
+}
+set record_file $::env(RECORD_FILE)
+proc abort {message} {
+  global record_file
+  puts "FAIL: $message"
+  file delete -force $record_file
+  exit 1
+}
 
 # DATABASES
 proc load {variable} {
   if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
-    puts "FAIL: $variable is not set or names no file"
-    exit 1
+    abort "$variable is not set or names no file"
   }
   set db [odb::dbDatabase_create]
   odb::read_db $db $::env($variable)
   set chip [$db getChip]
   if {$chip eq "NULL" || [$chip getBlock] eq "NULL"} {
-    puts "FAIL: $::env($variable) holds no design"
-    exit 1
+    abort "$::env($variable) holds no design"
   }
-  puts "database $::env($variable)"
+  emit "database $::env($variable)"
   return [$chip getBlock]
 }
 set base [load RECORD_BASE_ODB]
 set flight [load RECORD_FLIGHT_ODB]
 set micron [$flight getDbUnitsPerMicron]
 if {[$base getDbUnitsPerMicron] != $micron || [$base getName] ne [$flight getName]} {
-  puts "FAIL: the databases hold different designs ([$base getName], [$flight getName])"
-  exit 1
+  abort "the databases hold different designs ([$base getName], [$flight getName])"
 }
 proc um {value} {
   global micron
@@ -59,12 +77,11 @@ proc cells {block} {
 set base_cells [cells $base]
 set flight_cells [cells $flight]
 if {![dict size $base_cells]} {
-  puts "FAIL: the base database has no placed cells"
-  exit 1
+  abort "the base database has no placed cells"
 }
 
-set resized 0
-set moved 0
+set resized {}
+set moved {}
 set removed {}
 dict for {name inst} $base_cells {
   if {![dict exists $flight_cells $name]} {
@@ -72,11 +89,15 @@ dict for {name inst} $base_cells {
     continue
   }
   set other [dict get $flight_cells $name]
-  if {[[$inst getMaster] getName] ne [[$other getMaster] getName]} {
-    incr resized
+  set master [[$inst getMaster] getName]
+  set new_master [[$other getMaster] getName]
+  lassign [$inst getLocation] x y
+  lassign [$other getLocation] new_x new_y
+  if {$master ne $new_master} {
+    lappend resized [format "RESIZED %s %s %s %.2f %.2f" $name $master $new_master [um $new_x] [um $new_y]]
   }
-  if {[$inst getLocation] ne [$other getLocation]} {
-    incr moved
+  if {$x != $new_x || $y != $new_y} {
+    lappend moved [format "MOVED %s %s %.2f %.2f %.2f %.2f" $name $new_master [um $x] [um $y] [um $new_x] [um $new_y]]
   }
 }
 if {[llength $removed] == [dict size $base_cells]} {
@@ -178,7 +199,7 @@ dict for {class instances} $added {
       dict incr placement $place
     }
     lassign [box_um [$inst getBBox]] x1 y1
-    puts [format "ADDED %s %s %s %.2f %.2f %s" $class [$inst getName] [[$inst getMaster] getName] $x1 $y1 $place]
+    emit [format "ADDED %s %s %s %.2f %.2f %s" $class [$inst getName] [[$inst getMaster] getName] $x1 $y1 $place]
   }
 }
 
@@ -212,26 +233,43 @@ dict for {name shape} $flight_wires {
 }
 
 # FIGURES
+foreach line [concat $resized $moved] {
+  emit $line
+}
 set placed [dict size $base_cells]
-puts "RECORD base_placed_instances $placed"
-puts "RECORD flight_placed_instances [dict size $flight_cells]"
-puts "RECORD hold_buffers_added [llength [dict get $added hold]]"
-puts "RECORD slew_setup_buffers_added [llength [dict get $added buffer]]"
-puts "RECORD antenna_diodes_added [llength [dict get $added antenna]]"
-puts "RECORD other_cells_added [llength [dict get $added other]]"
-puts "RECORD cells_removed [llength $removed]"
-puts "RECORD cells_resized $resized"
-puts "RECORD instances_moved $moved"
-puts [format "RECORD instances_moved_pct %.3f" [expr {100.0 * $moved / $placed}]]
-puts "RECORD nets_rerouted $rerouted"
-puts "RECORD nets_added $new_nets"
+emit "RECORD base_placed_instances $placed"
+emit "RECORD flight_placed_instances [dict size $flight_cells]"
+emit "RECORD hold_buffers_added [llength [dict get $added hold]]"
+emit "RECORD slew_setup_buffers_added [llength [dict get $added buffer]]"
+emit "RECORD antenna_diodes_added [llength [dict get $added antenna]]"
+emit "RECORD other_cells_added [llength [dict get $added other]]"
+emit "RECORD cells_removed [llength $removed]"
+emit "RECORD cells_resized [llength $resized]"
+emit "RECORD instances_moved [llength $moved]"
+emit [format "RECORD instances_moved_pct %.3f" [expr {100.0 * [llength $moved] / $placed}]]
+emit "RECORD nets_rerouted $rerouted"
+emit "RECORD nets_added $new_nets"
 dict for {place count} $placement {
   if {$place ne "elsewhere"} {
-    puts "RECORD hold_buffers_in_band $place $count"
+    emit "RECORD hold_buffers_in_band $place $count"
   }
 }
-puts "RECORD hold_buffers_outside_bands [dict get $placement elsewhere]"
+emit "RECORD hold_buffers_outside_bands [dict get $placement elsewhere]"
 foreach name [lrange $removed 0 9] {
-  puts "REMOVED $name"
+  emit "REMOVED $name"
 }
-exit [expr {$failures > 0}]
+
+# RECORD FILE
+# The record is written under a name of its own and renamed into place. A
+# reader then sees either the whole old record or the whole new one, even
+# while another make runs this script on the same reports folder.
+if {$failures} {
+  file delete -force $record_file
+  exit 1
+}
+set partial "$record_file.[pid]"
+set channel [open $partial w]
+puts $channel [join $lines "\n"]
+close $channel
+file rename -force $partial $record_file
+puts "record written to $record_file"

@@ -155,6 +155,18 @@ Closed:
 - `signoff run ... --release` on both configurations: SIGNOFF PASS (29
   checks for the base revision, 30 for the flight revision).
 - Hand-off views of both revisions (`make views`, `doc/integration.rst`).
+- The flight picture (`make flight-image`, `runs/flight_eco.rst`) outlines
+  and names the SRAMs, fills the keep-out in blue and marks hold buffers
+  with red dots, slew and setup buffers with yellow triangles, cells resized
+  in place with cyan squares and moved cells with magenta diamonds. It once
+  stopped with "the record lists no added cell". The picture read the log
+  of `make eco-record`, and a second make that starts the record on the
+  same folder (as `signoff-flight` does) empties that log at once. With a
+  second `make eco-record` started as the first record ended, on the
+  layouts of `release-3`, the picture stopped with that message in 3 of 3
+  tries. The record script now writes a record file of its own and renames
+  it into place, and the picture reads that file and checks it against the
+  record's own counts. The same tries then made the picture 3 times of 3.
 
 Open:
 
@@ -166,10 +178,6 @@ Open:
 - The worst clock-tree transition, 0.300 ns at slow, is on a 670 um tree
   net (Manhattan from its driver) whose two pads the balance took out;
   within the 0.75 ns bar, but the longest clock net in the tree.
-- `make flight-image` stopped once in the clone of `release-3` with "the
-  record lists no added cell", right after it had written the ECO record
-  again; `flow/flight_image.tcl` run alone on the same record marked 89
-  cells and made the committed picture. The cause was not found.
 - Repeated code that `duplicates` lists and that was not factored, because
   the run of record ran it as it stands: the loading of a routed database
   in the clock balance and the base ECO (13 lines), the flight ECO's own
