@@ -71,18 +71,18 @@ views-$(1): $(4)
 views-$(1)-files: $(VIEWS_DIR)/$(1)/korhogo_acq.gds $(VIEWS_DIR)/work/$(1)/read_back.ok \
   $(foreach sdc,$(3),$(VIEWS_DIR)/work/$(1)/check_$(call view_mode,$(sdc)).ok) $(VIEWS_DIR)/work/$(1)/clock_offset.txt
 	@ls -l $(VIEWS_DIR)/$(1) $(VIEWS_DIR)/$(1)/spef
-	@cat $(VIEWS_DIR)/work/$(1)/clock_offset.txt
+	@cat $(VIEWS_DIR)/work/$(1)/keepout.txt $(VIEWS_DIR)/work/$(1)/clock_offset.txt
 
 $(VIEWS_DIR)/$(1)/korhogo_acq.gds: $(2)/6_final.gds
 	mkdir -p $(VIEWS_DIR)/$(1)
 	cp $$< $$@
 	cmp $$< $$@
 
-$(VIEWS_DIR)/$(1)/korhogo_acq.lef $(VIEWS_DIR)/$(1)/korhogo_acq.v $(VIEWS_DIR)/work/$(1)/layout.txt &: \
-  $(2)/6_final.odb $(CURDIR)/scripts/views_layout.tcl $(VIEWS_SCRIPTS)
+$(VIEWS_DIR)/$(1)/korhogo_acq.lef $(VIEWS_DIR)/$(1)/korhogo_acq.v $(VIEWS_DIR)/work/$(1)/layout.txt \
+  $(VIEWS_DIR)/work/$(1)/keepout.txt &: $(2)/6_final.odb $(CURDIR)/scripts/views_layout.tcl $(VIEWS_SCRIPTS)
 	mkdir -p $(VIEWS_DIR)/$(1) $(VIEWS_DIR)/work/$(1)
 	VIEWS_ODB=$(2)/6_final.odb VIEWS_LEF=$(VIEWS_DIR)/$(1)/korhogo_acq.lef VIEWS_NETLIST=$(VIEWS_DIR)/$(1)/korhogo_acq.v \
-	  VIEWS_FACTS=$(VIEWS_DIR)/work/$(1)/layout.txt \
+	  VIEWS_FACTS=$(VIEWS_DIR)/work/$(1)/layout.txt VIEWS_KEEPOUT=$(VIEWS_DIR)/work/$(1)/keepout.txt \
 	  $(VIEWS_OPENROAD) $(CURDIR)/scripts/views_layout.tcl 2>&1 | tee $(VIEWS_DIR)/work/$(1)/layout.log; \
 	  exit $$$${PIPESTATUS[0]}
 
@@ -118,10 +118,11 @@ $(eval $(call revision_views,flight,$(VIEWS_FLIGHT_RESULTS),$(VIEWS_FLIGHT_SDC),
 
 # BROKEN VIEWS
 # Each read-back must fail on a copy of a base view with one fault: a LEF
-# without the pin adc_valid, a Liberty model cut short, a SPEF whose first
-# net names an index that its name map lacks, a hand-off SDC with another
-# number for the adc_data[0] budget, and one that names a port the design
-# lacks.
+# without the pin adc_valid, a LEF that obstructs the whole outline on
+# Metal1 to Metal3 again, a LEF without the block's Metal4 shapes over the
+# keep-out, a Liberty model cut short, a SPEF whose first net names an index
+# that its name map lacks, a hand-off SDC with another number for the
+# adc_data[0] budget, and one that names a port the design lacks.
 VIEWS_FAULT = $(VIEWS_DIR)/work/fault
 views_expect_failure = if $(2) > $(VIEWS_FAULT)/$(1).log 2>&1; then \
 	  echo "views check passed the broken $(1)"; exit 1; \
@@ -137,6 +138,12 @@ views-fault: views-base
 	mkdir -p $(VIEWS_FAULT)
 	awk '/^  PIN adc_valid$$/ {skip = 1} !skip {print} /^  END adc_valid$$/ {skip = 0}' \
 	  $(VIEWS_DIR)/base/korhogo_acq.lef > $(VIEWS_FAULT)/pin.lef
+	awk '/^  SIZE / {width = $$2; height = $$4} {print} /^  OBS$$/ {obstructions = 1} \
+	  obstructions && /^    LAYER Metal[123] ;$$/ {print "     RECT  0 0 " width " " height " ;"}' \
+	  $(VIEWS_DIR)/base/korhogo_acq.lef > $(VIEWS_FAULT)/keepout_closed.lef
+	awk '/^  SIZE / {height = $$4} /^  OBS$$/ {obstructions = 1} obstructions && /^    LAYER / {layer = $$2} \
+	  layer == "Metal4" && $$1 == "RECT" && $$3 > 0 && $$5 < height {next} {print}' \
+	  $(VIEWS_DIR)/base/korhogo_acq.lef > $(VIEWS_FAULT)/keepout_shapes.lef
 	head -n 2000 $(VIEWS_DIR)/base/korhogo_acq_func_slow.lib > $(VIEWS_FAULT)/korhogo_acq_func_slow.lib
 	sed -E '0,/^\*D_NET \*[0-9]+/s//*D_NET *99999999/' \
 	  $(VIEWS_DIR)/base/spef/$(VIEWS_SDC_CORNER).spef > $(VIEWS_FAULT)/net.spef
@@ -144,6 +151,10 @@ views-fault: views-base
 	  $(VIEWS_DIR)/base/korhogo_acq_func.sdc > $(VIEWS_FAULT)/budget.sdc
 	sed 's/adc_valid/adc_valld/' $(VIEWS_DIR)/base/korhogo_acq_func.sdc > $(VIEWS_FAULT)/port.sdc
 	@$(call views_expect_failure,lef,VIEWS_LEF=$(VIEWS_FAULT)/pin.lef VIEWS_FACTS=$(VIEWS_DIR)/work/base/layout.txt \
+	  VIEWS_LIBERTY=$(VIEWS_DIR)/base/korhogo_acq_func_slow.lib $(VIEWS_OPENROAD) $(CURDIR)/scripts/views_read_back.tcl)
+	@$(call views_expect_failure,keepout_closed,VIEWS_LEF=$(VIEWS_FAULT)/keepout_closed.lef VIEWS_FACTS=$(VIEWS_DIR)/work/base/layout.txt \
+	  VIEWS_LIBERTY=$(VIEWS_DIR)/base/korhogo_acq_func_slow.lib $(VIEWS_OPENROAD) $(CURDIR)/scripts/views_read_back.tcl)
+	@$(call views_expect_failure,keepout_shapes,VIEWS_LEF=$(VIEWS_FAULT)/keepout_shapes.lef VIEWS_FACTS=$(VIEWS_DIR)/work/base/layout.txt \
 	  VIEWS_LIBERTY=$(VIEWS_DIR)/base/korhogo_acq_func_slow.lib $(VIEWS_OPENROAD) $(CURDIR)/scripts/views_read_back.tcl)
 	@$(call views_expect_failure,liberty,VIEWS_LEF=$(VIEWS_DIR)/base/korhogo_acq.lef VIEWS_FACTS=$(VIEWS_DIR)/work/base/layout.txt \
 	  VIEWS_LIBERTY=$(VIEWS_FAULT)/korhogo_acq_func_slow.lib $(VIEWS_OPENROAD) $(CURDIR)/scripts/views_read_back.tcl)

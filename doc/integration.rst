@@ -164,12 +164,63 @@ final layout holds it free of cells, rows and Metal1 to Metal3 supply shapes,
 and a routing obstruction keeps signal wires out. The block's Metal4, Metal5
 and TopMetal1 wires cross it.
 
-The abstract does not show the keep-out. write_abstract_lef covers the
-whole outline on every layer that the block uses, Metal1 to TopMetal1. A
-parent that places the monitor there must open the rectangle on Metal1 to
-Metal3 in its copy of the abstract, and the monitor's connections need
-tracks on Metal4 to TopMetal1 above it, which the block does not reserve.
-This is open.
+Placing the monitor
+~~~~~~~~~~~~~~~~~~~
+
+The abstract leaves the keep-out open on Metal1 to Metal3. On every layer
+from Metal1 to TopMetal1 its obstructions cover the outline less the
+rectangle. Over the rectangle, Metal4, Metal5 and TopMetal1 carry
+obstructions for exactly the block's own wires, vias and stripes there, cut
+at its edges, so the parent's router keeps its usual spacing to them.
+
+The parent places the monitor as follows.
+
+- The monitor is placed inside the rectangle. The block's standard cells
+  abut its west and east edges, so on those sides the parent's halo around
+  the monitor must meet the kit's well and active spacing to a standard
+  cell's boundary. The nearest cells lie 21.00 um below the south edge and
+  3.00 um above the north edge.
+- The monitor's Metal1 to Metal3 shapes keep 0.60 um from the rectangle's
+  edges. The obstruction around the keep-out is wider than 10 um, and the
+  technology LEF asks 0.60 um between such a shape and a wire that runs
+  beside it for 10 um or more. The block's nearest Metal1 to Metal3 shape
+  is a VSS followpin 0.22 um outside the rectangle.
+- The block has no rows, followpins or supply inside the rectangle. The
+  monitor's rows, rails and supply are the parent's.
+- Metal1 to Metal3 are closed all around the rectangle, and Metal4 to
+  TopMetal1 outside it, so every connection of the monitor leaves it upward
+  through the tracks that the block leaves free over the rectangle, to the
+  parent's TopMetal2. The monitor's supply comes down from the parent's
+  TopMetal2 grid in the same way. It is not taken from the block's
+  TopMetal1 stripes, because the block's drop analysis counts only its own
+  cells (Power).
+
+The block's shapes over the rectangle are listed below for the base
+revision of the release 1.1 views run on the final layouts of run
+``release-3``. ``scripts/views_layout.tcl`` writes the list from the final
+database next to the abstract (``keepout.txt`` in the views work folder),
+and the flight revision gave the same list and the same abstract. Tracks
+are those of the block's track grid, and the exact shapes are the
+abstract's obstructions over the rectangle.
+
+========= ========== ========== ============ ============ ==================
+Layer     Direction  Nets       Wires        Tracks taken Tracks over the
+                                                          keep-out
+========= ========== ========== ============ ============ ==================
+Metal4    vertical   5 clock    8            8            1,227
+Metal4    vertical   57 signal  62           60           1,227
+Metal5    horizontal 7 clock    24           12           953
+Metal5    horizontal 66 signal  75           74           953
+TopMetal1 vertical   VDD        8 stripes    8            259
+TopMetal1 vertical   VSS        7 stripes    7            259
+========= ========== ========== ============ ============ ==================
+
+The wires also make 7 jogs on Metal4 and 17 on Metal5, and 72 vias join
+Metal4 to Metal5, 10 of them on clock nets. The clock nets are branches of
+the ``clk`` tree, three of them in lane 1's clock (``u_lane_1/lane_clk``).
+The stripes are 2.2 um wide and cross the whole height of the rectangle.
+The VDD stripes start at x = 977.66 um and repeat every 75.6 um, and each
+VSS stripe lies 37.8 um east of a VDD stripe (x = 1015.46 to 1469.06 um).
 
 Test
 ----
@@ -197,10 +248,10 @@ File                              Content and how it is made
 ``korhogo_acq.gds``               The revision's final GDS, copied and compared byte
                                   for byte.
 ``korhogo_acq.lef``               Abstract from write_abstract_lef
-                                  -bloat_occupied_layers on the final database. Pins
-                                  as in the layout, supplies as their grid shapes,
-                                  obstructions over the whole outline on Metal1 to
-                                  TopMetal1.
+                                  -bloat_occupied_layers on the final database, with
+                                  its obstructions written again to open the
+                                  keep-out (Keep-out, Placing the monitor). Pins as
+                                  in the layout, supplies as their grid shapes.
 ``korhogo_acq.v``                 Netlist from write_verilog on the final database,
                                   without fill cells.
 ``spef/slow.spef``, ``typ``,      The flow's extraction of the final layout with the
@@ -296,6 +347,10 @@ fault.
 - The abstract is read after the technology LEF. Its macro must have the
   layout's outline, one pin for each of the layout's ports with a shape on
   the outline, VDD and VSS with TopMetal1 shapes, and nothing on TopMetal2.
+  No Metal1 to Metal3 obstruction may reach into the keep-out. Every layer
+  that the layout obstructs must be covered outside the keep-out, and each
+  of the layout's shapes over the keep-out must be covered by obstructions
+  of its layer.
 - Each timing model is read alone. It must have every port and setup, hold
   and clock-to-output arcs.
 - The netlist, the slow SPEF and the hand-off constraints of each mode are
@@ -303,11 +358,13 @@ fault.
   and partially annotated as the layout. A second session reads the project's constraints on the
   same netlist and SPEF. The worst setup and hold slack of the paths from
   every input and to every output must agree within 1 ps.
-- ``make views-fault`` feeds the read-back five broken copies of base views
-  (a pin missing from the abstract, a model cut short, a SPEF net with an
-  unknown name, another number for an ADC budget and a port misspelled in the
-  constraints) and fails unless each is caught. All five were caught on the
-  views of release-1.
+- ``make views-fault`` feeds the read-back seven broken copies of base views
+  (a pin missing from the abstract, an abstract obstructed over the
+  keep-out on Metal1 to Metal3, one without the block's Metal4 shapes over
+  the keep-out, a model cut short, a SPEF net with an unknown name, another
+  number for an ADC budget and a port misspelled in the constraints) and
+  fails unless each is caught. All seven were caught in the release 1.1
+  views run.
 
 Results of the views run, 4 min 21 s in all with two sessions at a time on
 a shared machine:
@@ -375,5 +432,10 @@ What is not covered
   compared arc by arc with flat timing of the block.
 - The hand-off constraints give the project's port timing only at the slow
   corner (see above).
-- The abstract obstructs the keep-out (see Keep-out).
+- The abstract's keep-out check compares it with the shapes that the same
+  session gathered from the database, so a shape that the gathering misses
+  would be missed by both. Cut layers are not obstructed.
+- The monitor's clearance to the block's cells at the keep-out's west and
+  east edges is given as a rule, not as a figure, and is left to the
+  parent's DRC.
 - No parent LVS has been run with the netlist view.

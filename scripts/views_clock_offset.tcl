@@ -1,10 +1,6 @@
 source [file join [file dirname [info script]] views_session.tcl]
 require_files VIEWS_ODB VIEWS_SPEF VIEWS_SDC
-foreach name {VIEWS_OUT VIEWS_SCRATCH} {
-  if {![info exists ::env($name)]} {
-    error "$name is not set"
-  }
-}
+require_settings VIEWS_OUT VIEWS_SCRATCH
 
 # Run without VIEWS_CORNER, the script starts one session a corner. Each
 # writes the worst slack of the register paths between clk and aclk, and the
@@ -54,16 +50,7 @@ if {![info exists ::env(VIEWS_CORNER)]} {
 }
 
 # ONE CORNER
-set view_corner $::env(VIEWS_CORNER)
-define_corners $view_corner
-enable_all_checks
-read_corner_libraries $view_corner
-read_db $::env(VIEWS_ODB)
-
-set ::env(CORNER_SPEF) $::env(VIEWS_SPEF)
-set ::env(CORNER_SPEF_DIR) $::env(VIEWS_SCRATCH)
-set ::env(CORNERS) $view_corner
-source [file join [file dirname [info script]] .. flow corner_parasitics.tcl]
+read_corner_layout
 
 set ::clock_tree_built 1
 run_quietly "reading $::env(VIEWS_SDC)" [list source $::env(VIEWS_SDC)]

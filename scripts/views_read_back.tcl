@@ -10,6 +10,51 @@ proc fault {message} {
   puts "FAIL: $message"
 }
 
+# RECTANGLES
+# Boxes are {x1 y1 x2 y2}. Boxes that only touch do not overlap.
+proc overlaps {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+proc area {box} {
+  lassign $box x1 y1 x2 y2
+  return [expr {double($x2 - $x1) * ($y2 - $y1)}]
+}
+
+# The parts of a box that none of the rectangles covers
+proc uncovered {box rectangles} {
+  set pieces [list $box]
+  foreach rectangle $rectangles {
+    lassign $rectangle rx1 ry1 rx2 ry2
+    set remaining {}
+    foreach piece $pieces {
+      if {![overlaps $piece $rectangle]} {
+        lappend remaining $piece
+        continue
+      }
+      lassign $piece x1 y1 x2 y2
+      if {$x1 < $rx1} {
+        lappend remaining [list $x1 $y1 $rx1 $y2]
+      }
+      if {$rx2 < $x2} {
+        lappend remaining [list $rx2 $y1 $x2 $y2]
+      }
+      set middle_x1 [expr {max($x1, $rx1)}]
+      set middle_x2 [expr {min($x2, $rx2)}]
+      if {$y1 < $ry1} {
+        lappend remaining [list $middle_x1 $y1 $middle_x2 $ry1]
+      }
+      if {$ry2 < $y2} {
+        lappend remaining [list $middle_x1 $ry2 $middle_x2 $y2]
+      }
+    }
+    set pieces $remaining
+  }
+  return $pieces
+}
+
 set facts [open $::env(VIEWS_FACTS)]
 set layout [read $facts]
 close $facts
@@ -128,18 +173,79 @@ if {$master eq "NULL"} {
     fault "[llength $extra] LEF pins are no port of the layout: [lrange $extra 0 9]"
   }
 
-  set blocked {}
+  set obstructions {}
   foreach box [$master getObstructions] {
     if {[$box getTechLayer] ne "NULL"} {
-      lappend blocked [[$box getTechLayer] getName]
+      dict lappend obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  set blocked [lsort -unique $blocked]
+  set blocked [lsort [dict keys $obstructions]]
   if {"TopMetal2" in $blocked} {
     fault "the LEF blocks TopMetal2"
   }
   puts [format "LEF: korhogo_acq %.2f x %.2f um, %d signal pins, supplies %s, obstructions on %s" \
     $width $height [llength $signal_pins] [dict keys $supply_layers] [join $blocked {, }]]
+
+  # KEEP-OUT OPENING
+  # The parent places the monitor in the keep-out, so no Metal1 to Metal3
+  # obstruction may reach into it. Every layer that the layout obstructs
+  # covers the outline around it, and over it the block's own shapes.
+  set keepout [lmap value [dict get $layout keepout] {ord::microns_to_dbu $value}]
+  lassign $keepout keep_x1 keep_y1 keep_x2 keep_y2
+  set earlier_faults [llength $faults]
+  set over_keepout {}
+  dict for {layer boxes} $obstructions {
+    set inside {}
+    foreach box $boxes {
+      if {[overlaps $box $keepout]} {
+        lappend inside $box
+      }
+    }
+    dict set over_keepout $layer $inside
+    if {$layer in {Metal1 Metal2 Metal3} && [llength $inside]} {
+      fault [format "the LEF obstructs %s over the keep-out, where the parent places the monitor (%d rectangles, first %s um)" \
+        $layer [llength $inside] [lmap value [lindex $inside 0] {ord::dbu_to_microns $value}]]
+    }
+  }
+
+  set surround [list [list 0 0 $keep_x1 $height_dbu] [list $keep_x2 0 $width_dbu $height_dbu] \
+    [list $keep_x1 0 $keep_x2 $keep_y1] [list $keep_x1 $keep_y2 $keep_x2 $height_dbu]]
+  set covered {}
+  foreach layer [dict get $layout obstructed] {
+    if {![dict exists $obstructions $layer]} {
+      fault "the LEF does not obstruct $layer"
+      continue
+    }
+    set gap 0.0
+    foreach part $surround {
+      foreach piece [uncovered $part [dict get $obstructions $layer]] {
+        set gap [expr {$gap + [area $piece]}]
+      }
+    }
+    if {$gap > 0} {
+      fault [format "the LEF leaves %.2f um2 of %s open outside the keep-out" [expr {$gap / 1e6}] $layer]
+    }
+    if {![dict exists $layout keepout_shapes $layer]} {
+      continue
+    }
+    set shapes [dict get $layout keepout_shapes $layer]
+    set exposed {}
+    foreach shape $shapes {
+      lassign [lmap value $shape {ord::microns_to_dbu $value}] x1 y1 x2 y2
+      set clipped [list [expr {max($x1, $keep_x1)}] [expr {max($y1, $keep_y1)}] [expr {min($x2, $keep_x2)}] [expr {min($y2, $keep_y2)}]]
+      if {[llength [uncovered $clipped [dict get $over_keepout $layer]]]} {
+        lappend exposed $shape
+      }
+    }
+    if {[llength $exposed]} {
+      fault "[llength $exposed] of the layout's [llength $shapes] $layer shapes over the keep-out are not obstructed in the LEF, first [lindex $exposed 0] um"
+    }
+    lappend covered "[llength $shapes] on $layer"
+  }
+  if {[llength $faults] == $earlier_faults} {
+    puts [format "LEF keep-out: %s um, no obstruction on Metal1 to Metal3, the layout's shapes over it obstructed (%s)" \
+      [dict get $layout keepout] [join $covered {, }]]
+  }
 }
 
 # TIMING MODELS

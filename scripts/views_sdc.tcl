@@ -1,22 +1,7 @@
 source [file join [file dirname [info script]] views_session.tcl]
-require_files VIEWS_ODB VIEWS_SPEF VIEWS_SDC
-foreach name {VIEWS_CORNER VIEWS_MODE VIEWS_OUT VIEWS_SCRATCH} {
-  if {![info exists ::env($name)]} {
-    error "$name is not set"
-  }
-}
-set view_corner $::env(VIEWS_CORNER)
-
-# DESIGN AT ONE CORNER
-define_corners $view_corner
-enable_all_checks
-read_corner_libraries $view_corner
-read_db $::env(VIEWS_ODB)
-
-set ::env(CORNER_SPEF) $::env(VIEWS_SPEF)
-set ::env(CORNER_SPEF_DIR) $::env(VIEWS_SCRATCH)
-set ::env(CORNERS) $view_corner
-source [file join [file dirname [info script]] .. flow corner_parasitics.tcl]
+require_files VIEWS_SDC
+require_settings VIEWS_MODE VIEWS_OUT
+set view_corner [read_corner_layout]
 
 # PROJECT CONSTRAINTS
 set ::clock_tree_built 1

@@ -66,3 +66,33 @@ proc require_files {args} {
     }
   }
 }
+
+proc require_settings {args} {
+  foreach name $args {
+    if {![info exists ::env($name)]} {
+      error "$name is not set"
+    }
+  }
+}
+
+# FINAL LAYOUT AT ONE CORNER
+# VIEWS_ODB with the Liberty of VIEWS_CORNER and the flow's extraction
+# (VIEWS_SPEF) scaled to that corner, whose copies go to VIEWS_SCRATCH.
+# Returns the corner.
+set corner_parasitics [file normalize [file join [file dirname [info script]] .. flow corner_parasitics.tcl]]
+
+proc read_corner_layout {} {
+  require_files VIEWS_ODB VIEWS_SPEF
+  require_settings VIEWS_CORNER VIEWS_SCRATCH
+  set view_corner $::env(VIEWS_CORNER)
+  define_corners $view_corner
+  enable_all_checks
+  read_corner_libraries $view_corner
+  read_db $::env(VIEWS_ODB)
+
+  set ::env(CORNER_SPEF) $::env(VIEWS_SPEF)
+  set ::env(CORNER_SPEF_DIR) $::env(VIEWS_SCRATCH)
+  set ::env(CORNERS) $view_corner
+  source $::corner_parasitics
+  return $view_corner
+}
