@@ -121,8 +121,8 @@ ORFS_CLOCK_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   LOG_DIR=$$work/logs \
   OBJECTS_DIR=$$work/objects
 CLOCK_ECO_SCRIPTS = $(CURDIR)/flow/eco_clock.tcl \
-  $(CURDIR)/flow/clock_routed.tcl $(CURDIR)/flow/clock_leaves.tcl $(CURDIR)/flow/clock_root.tcl \
-  $(CURDIR)/flow/eco_route.tcl $(CURDIR)/flow/corner_parasitics.tcl $(ECO_SDC)
+  $(CURDIR)/flow/clock_routed.tcl $(CURDIR)/flow/clock_leaves.tcl $(CURDIR)/flow/clock_root.tcl $(CURDIR)/flow/pin_direction.tcl \
+  $(CURDIR)/flow/eco_route.tcl $(CURDIR)/flow/guards.tcl $(CURDIR)/flow/layer_rc.tcl $(CURDIR)/flow/corner_parasitics.tcl $(ECO_SDC)
 # Each round runs again when its input layout or one of the scripts is newer
 # than its extraction.
 .PHONY: clock-eco-build
@@ -131,7 +131,7 @@ clock-eco-build:
 	for round in $(CLOCK_ECO_ROUNDS); do \
 	  work=$(CLOCK_ECO_WORK)-$$round; \
 	  if [ -f $$work/results/6_final.spef ] && \
-	    [ -z "$$(find $$input/6_final.odb $$input/6_final.spef $(CLOCK_ECO_SCRIPTS) -newer $$work/results/6_final.spef)" ]; then \
+	    [ -z "$$(find $$input/6_final.odb $$input/6_final.spef $(CLOCK_ECO_SCRIPTS) -newer $$work/results/6_final.spef 2>&1)" ]; then \
 	    echo "Clock balance round $$round: $$work/results/6_final.spef is up to date"; \
 	  else \
 	    set -e; rm -rf $$work; \
@@ -150,7 +150,8 @@ clock-eco-build:
 # stock flow merges it again on every call. 'make eco-stage' runs the ECO on
 # the main flow's results as they stand, without asking ORFS about their dates.
 ECO_INPUTS = $(CLOCK_ECO_RESULTS)/6_final.odb $(CLOCK_ECO_RESULTS)/6_final.spef $(CURDIR)/flow/eco.tcl \
-  $(CURDIR)/flow/eco_route.tcl $(CURDIR)/flow/corner_parasitics.tcl $(ECO_SDC)
+  $(CURDIR)/flow/eco_route.tcl $(CURDIR)/flow/guards.tcl $(CURDIR)/flow/layer_rc.tcl $(CURDIR)/flow/corner_parasitics.tcl \
+  $(CURDIR)/flow/stage_report.tcl $(ECO_SDC)
 # 'make eco-layout' builds the layout without judging it, for the own checks,
 # which run whatever the ECO check says.
 .PHONY: eco-stage eco-build eco-layout eco-check eco-check-fault
@@ -162,13 +163,13 @@ eco-layout: gds
 
 eco-stage: eco-build
 	@if [ ! -f $(ECO_CHECK_DIR)/summary.txt ] || \
-	  [ -n "$$(find $(ECO_RESULTS)/6_final.gds $(ECO_CHECK_INPUTS) -newer $(ECO_CHECK_DIR)/summary.txt)" ]; then \
+	  [ -n "$$(find $(ECO_RESULTS)/6_final.gds $(ECO_CHECK_INPUTS) -newer $(ECO_CHECK_DIR)/summary.txt 2>&1)" ]; then \
 	  $(MAKE) --no-print-directory eco-check || true; \
 	fi
 	@$(ECO_CHECK_VERDICT)
 
 eco-build: clock-eco-build
-	@if [ -f $(ECO_RESULTS)/6_final.gds ] && [ -z "$$(find $(ECO_INPUTS) -newer $(ECO_RESULTS)/6_final.gds)" ]; then \
+	@if [ -f $(ECO_RESULTS)/6_final.gds ] && [ -z "$$(find $(ECO_INPUTS) -newer $(ECO_RESULTS)/6_final.gds 2>&1)" ]; then \
 	  echo "ECO: $(ECO_RESULTS)/6_final.gds is up to date"; \
 	else \
 	  set -e; rm -rf $(ECO_WORK); \

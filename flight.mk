@@ -53,13 +53,13 @@ eco-flight-layout: eco-layout
 
 eco-flight-stage: eco-flight-build
 	@if [ ! -f $(FLIGHT_CHECK_DIR)/summary.txt ] || \
-	  [ -n "$$(find $(FLIGHT_RESULTS)/6_final.gds -newer $(FLIGHT_CHECK_DIR)/summary.txt)" ]; then \
+	  [ -n "$$(find $(FLIGHT_RESULTS)/6_final.gds -newer $(FLIGHT_CHECK_DIR)/summary.txt 2>&1)" ]; then \
 	  $(MAKE) --no-print-directory check-eco-flight || true; \
 	fi
 	@$(FLIGHT_CHECK_VERDICT)
 
 eco-flight-build:
-	@if [ -f $(FLIGHT_RESULTS)/6_final.gds ] && [ -z "$$(find $(FLIGHT_INPUTS) -newer $(FLIGHT_RESULTS)/6_final.gds)" ]; then \
+	@if [ -f $(FLIGHT_RESULTS)/6_final.gds ] && [ -z "$$(find $(FLIGHT_INPUTS) -newer $(FLIGHT_RESULTS)/6_final.gds 2>&1)" ]; then \
 	  echo "Flight ECO: $(FLIGHT_RESULTS)/6_final.gds is up to date"; \
 	else \
 	  set -e; rm -rf $(FLIGHT_WORK); \

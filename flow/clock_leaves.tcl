@@ -33,10 +33,10 @@ proc tree_input {inst} {
   return $pin
 }
 
-# One cell between a tree cell's clock input and the net that drives it
-proc insert_pad {inst master name} {
+# One cell between a clock input and the net that drives it, placed at the
+# given point. Its output net is named after it.
+proc insert_pad_at {input master name x y} {
   set block [ord::get_db_block]
-  set input [tree_input $inst]
   set net [$input getNet]
   set pad [odb::dbInst_create $block $master $name]
   set pad_net [odb::dbNet_create $block ${name}_net]
@@ -45,9 +45,14 @@ proc insert_pad {inst master name} {
   $input connect $pad_net
   [$pad findITerm A] connect $net
   [$pad findITerm X] connect $pad_net
-  $pad setLocation {*}[$inst getLocation]
+  $pad setLocation $x $y
   $pad setPlacementStatus PLACED
   return $pad
+}
+
+# One cell between a tree cell's clock input and the net that drives it
+proc insert_pad {inst master name} {
+  return [insert_pad_at [tree_input $inst] $master $name {*}[$inst getLocation]]
 }
 
 proc remove_pad {pad} {

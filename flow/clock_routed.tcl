@@ -7,7 +7,9 @@
 # no wire until the layout is routed and extracted again, so each change is
 # predicted from the delays measured before it, and the next extraction
 # gives the true figure.
-# Needs clock_leaves.tcl (tree walk, pads) and sram_clocks.tcl.
+# Needs clock_leaves.tcl (tree walk, pads).
+
+source $::env(FLOW_DIR)/pin_direction.tcl
 
 proc routed_arrival {pin} {
   return [get_property $pin arrival_max_rise]
@@ -216,18 +218,8 @@ proc sram_port_lead {macro port changes} {
   if {$clock_pin eq ""} {
     return ""
   }
-  set inputs {}
-  set outputs {}
-  foreach pin [get_pins -of_objects $macro -filter "name=~${port}_*"] {
-    if {$pin eq $clock_pin} {
-      continue
-    }
-    if {[get_property $pin direction] eq "input"} {
-      lappend inputs $pin
-    } elseif {[get_property $pin direction] eq "output"} {
-      lappend outputs $pin
-    }
-  }
+  set pins [get_pins -of_objects $macro -filter "name=~${port}_*"]
+  lassign [pins_by_direction [lsearch -all -inline -exact -not $pins $clock_pin]] inputs outputs
   set cells {}
   if {[llength $inputs]} {
     lappend cells {*}[get_fanin -to $inputs -startpoints_only -only_cells -trace_arcs timing]
@@ -282,21 +274,11 @@ proc plan_sram_pads {low high pad_delay changes} {
 }
 
 proc apply_sram_pads {iterms pad_master} {
-  set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $pad_master]
   foreach iterm $iterms {
-    set net [$iterm getNet]
     set name [free_cell_name clkpad_sram_]
-    set pad [odb::dbInst_create $block $master $name]
-    set pad_net [odb::dbNet_create $block ${name}_net]
-    $pad_net setSigType CLOCK
-    $iterm disconnect
-    $iterm connect $pad_net
-    [$pad findITerm A] connect $net
-    [$pad findITerm X] connect $pad_net
     lassign [$iterm getAvgXY] found x y
-    $pad setLocation $x $y
-    $pad setPlacementStatus PLACED
+    insert_pad_at $iterm $master $name $x $y
     utl::report "Clock balance: $name ahead of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
 }

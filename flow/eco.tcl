@@ -1,29 +1,8 @@
 # LOAD
-# The routed database is repaired on sign-off's parasitics, which are the
-# input's own extraction with the capacitance scaled for each corner. The
-# extraction is read over placement estimates, so that every net which the
-# repair changes or adds is timed on an estimate of its new wire, not on its
-# old wire or on none.
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_INPUT)/6_final.odb
-source $::env(FLOW_DIR)/guards.tcl
-set ::clock_tree_built 1
-# The estimator refuses to start on a database that was edited after its
-# estimate, so fill comes out and the router takes over the routes first.
-remove_fillers
-global_route -start_incremental
-source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
-set ::env(CORNER_SPEF) $::env(ECO_INPUT)/6_final.spef
-set ::env(CORNER_SPEF_DIR) [file join $::env(OBJECTS_DIR) input_parasitics]
-source $::env(FLOW_DIR)/corner_parasitics.tcl
-report_parasitic_annotation
-# The constraints follow the extraction, so that the clock arrival helper
-# measures the routed tree.
+source $::env(FLOW_DIR)/eco_route.tcl
 set sdc_files $::env(ECO_SDC)
-read_constraints_strict [lindex $sdc_files 0]
-set_propagated_clock [all_clocks]
+eco_load_routed $::env(ECO_INPUT) [lindex $sdc_files 0]
+
 # Steiner estimates read short on detoured nets. On route-3, when new nets
 # still had no wire at all, the resizer drove 0.2 pF of routed fanout from a
 # buf_1 (0.96 ns), so the two smallest buffers are not used here. Without
@@ -34,7 +13,6 @@ source $::env(FLOW_DIR)/stage_report.tcl
 report_stage_timing eco_before
 
 # STATE BEFORE THE REPAIR
-source $::env(FLOW_DIR)/eco_route.tcl
 set block [ord::get_db_block]
 eco_snapshot
 
@@ -116,5 +94,5 @@ foreach sdc [lrange $sdc_files 1 end] {
 }
 
 # LEGALISATION, ROUTE AND FILL
-eco_legalise_and_route eco
+eco_legalise_and_route eco ECO
 eco_fill_and_write $::env(ECO_INPUT)

@@ -12,25 +12,11 @@
 # layout's final report and the clock report give the routed figures.
 
 # LOAD
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(CLOCK_ECO_INPUT)/6_final.odb
-source $::env(FLOW_DIR)/guards.tcl
-set ::clock_tree_built 1
-remove_fillers
-global_route -start_incremental
-source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
-set ::env(CORNER_SPEF) $::env(CLOCK_ECO_INPUT)/6_final.spef
-set ::env(CORNER_SPEF_DIR) [file join $::env(OBJECTS_DIR) input_parasitics]
-source $::env(FLOW_DIR)/corner_parasitics.tcl
-report_parasitic_annotation
-read_constraints_strict [lindex $::env(ECO_SDC) 0]
-set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/eco_route.tcl
+eco_load_routed $::env(CLOCK_ECO_INPUT) [lindex $::env(ECO_SDC) 0]
 
 source $::env(FLOW_DIR)/clock_leaves.tcl
 source $::env(FLOW_DIR)/clock_routed.tcl
-source $::env(FLOW_DIR)/eco_route.tcl
 eco_snapshot
 
 # WINDOW
@@ -103,5 +89,5 @@ for {set index 0} {$index < $chain_added} {incr index} {
   utl::report "Clock balance: $name ahead of [$head getName]"
 }
 apply_sram_pads $sram_pins $pad_master
-eco_legalise_and_route clock
+eco_legalise_and_route clock ECO
 eco_fill_and_write $::env(CLOCK_ECO_INPUT)

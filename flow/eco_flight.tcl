@@ -81,20 +81,7 @@ dict for {name inst} $tree_cells {
 utl::report "Flight ECO: [dict size $clock_nets] clock nets and [dict size $tree_cells] tree cells held"
 
 # STATE BEFORE THE REPAIR
-# Fill cells are placed afresh after the route and are left out.
-set placed [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
-  }
-  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-set connections [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set connections [$net getName] [net_pins $net]
-  }
-}
+eco_snapshot
 
 # REPAIR
 # As in the base ECO: no buf_1 or buf_2 on nets that have no wire yet, delay
@@ -146,9 +133,8 @@ foreach name $names {
   } else {
     error "Flight ECO: the slew report names $name, which is no pin or port"
   }
-  set net_name [$net getName]
-  if {![$net isDoNotTouch] && [dict exists $connections $net_name] && [dict get $connections $net_name] eq [net_pins $net]} {
-    dict set over $net_name [list $net $sta_net]
+  if {![$net isDoNotTouch] && [eco_net_unchanged $net]} {
+    dict set over [$net getName] [list $net $sta_net]
   }
 }
 dict for {net_name nets} $over {
@@ -183,91 +169,13 @@ foreach sdc [lrange $sdc_files 1 end] {
   repair_timing -hold -hold_margin $::env(FLIGHT_HOLD_MARGIN) -verbose
 }
 
-# LEGALISATION
-# Unchanged cells are locked, so that only new and resized cells move.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] ne [$inst getLocation]} {
-    incr moved
-    if {[lsearch -exact $changed $inst] < 0} {
-      lappend changed $inst
-    }
-  }
-}
-check_placement -verbose
-utl::report "Flight ECO: $moved of [dict size $placed] base instances moved"
-
-# STALE WIRES
-# A net loses its wire when its pins changed or one of its cells moved or
-# changed size. The incremental global route then gives it new guides.
-set stale [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set stale [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
-    dict set stale $name $net
-  }
-}
-set destroyed 0
-dict for {name net} $stale {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-utl::report "Flight ECO: [llength $changed] cells new, resized or moved, [dict size $stale] nets touched, $destroyed wires removed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_flight.rpt
-
-# DETAILED ROUTE AND ANTENNAS
-set route_args [list -output_drc $::env(REPORTS_DIR)/flight_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/flight_antennas.log
-if {![design_is_routed]} {
-  error "Flight ECO: the design has unrouted nets"
-}
+# LEGALISATION AND ROUTE
+eco_legalise_and_route flight "Flight ECO"
 
 # FILL AND WRITE
 # The final report and the hand-off read the main mode's flight constraints,
 # as its file gives them.
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+eco_fill_and_write
 time_mode $main_sdc
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc

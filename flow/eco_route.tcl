@@ -1,8 +1,38 @@
-# Steps that the ECO stages on a routed database share: timing one mode
-# alone, the state before an edit, legalisation of only the new and resized
-# cells, new wires for every net whose pins changed or moved, detailed
-# routing with antenna repair, fill, and the slew targets. Sourced by the
-# clock balance, the base ECO and the flight ECO.
+# Steps that the ECO stages on a routed database share: loading it, timing
+# one mode alone, the state before an edit, legalisation of only the new and
+# resized cells, new wires for every net whose pins changed or moved,
+# detailed routing with antenna repair, fill, and the slew targets. Sourced
+# by the clock balance, the base ECO and the flight ECO.
+
+# ROUTED DATABASE
+# The database is timed on sign-off's parasitics, which are the input's own
+# extraction with the capacitance scaled for each corner. The extraction is
+# read over placement estimates, so that every net which a later edit
+# changes or adds is timed on an estimate of its new wire, not on its old
+# wire or on none. The constraints follow the extraction, so that the clock
+# arrival helper measures the routed tree.
+proc eco_load_routed {input sdc} {
+  # The flow's scripts set globals, so they are sourced at global level.
+  uplevel #0 [list source $::env(SCRIPTS_DIR)/load.tcl]
+  uplevel #0 [list source $::env(SCRIPTS_DIR)/read_liberty.tcl]
+  read_db $input/6_final.odb
+  uplevel #0 [list source $::env(FLOW_DIR)/guards.tcl]
+  set ::clock_tree_built 1
+
+  # The estimator refuses to start on a database that was edited after its
+  # estimate, so fill comes out and the router takes over the routes first.
+  remove_fillers
+  global_route -start_incremental
+  uplevel #0 [list source $::env(LAYER_PARASITICS_FILE)]
+  estimate_parasitics -placement
+
+  set ::env(CORNER_SPEF) $input/6_final.spef
+  set ::env(CORNER_SPEF_DIR) [file join $::env(OBJECTS_DIR) input_parasitics]
+  uplevel #0 [list source $::env(FLOW_DIR)/corner_parasitics.tcl]
+  report_parasitic_annotation
+  read_constraints_strict $sdc
+  set_propagated_clock [all_clocks]
+}
 
 # ONE MODE ALONE
 # Each mode is timed alone, as sign-off times it. The timer is cleared, and
@@ -37,11 +67,15 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# Where each cell stands and which pins each net joins, before the edits
+# Where each cell stands and which pins each net joins, before the edits.
+# Fill cells are placed afresh after the route and are left out.
 proc eco_snapshot {} {
   set block [ord::get_db_block]
   set ::eco_placed [dict create]
   foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
     dict set ::eco_placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   set ::eco_connections [dict create]
@@ -62,8 +96,9 @@ proc eco_net_unchanged {net} {
 # Unchanged cells are locked, so that only new and resized cells move. A net
 # loses its wire when its pins changed or one of its cells moved or changed
 # size, and the incremental global route then gives it new guides. The
-# detailed route and the antenna repair follow.
-proc eco_legalise_and_route {tag} {
+# detailed route and the antenna repair follow. The tag names the reports
+# and the label starts each log line.
+proc eco_legalise_and_route {tag label} {
   set block [ord::get_db_block]
   set changed {}
   set locked {}
@@ -82,13 +117,18 @@ proc eco_legalise_and_route {tag} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  set moved 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $::eco_placed $name] && [lindex [dict get $::eco_placed $name] 0] ne [$inst getLocation] && [lsearch -exact $changed $inst] < 0} {
-      lappend changed $inst
+    if {[dict exists $::eco_placed $name] && [lindex [dict get $::eco_placed $name] 0] ne [$inst getLocation]} {
+      incr moved
+      if {[lsearch -exact $changed $inst] < 0} {
+        lappend changed $inst
+      }
     }
   }
   check_placement -verbose
+  utl::report "$label: $moved of [dict size $::eco_placed] base instances moved"
 
   set stale [dict create]
   foreach inst $changed {
@@ -112,7 +152,7 @@ proc eco_legalise_and_route {tag} {
       incr destroyed
     }
   }
-  utl::report "ECO: [llength $changed] cells new, resized or moved, [dict size $stale] nets touched, $destroyed wires removed"
+  utl::report "$label: [llength $changed] cells new, resized or moved, [dict size $stale] nets touched, $destroyed wires removed"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${tag}.rpt
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/${tag}_route_drc.rpt -verbose 1]
@@ -125,20 +165,22 @@ proc eco_legalise_and_route {tag} {
   }
   check_antennas -report_file $::env(REPORTS_DIR)/${tag}_antennas.log
   if {![design_is_routed]} {
-    error "ECO: the design has unrouted nets"
+    error "$label: the design has unrouted nets"
   }
 }
 
 # FILL AND WRITE
-# The flow's own constraints go with the database, for the final report and
-# the clear-arc check.
-proc eco_fill_and_write {sdc_input} {
+# Given an input folder, its constraints go with the database, for the final
+# report and the clear-arc check. Without one, the caller writes them.
+proc eco_fill_and_write {{sdc_input ""}} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  foreach name {6_1_fill.sdc 6_final.sdc} {
-    file copy -force $sdc_input/6_1_fill.sdc $::env(RESULTS_DIR)/$name
+  if {$sdc_input ne ""} {
+    foreach name {6_1_fill.sdc 6_final.sdc} {
+      file copy -force $sdc_input/6_1_fill.sdc $::env(RESULTS_DIR)/$name
+    }
   }
 }
 
