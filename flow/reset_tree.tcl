@@ -116,8 +116,12 @@ foreach entry $reset_nets {
   foreach buffer $buffers {
     odb::dbInst_destroy $buffer
   }
-  foreach old [lsort -unique $old_nets] {
-    odb::dbNet_destroy $old
+  # Nets go in name order. The database reuses the numbers of destroyed nets,
+  # so an order that followed their handles gave the tree nets other numbers
+  # in each run, and the router, which works in that order, another layout.
+  set old_names [lsort -unique [lmap old $old_nets {$old getName}]]
+  foreach old_name $old_names {
+    odb::dbNet_destroy [$block findNet $old_name]
   }
   if {[llength $buffers]} {
     utl::report "Reset tree: [llength $buffers] placement buffers removed from [$net getName]"

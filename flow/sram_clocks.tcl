@@ -2,6 +2,8 @@
 # after it. The lead is the mean clock arrival at the SRAM's interface
 # registers minus the arrival at its clock pin, at the slow corner.
 
+source $::env(FLOW_DIR)/pin_direction.tcl
+
 proc sram_clock_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -49,20 +51,15 @@ proc pin_of {cell pin_name} {
 
 # Registers whose data goes into or comes out of one SRAM.
 proc interface_registers {inst_name} {
-  set inputs {}
-  set outputs {}
+  set pins {}
   foreach pin [get_pins -of_objects [get_cells $inst_name]] {
     set name [get_property $pin lib_pin_name]
-    if {[string match *BIST* $name] || [string match *CLK $name] || [string match *DLY $name]} {
-      continue
-    }
-    if {[get_property $pin direction] eq "input"} {
-      lappend inputs $pin
-    } elseif {[get_property $pin direction] eq "output"} {
-      lappend outputs $pin
+    if {![string match *BIST* $name] && ![string match *CLK $name] && ![string match *DLY $name]} {
+      lappend pins $pin
     }
   }
-  set registers {}
+  lassign [pins_by_direction $pins] inputs outputs
+  set registers [dict create]
   foreach pin [concat [get_fanin -to $inputs -startpoints_only -flat] \
                       [get_fanout -from $outputs -endpoints_only -flat]] {
     if {[get_property $pin is_port]} {
@@ -71,10 +68,11 @@ proc interface_registers {inst_name} {
     set cell [get_cells -of_objects $pin]
     set master [[sta::sta_to_db_inst $cell] getMaster]
     if {![$master isBlock] && [$master isSequential]} {
-      lappend registers $cell
+      dict set registers [get_full_name $cell] $cell
     }
   }
-  return [lsort -unique $registers]
+  # Name order, so that the arrivals are summed in the same order in every run
+  return [lmap name [lsort [dict keys $registers]] {dict get $registers $name}]
 }
 
 proc mean_register_arrival {registers} {
