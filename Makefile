@@ -349,16 +349,17 @@ clock-report:
 	  exit $${PIPESTATUS[0]}
 
 # Both revisions. The flight ECO starts from the base layout as soon as that
-# is built, beside the base revision's checks and sign-off. Every own check
-# runs even when one before it fails, and the target fails if any did. The
-# steps after the flow run in a make of their own, which reads this file
-# once the flow is done.
+# is built, and the flight revision's checks and sign-off follow it beside
+# the base revision's. Every own check runs even when one before it fails,
+# and the target fails if any did. The steps after the flow run in a make of
+# their own, which reads this file once the flow is done.
 signoff: gds
 	@$(MAKE) --no-print-directory signoff-revisions
 
 signoff-revisions: eco-layout
 	status=0; \
-	( $(MAKE) --no-print-directory eco-flight-build > $(BUILD)/eco_flight.log 2>&1; echo $$? > $(BUILD)/eco_flight.status ) & \
+	( $(MAKE) --no-print-directory eco-flight-build > $(BUILD)/eco_flight.log 2>&1; echo $$? > $(BUILD)/eco_flight.status; \
+	  $(MAKE) --no-print-directory signoff-flight > $(BUILD)/signoff_flight.log 2>&1; echo $$? > $(BUILD)/signoff_flight.status ) & \
 	$(MAKE) --no-print-directory eco-stage || status=1; \
 	$(MAKE) --no-print-directory check-gds || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
@@ -372,8 +373,9 @@ signoff-revisions: eco-layout
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) -j 8 --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	wait; \
+	cat $(BUILD)/signoff_flight.log; \
 	test "$$(cat $(BUILD)/eco_flight.status)" = 0 || { echo "flight ECO failed, see $(BUILD)/eco_flight.log"; status=1; }; \
-	$(MAKE) --no-print-directory signoff-flight || status=1; \
+	test "$$(cat $(BUILD)/signoff_flight.status)" = 0 || { echo "flight sign-off failed, see $(BUILD)/signoff_flight.log"; status=1; }; \
 	exit $$status
 
 # CI
@@ -393,3 +395,4 @@ ci:
 
 include flight.mk
 include views.mk
+include power.mk
