@@ -97,10 +97,14 @@ export PLACE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree too, so leaves take at most 8
-# sinks within 60 um and the trunk gets a buffer every 100 um. CTS_ARGS
-# replaces the separate settings, so every flag is given here.
+# sinks within 60 um and the trunk gets a buffer every 100 um. Without a
+# buffer list the tree builder took buf_16 for every leaf and branch, and
+# the tree drew a quarter of the block's power. The leaves are now buf_4
+# (run record clock_power). CTS_ARGS replaces the separate settings, so
+# every flag is given here.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -repair_clock_nets
+  -distance_between_buffers 100 -repair_clock_nets -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4
 export CLOCK_MAX_TRANSITION = 0.75
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -138,6 +142,6 @@ $(RESULTS_DIR)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
 $(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(SCAN_STITCH_TCL) $(FLOW_DIR)/guards.tcl
 $(RESULTS_DIR)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
 $(RESULTS_DIR)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(FLOW_DIR)/reserve_bands.tcl $(FLOW_DIR)/placed_report.tcl
-$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/clock_root.tcl $(FLOW_DIR)/clock_sinks.tcl $(FLOW_DIR)/guards.tcl $(PROJECT_DIR)/constraints/func.sdc $(FLOW_DIR)/sram_clocks.tcl $(FLOW_DIR)/stage_report.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/clock_leaves.tcl $(KORHOGO_SDC)
+$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/clock_root.tcl $(FLOW_DIR)/clock_sinks.tcl $(FLOW_DIR)/guards.tcl $(PROJECT_DIR)/constraints/func.sdc $(FLOW_DIR)/sram_clocks.tcl $(FLOW_DIR)/pin_direction.tcl $(FLOW_DIR)/stage_report.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/clock_leaves.tcl $(KORHOGO_SDC)
 $(RESULTS_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(FASTROUTE_TCL) $(FLOW_DIR)/stage_report.tcl
-$(LOG_DIR)/6_report.log: $(POST_FINAL_REPORT_TCL) $(FLOW_DIR)/corner_parasitics.tcl $(FLOW_DIR)/stage_report.tcl $(FLOW_DIR)/sram_clocks.tcl
+$(LOG_DIR)/6_report.log: $(POST_FINAL_REPORT_TCL) $(FLOW_DIR)/corner_parasitics.tcl $(FLOW_DIR)/stage_report.tcl $(FLOW_DIR)/sram_clocks.tcl $(FLOW_DIR)/pin_direction.tcl
