@@ -5,7 +5,8 @@ The plan was reviewed before design work against the statement of work
 alone, by working concrete cases through it: the floorplan's areas and pin
 counts, the timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. A second reading of the plan later
-raised five more cases (S1 to S5). Each row gives the failing case, its
+raised five more cases (S1 to S5), the review of release 1.0's hand-off
+six (H1 to H6), and the clock-power work of release 1.1 one (P1). Each row gives the failing case, its
 severity, the fix that the plan or the specification now carries, and the
 test or run that covers it. A row marked open has no covering result yet.
 The bench runs named below all pass in the bench check of the sign-off
@@ -197,3 +198,68 @@ Findings
        FLL leaves out the pair across the gap and integrates no error from
        an invalid cycle.
      - Bench run ``adcgap``.
+   * - H1
+     - The abstract obstructed the whole outline on Metal1 to TopMetal1, so
+       the parent could not place the process and temperature monitor in
+       the keep-out that exists for it.
+     - high
+     - The abstract's obstructions cover the outline less the keep-out on
+       every layer, and over the keep-out only the block's own Metal4,
+       Metal5 and TopMetal1 shapes (Korhogo-ACQ integration notes, Placing
+       the monitor).
+     - The views read-back's keep-out check, which fails on an abstract
+       closed on Metal1 to Metal3 and on one without the block's Metal4
+       shapes over the keep-out (``make views-fault``).
+   * - H2
+     - A clean rebuild of release 1.0 matched it to global route and then
+       gave another routed layout (sign-off setup +0.563 against +0.614 ns
+       at slow).
+     - medium
+     - The reset tree destroyed the nets of the buffers that placement had
+       put on the core reset in the order of their handles, which changes
+       from run to run. The database gives destroyed numbers to new nets,
+       so the tree nets were numbered differently, the global router stored
+       their guides in another order and the detailed router's track
+       assignment followed it. The nets now go in name order.
+     - Two runs of the resize step on release 1.0's placement gave the same
+       database (run record repeatability). Detailed routing
+       of one database twice gave the same track assignment.
+   * - H3
+     - The run of record was stitched: flow, base sign-off and flight
+       sign-off ran at three commits.
+     - medium
+     - The flight sign-off runs inside ``make signoff`` beside the base one,
+       and the record is one ``make signoff SIGNOFF_ARGS=--record`` from a
+       clean checkout of one commit.
+     - Run ``release-4``.
+   * - H4
+     - ``make flight-image`` stopped with "the record lists no added cell"
+       when a second make started the ECO record on the same folder.
+     - low
+     - The record script writes a file of its own and renames it into
+       place, and the picture reads and checks that file.
+     - A staged race (a second record started as the first ended) failed 3
+       of 3 times before the fix and passed 3 of 3 after it.
+   * - H5
+     - Repeated code in the clock balance, the ECO scripts and the views
+       scripts.
+     - low
+     - Shared procedures in the ECO steps, the clock scripts and the views
+       session.
+     - Clock round 1, the base ECO and the flight ECO gave byte-identical
+       databases on release 1.0's inputs before and after.
+   * - H6
+     - The flight picture showed neither the keep-out nor what its colours
+       meant.
+     - low
+     - SRAMs and the keep-out are drawn, and a legend names each mark.
+     - The committed picture of the flight revision.
+   * - P1
+     - The tree builder had no buffer list and took buf_16 for every leaf
+       and branch, so the clock network drew 32.9 of the block's 131.1 mW.
+     - medium
+     - Buf_4 leaves under buf_16 and buf_8 branches (Korhogo-ACQ floorplan
+       and clocking, Clock trees). The lighter Q3 tree of buf_2 leaves and
+       buf_8 branches left 0.375 ns of spread after balancing at the tree
+       step and was not taken to routing.
+     - Run ``release-4``, power check.

@@ -203,6 +203,12 @@ with our own steps before and after it.
   at most 8 sinks within 60 um, the Liberty fanout limit, and the trunk gets
   a buffer every 100 um. These go to the tree builder as ``CTS_ARGS``,
   which replaces the separate settings.
+- The tree builder gets a buffer list from release 1.1 on: buf_4 leaves,
+  branches of buf_8 or buf_16 and a buf_16 root. Given no list, it had
+  taken buf_16 for every cell, and the tree of release 1.0 drew 32.9 mW of
+  the block's 131.1 mW in the workload run (run record clock_power). The
+  tree builder still chose buf_16 for every branch, and about 800 leaves
+  sit under about 500 branch buffers.
 - The flow estimates clock nets as Metal4 wires. With the platform's own
   clock estimate the tree step saw a register spread of 1.04 ns where the
   routed tree of run ``route-1`` had 0.59 ns, and the repair after the

@@ -11,10 +11,18 @@ interface description, and the floorplan, grid and clock trees in the
 Korhogo-ACQ floorplan and clocking notes.
 
 These notes give what the parent must provide and how the views that it
-takes are made. The views of run ``release-3`` were built by ``make -j2
-views-base`` (4 min 44 s) in the clone of that run while its base sign-off
-ran, and by ``make -j2 views-flight`` after both sign-off runs, and every
-read-back passed for both revisions.
+takes are made. The views of run ``release-4`` were built by ``make -j2
+views-base-files views-flight-files`` in the clone of that run once both
+layouts existed, while the flight sign-off ran (8 min 42 s for both
+revisions), and every read-back passed for both revisions. ``make
+views-fault`` in the same clone caught all seven broken copies.
+
+Two clean rebuilds of one commit at 8 threads on the build machine gave the
+same database at every stage from placement to the flow's routed layout
+(run record repeatability). The clock balance rounds and the ECOs after it
+were not compared between rebuilds. With another thread count or on
+another machine the layout may differ, and the views must then be taken
+from that build.
 
 Outline and pins
 ----------------
@@ -53,16 +61,17 @@ per corner) in the views run.
 Corner clk to aclk  clk to aclk  aclk to clk  aclk to clk  mean arrival
        setup (ns)   hold (ns)    setup (ns)   hold (ns)    clk, aclk (ns)
 ====== ============ ============ ============ ============ ============
-slow   0.624        0.406        2.642        0.439        2.878, 2.847
-typ    3.166        0.235        4.471        0.248        1.834, 1.798
-fast   4.607        0.140        5.487        0.143        1.254, 1.226
+slow   0.551        0.438        2.683        0.449        2.922, 2.914
+typ    3.118        0.261        4.487        0.214        1.862, 1.834
+fast   4.558        0.166        5.507        0.091        1.275, 1.246
 ====== ============ ============ ============ ============ ============
 
-In the base revision of run ``release-3``, ``aclk`` may therefore lag ``clk``
-at the pins by up to 0.140 ns and lead it by up to 0.143 ns, both set by
-hold at the fast corner. The worst setup path from ``clk`` to ``aclk`` at
-the slow corner runs from the registered core reset
-``u_clkrst/u_core_sync/data_out`` to ``u_regs/axi_config[177]``. The last
+In the base revision of run ``release-4``, ``aclk`` may therefore lag ``clk``
+at the pins by up to 0.166 ns and lead it by up to 0.091 ns, both set by
+hold at the fast corner (0.140 and 0.143 ns in release 1.0). The worst
+setup path from ``clk`` to ``aclk`` at the slow corner runs from the
+registered core reset ``u_clkrst/u_core_sync/data_out`` to
+``u_regs/s_axi_rdata[25]``. The last
 column is the mean clock arrival at the registers, which the parent's tree
 sees as the block's insertion delay. The timing models carry it as clock
 tree path arcs.
@@ -140,13 +149,13 @@ crossings of that grid with the block's TopMetal1 stripes of the same net.
   (block y = 60.18, 210.18, ... um), and VSS lines 75 um above those (block
   y = 135.18, 285.18, ... um).
 - Every crossing of a line with a stripe of its own net carries a via stack
-  from TopMetal2 to TopMetal1. In release-3 these are 256 VDD and 258 VSS
+  from TopMetal2 to TopMetal1. In release-4 these are 256 VDD and 258 VSS
   feed points, listed in the sign-off configuration's power sources, which
   ``make power-sources`` writes from the final layout.
 
-With exactly these feed points the block's static drop was 0.227% (2.7 mV)
-on VDD and 0.204% on VSS in the release-3 sign-off of the base revision
-(0.229% and 0.203% in release-2). The specification's limit of 3% per
+With exactly these feed points the block's static drop was 0.29% (3.5 mV)
+on VDD and 0.19% on VSS in the release-4 sign-off of the base revision
+(0.227% and 0.204% in release-3). The specification's limit of 3% per
 rail holds for the drop from the chip's supply to the block's cells, and the
 drops of the two levels add. The parent's grid may therefore drop at most
 2.7% at the feed points. A parent grid with another pitch or other offsets
@@ -196,10 +205,11 @@ The parent places the monitor as follows.
   cells (Power).
 
 The block's shapes over the rectangle are listed below for the base
-revision of the release 1.1 views run on the final layouts of run
-``release-3``. ``scripts/views_layout.tcl`` writes the list from the final
-database next to the abstract (``keepout.txt`` in the views work folder),
-and the flight revision gave the same list and the same abstract. Tracks
+revision of run ``release-4``. ``scripts/views_layout.tcl`` writes the list from the final
+database next to the abstract (``keepout.txt`` in the views work folder).
+The flight ECO reroutes a few nets there, so the flight revision's
+abstract obstructs 156 Metal4 and 169 Metal5 shapes over the keep-out
+against the base revision's 158 and 170. Tracks
 are those of the block's track grid, and the exact shapes are the
 abstract's obstructions over the rectangle.
 
@@ -207,17 +217,17 @@ abstract's obstructions over the rectangle.
 Layer     Direction  Nets       Wires        Tracks taken Tracks over the
                                                           keep-out
 ========= ========== ========== ============ ============ ==================
-Metal4    vertical   5 clock    8            8            1,227
-Metal4    vertical   57 signal  62           60           1,227
-Metal5    horizontal 7 clock    24           12           953
-Metal5    horizontal 66 signal  75           74           953
+Metal4    vertical   6 clock    7            7            1,227
+Metal4    vertical   64 signal  68           65           1,227
+Metal5    horizontal 8 clock    9            9            953
+Metal5    horizontal 69 signal  81           78           953
 TopMetal1 vertical   VDD        8 stripes    8            259
 TopMetal1 vertical   VSS        7 stripes    7            259
 ========= ========== ========== ============ ============ ==================
 
-The wires also make 7 jogs on Metal4 and 17 on Metal5, and 72 vias join
-Metal4 to Metal5, 10 of them on clock nets. The clock nets are branches of
-the ``clk`` tree, three of them in lane 1's clock (``u_lane_1/lane_clk``).
+The wires also make 6 jogs on Metal4 and 3 on Metal5, and 77 vias join
+Metal4 to Metal5, 8 of them on clock nets. The 8 clock nets are branches of
+the ``clk`` tree, four of them in lane 1's clock (``u_lane_1/lane_clk``).
 The stripes are 2.2 um wide and cross the whole height of the rectangle.
 The VDD stripes start at x = 977.66 um and repeat every 75.6 um, and each
 VSS stripe lies 37.8 um east of a VDD stripe (x = 1015.46 to 1469.06 um).
@@ -366,21 +376,21 @@ fault.
   fails unless each is caught. All seven were caught in the release 1.1
   views run.
 
-Results of the views run, 4 min 21 s in all with two sessions at a time on
-a shared machine:
+Results for the base revision of run ``release-4`` (both revisions took
+8 min 42 s with two sessions at a time beside the flight sign-off):
 
 =============================== ============ =============================================
 View                            Size         Read-back
 =============================== ============ =============================================
-korhogo_acq.gds                 76.3 MB      identical to the layout's GDS
-korhogo_acq.lef                 2.8 MB       2081.76 x 1391.04 um, 248 signal pins, pass
-korhogo_acq.v                   13.1 MB      70,860 instances
-spef/slow, typ, fast            65.0 MB each no warning, 543 unannotated drivers as on the
-                                             layout, none partially annotated
+korhogo_acq.gds                 75.2 MB      identical to the layout's GDS
+korhogo_acq.lef                 2.8 MB       2081.76 x 1391.04 um, 248 signal pins, keep-out
+                                             open on Metal1 to Metal3, pass
+korhogo_acq.v                   13.1 MB      70,286 instances
+spef/slow, typ, fast            63.4 MB each no warning, none partially annotated
 korhogo_acq_func.sdc            74 kB        450 port slacks agree, largest difference
-                                             0.01 ps
+                                             0.04 ps
 korhogo_acq_shift.sdc           76 kB        452 port slacks agree, largest difference
-                                             0.01 ps
+                                             0.04 ps
 korhogo_acq_func_CORNER.lib     180 kB each  127 setup, 125 hold, 99 clock-to-output arcs
 korhogo_acq_shift_CORNER.lib    184 kB each  129 setup, 129 hold, 99 clock-to-output and
                                              3 combinational arcs (resets to the AXI
@@ -415,12 +425,11 @@ For the parent this means:
   on those paths. The flight views run reports the figure (below).
 
 ``make views-flight`` reads the flight layout from ``build/flow-flight``.
-In run ``release-3`` it took 5 min 9 s, and every read-back passed, with
-450 and 452 port slacks agreeing with the project's constraints within
-0.04 ps. In that run the flight revision lets ``aclk`` lag ``clk`` at the
-pins by up to 0.120 ns and lead it by up to 0.123 ns (fast corner), against
-0.140 and 0.143 ns for the base revision: the extra 20 ps of hold
-uncertainty comes out of both.
+In run ``release-4`` every read-back passed, with 450 and 452 port slacks
+agreeing with the project's constraints within 0.04 ps. In that run the
+flight revision lets ``aclk`` lag ``clk`` at the pins by up to 0.146 ns and
+lead it by up to 0.069 ns (fast corner), against 0.166 and 0.091 ns for the
+base revision: the extra 20 ps of hold uncertainty comes out of both.
 
 What is not covered
 -------------------

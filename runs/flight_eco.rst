@@ -25,6 +25,79 @@ What the ECO does
   stage then times each mode alone at each corner in a session of its own
   (``flow/eco_check.tcl``) and fails unless every session passes.
 
+Run of record: release-4
+------------------------
+
+The flight ECO of run ``release-4`` ran on that run's base layout (after
+its clock balance and base ECO), beside the base revision's checks (8
+threads, 15 min, and 4 min for its final report and GDS). From its log::
+
+    Stage timing: flight_before slow setup WNS 0.434 TNS 0.000 hold WNS 0.102 TNS 0.000
+    Stage timing: flight_before fast setup WNS 2.562 TNS 0.000 hold WNS 0.038 TNS 0.000
+    Flight ECO: 1725 clock nets and 2004 tree cells held
+    [INFO RSZ-0034] Found 88 slew violations.
+    [INFO RSZ-0039] Resized 29 instances.
+    [INFO RSZ-0038] Inserted 60 buffers in 63 nets.
+    ECO: 0 macro pins over 0.476 ns, 80% of their own limit of 0.5952 ns
+    Flight ECO: 7 nets left over the slew target, each buffered at its driver
+    [INFO RSZ-0032] Inserted 7 hold buffers.
+    Stage timing: flight_repaired slow setup WNS 0.434 TNS 0.000 hold WNS 0.107 TNS 0.000
+    Stage timing: flight_repaired fast setup WNS 2.562 TNS 0.000 hold WNS 0.050 TNS 0.000
+    Flight ECO: 16 of 70286 base instances moved
+
+The ECO record (``make eco-record``)::
+
+    RECORD hold_buffers_added 7
+    RECORD slew_setup_buffers_added 67
+    RECORD antenna_diodes_added 2
+    RECORD cells_resized 29
+    RECORD instances_moved 16
+    RECORD instances_moved_pct 0.023
+    RECORD nets_rerouted 194
+    RECORD nets_added 74
+    RECORD hold_buffers_in_band u_lane_0/u_delay_64/u_macro 3
+    RECORD hold_buffers_in_band u_lane_1/u_delay_64/u_macro 3
+    RECORD hold_buffers_outside_bands 1
+
+The stage's own check of each mode alone at each corner on the flight
+layout (ns):
+
+=============================== ========================
+Figure                          flight layout
+=============================== ========================
+func setup, slow / typ / fast   +0.423 / +2.053 / +2.564
+func hold, slow / typ / fast    +0.109 / +0.113 / +0.051
+shift setup, slow / typ / fast  +13.06 / +14.12 / +14.72
+shift hold, slow / typ / fast   +0.252 / +0.135 / +0.051
+worst slew, slow                0.457 ns (SRAM limit 0.595 ns)
+moved cells                     16 of 70,286 (0.023%)
+=============================== ========================
+
+Where the cells fell
+~~~~~~~~~~~~~~~~~~~~
+
+.. image:: ../doc/images/flight_eco.png
+
+The picture is ``make flight-image`` (``flow/flight_image.tcl``) on the ECO
+record of the base and flight layouts of run ``release-4``. The SRAM strips
+are outlined and named, and the keep-out is the blue rectangle. Every cell
+that the ECO changed carries a mark.
+
+================= ========================== =====
+Mark              Cell                       Count
+================= ========================== =====
+red dot           hold buffer                7
+yellow triangle   slew or setup buffer       67
+cyan square       cell resized in place      13
+magenta diamond   moved cell                 16
+green cross       antenna diode              2
+================= ========================== =====
+
+The 16 moved cells were all resized as well and carry the moved mark
+alone. Six hold buffers fell in the reserve bands of the two 64-word delay
+lines, three at each lane's ``u_delay_64``, and one lies east of the
+keep-out.
+
 Run of record: release-3
 ------------------------
 
@@ -92,12 +165,8 @@ below.
 Where the cells fell
 ~~~~~~~~~~~~~~~~~~~~
 
-.. image:: ../doc/images/flight_eco.png
-
-The picture is ``make flight-image`` (``flow/flight_image.tcl``) on the ECO
-record of the base and flight layouts of run ``release-3``. The SRAM strips
-are outlined and named, and the keep-out is the blue rectangle. Every cell
-that the ECO changed carries a mark.
+The picture of that run (``make flight-image`` on its ECO record) was
+replaced by release-4's. It marked these cells:
 
 ================= ========================== =====
 Mark              Cell                       Count

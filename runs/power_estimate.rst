@@ -150,3 +150,11 @@ Weaknesses
   the first clock edge) would lose its simulated activity too.
 - The fault target does not cover a SAIF of the wrong scope or a clock
   port that never toggles.
+
+Release 1.1
+-----------
+
+``make power-compare POWER_STAGE=final`` in the clone of run ``release-4``,
+on that run's final base layout against its own sign-off table, gave
+122.26 mW against 122.59 mW (-0.3%), with the clock network at 24.71 mW in
+both, and passed.

@@ -21,3 +21,14 @@ clock-routed,f19567c (two rounds on release-2's routed flow layout),final report
 eco-modes,50e8b0a (base ECO on a clock balance trial layout),ECO check,0.568,0.000,0.051,0,0,,"further modes timed alone in the ECO: read over func (36a79f7, on the first trial layout) the ECO left shift hold at fast at -0.008 ns on rst_n; timed alone it saw -0.01 ns, added 1 hold buffer and every mode passed at every corner, shift fast hold +0.061 ns (floorplan.rst, ECO)"
 release-3,cda76ee (flow built at 4c9e5b6; pending list 0087e37 for the flight sign-off),sign-off,0.614,0.000,0.056,0,0,1016363,"make signoff --record on a clean checkout, both revisions: base SIGNOFF PASS (28 checks); three clock balance rounds took clk skew at slow from 0.299 to 0.148 ns, own clock report 0.149 ns with SRAM leads 0.358-0.465 ns and offset +0.037 ns; every own check passes; hold 1.38% (release_3.rst)"
 flight-3,0087e37 (flight ECO of release-3 on its base layout),sign-off,0.624,0.000,0.051,0,0,1018163,"flight revision of release-3: 12 hold and 76 slew or setup buffers, 30 resized, 16 cells moved (0.023%); worst slew 0.467 ns at slow; SIGNOFF PASS (29 checks) once release-2's pending row was removed; frozen passes; clock report 0.152 ns (flight_eco.rst, release_3.rst)"
+repeat-1,39241ca (resize step on release-3's global placement),placement resize,,,,,,,"reset tree destroys its old nets in name order: database sha1 a9b419d1f90c, the same as repeat-2; release-2 and release-3 differed from this step on (repeatability.rst)"
+repeat-2,39241ca (resize step on release-3's global placement),placement resize,,,,,,,"second run of repeat-1, same database (repeatability.rst)"
+tree-q3,ae37f8f with the Q3 tree settings (tree builder only on release-3's placement),tree step,,,,,,,"buf_2 leaves, buf_4/buf_8 branches, buf_8 root, repeater every 200 um: clk spread 0.420 ns before balancing, power estimate 111.1 mW with 14.6 mW in the clock network against 130.0 and 32.6 for release-3's tree step (clock_power.rst)"
+tree-t1,ae37f8f with e9f94f3's tree settings (tree step on release-3's placement),tree step,0.118,0.000,0.094,,,,"buf_4 leaves under buf_16/buf_8 branches, stock topology: 107 balance pads, clk spread 0.159 ns after them; quick clock-group figure 27.1 against 36.7 mW (clock_power.rst)"
+tree-t3,Q3 tree with release-1.0 steps (release-3's placement),tree step,,,,,,,"attempt 1 at the Q3 tree: moving tree cells off nets round an SRAM made registers up to 0.45 ns late, 605 pads left 0.427 ns of spread; stopped (clock_power.rst)"
+tree-t4,Q3 tree without the across-SRAM move (release-3's placement),tree step,,,,,,,"attempt 2: 421 pads left 0.375 ns of spread against 0.104 for release-3; stopped before timing repair (clock_power.rst)"
+tree-q17,Q3 tree with every leaf buffer made buf_2 and sized by slew,tree step,,,,,,,"attempt 3 (quick): early end 2.466 to 2.544 ns but late end 2.886 to 2.988 ns, spread 0.444 ns (clock_power.rst)"
+tree-t6,ae37f8f with buf_8 branches (tree step and global route on release-3's placement),global route,-0.102,-0.336,0.060,,,,"attempt 4: buf_4 leaves under buf_8 branches and a buf_16 root: 396 pads, clk spread 0.168 ns at the tree step, insertion 0.35 ns later than T1; power estimate 119.9 mW against 121.3 for T1 (clock_power.rst)"
+rebuild-2,e9f94f3 (second clean clone beside release-4),final report,,,,,0,,"every database from global placement to the final report equals release-4's byte for byte (repeatability.rst)"
+release-4,e9f94f3,sign-off,0.434,0.000,0.058,0,0,998760,"release 1.1 run of record: one make signoff --record on a clean checkout, both revisions: base SIGNOFF PASS (29 checks); buf_4 leaves under buf_16/buf_8 branches; power 122.6 mW against 131.1 (clock network 24.7 against 33.0); three clock balance rounds took clk spread from 0.253 to 0.155 ns, own clock report 0.147 ns; every own check passes; hold 1.31% (release_4.rst)"
+flight-4,e9f94f3 (flight ECO of release-4 on its base layout),sign-off,0.423,0.000,0.051,0,0,1000266,"flight revision of release-4, inside the same make signoff: 7 hold and 67 slew or setup buffers, 29 resized, 16 cells moved (0.023%); SIGNOFF PASS (30 checks), frozen passes; power 122.7 mW; clock report 0.145 ns (flight_eco.rst, release_4.rst)"

@@ -13,96 +13,114 @@ tone in, and hands the frequency word to the phase loop. It is one flat level,
 ![Routed korhogo_acq](doc/images/routed.png)
 
 The picture is the engineering-model revision's final layout of run
-`release-3`, after the clock balance and the base ECO (SRAM strips with
+`release-4`, after the clock balance and the base ECO (SRAM strips with
 their Metal5 straps; the empty rectangle is the keep-out of the die's
-process and temperature monitor, which carries only Metal4 and Metal5
-wires). It is made by `flow/routed_image.tcl`.
+process and temperature monitor, which carries only Metal4, Metal5 and
+TopMetal1 shapes of the block). It is made by `flow/routed_image.tcl`.
 
-**Release 1.0. Status: signed off.** Both revisions are delivered, the
-engineering model and the flight revision, an ECO on the engineering
-model's routed database with the flight-parts review's 60 ps hold
-uncertainty and 0.75 ns transition limit. Run `release-3` is `make signoff
-SIGNOFF_ARGS=--record` on a clean checkout with an empty build folder
-(commit cda76ee; the flow was built in the same clone at 4c9e5b6, with the
-same flow inputs). It gave SIGNOFF PASS for `korhogo_acq` (28 checks). Its
-flight sign-off found nothing wrong but the pending row that release-2 had
-left for the flight revision's electrical check, which now passes, and was
-stopped in its DRC; with the row removed (commit 0087e37), `make
-signoff-flight SIGNOFF_ARGS=--record` in the same clone gave SIGNOFF PASS
-for `korhogo_acq_flight` (29 checks). Every own script passes on both
-revisions, including the clock report (`clk` skew 0.149 ns at slow against
-0.200 ns), and `signoff/pending` is empty. In the same clone, `signoff run
-... --release` then gave SIGNOFF PASS for both configurations (29 and 30
-checks, record included). The run is described in `runs/release_3.rst`,
-the clock balance in `runs/clock_skew.rst` and the flight ECO in
-`runs/flight_eco.rst`.
+**Release 1.1. Status: signed off; the 115 mW power target is missed (122.6 mW).** Release 1.1 keeps both revisions of
+release 1.0, the engineering model and the flight revision (an ECO on the
+engineering model's routed database with the flight-parts review's 60 ps
+hold uncertainty and 0.75 ns transition limit). It fixes the findings of
+the release 1.0 review of the hand-off and takes 8.2 mW out of the clock
+network (8.5 mW off the block). Run `release-4` is one `make signoff SIGNOFF_ARGS=--record` on a
+clean checkout of commit e9f94f3 with an empty build folder, an empty HOME
+and only the tool paths set, not restarted, with both revisions inside it.
+It gave SIGNOFF PASS for `korhogo_acq` (29 checks) and SIGNOFF PASS (30 checks)
+for `korhogo_acq_flight`, and every own check passed on both revisions.
+In the same clone, `signoff run ... --release` then gave SIGNOFF PASS for
+both configurations (30 and 31 checks, record included). The run is described in `runs/release_4.rst`, the
+clock power work in `runs/clock_power.rst`, the power estimate in
+`runs/power_estimate.rst`, the repeatability of a rebuild in
+`runs/repeatability.rst` and the flight ECO in `runs/flight_eco.rst`.
+`signoff/pending` is empty.
+
+Release 1.0 is commit ae37f8f (run `release-3`, `runs/release_3.rst`).
 
 **RTL freeze** is declared at commit c86a799 (the last RTL change, the FLL
 error sum). CI runs the coverage check from then on, and a later RTL change
 needs a reason from a report, a review or a failing test. The outline is
-fixed since then at the frozen netlist's die.
+fixed since then at the frozen netlist's die. Release 1.1 changes no RTL.
 
 ## Targets and results
 
-Sign-off figures come from the two `signoff run ... -j 8 --record` runs of
-`release-3`, own figures from the own scripts of the same run. The flight
+Sign-off figures come from the two `signoff run ... -j 8 --record` runs
+inside `release-4` (commit e9f94f3), own figures from the own scripts of
+the same run, and the release 1.0 column from run `release-3`. The flight
 limits are the base ones with 60 ps of hold uncertainty, a 0.75 ns
 transition limit and at most 1,400 moved cells. Runs are recorded in
 `runs/runs.csv` and `runs/*.rst`.
 
-| Target | Limit | Engineering model | Flight |
-|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
-| Setup slack, func (slow, typical, fast) | at least 0 | +0.614, +1.977, +2.577 ns | +0.624, +1.989, +2.577 ns |
-| Hold slack, func (slow, typical, fast) | at least 0 | +0.105, +0.134, +0.056 ns | +0.095, +0.129, +0.051 ns |
-| Setup slack, shift (slow, typical, fast) | at least 0 | +13.03, +14.10, +14.71 ns | +13.03, +14.10, +14.71 ns |
-| Hold slack, shift (slow, typical, fast) | at least 0 | +0.217, +0.134, +0.058 ns | +0.230, +0.129, +0.052 ns |
-| Transition (core nets; SRAM pins to their own limit) | 1.0 ns base, 0.75 ns flight | met; worst 0.477 ns at slow (SRAM limit 0.595 ns) | met; worst 0.467 ns at slow (SRAM limit 0.595 ns), no pin over 0.75 ns |
-| Clock-pin slew, typical corner | 150 ps | 89 ps | 90 ps |
-| Static IR drop per rail | 3% | 0.227% (2.7 mV) | 0.227% (2.7 mV) |
-| Power (workload run, typical) | none | 131.1 mW | 131.2 mW |
-| Setup slack at placement, after repair | -0.376 ns or better | +0.143 ns (flow report) | same placement |
-| Cells, logic cells (synthesis) | 64,000 | 62,391, 59,732 | same netlist |
-| Die area | at most 2,900,000 um2 | 2,895,811 um2 (2081.76 x 1391.04 um) | same outline |
-| Utilization at floorplan, final | 53% | 52.86%, 61.30% (sign-off) | 61.37% (sign-off) |
-| Standard-cell area, macro area | none | 1,016,363 um2, 667,694 um2 | 1,018,163 um2, 667,694 um2 |
-| Keep-out | 8% of the die at 60% width, mid-height | 8.16%, centre at 60.00% and 50.00% | held (own floorplan check) |
-| Moved cells (ECO) | at most 1,400 | | 16 (0.023% of 70,170) |
-| Global route overflow, router DRC | 0 | 0, 0 | ECO reroute 0 violations |
-| DRC (KLayout deck, 862 rules), LVS | clean | clean, clean | clean, clean |
-| Antenna, routing, supply grid | clean | clean | clean; frozen ports, logic, clock tree, pins, pin order and outline unchanged |
-| Hold buffers | under 8% of cell area | 1.38% | 1.39% |
-| Scan chains flushed | 8 | 8, 0 mismatches | 8, 0 mismatches |
-| record_cycles, fll_latency_cycles | at most 512, at most 8 | 512, 7 | same RTL |
-| Line and branch coverage | 90% | 99.4%, 99.4% | same RTL |
-| Mutants caught (all, control) | 85%, 70% | 93.3%, 95.0% | same RTL |
-| clk skew at slow (typical, fast) | 200 ps | 149 ps (132, 129) | 152 ps (132, 129), same frozen tree |
-| clk/aclk offset at slow | 100 ps | +37 ps | +37 ps |
-| SRAM clock lead at slow | 0.3 to 0.5 ns | 0.358 to 0.465 ns | 0.358 to 0.465 ns |
-| Clock-tree transition at slow | 0.75 ns | 0.300 ns | 0.300 ns (frozen base tree) |
+| Target | Limit | Release 1.0, base | Release 1.1, base | Release 1.1, flight |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28) | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) |
+| Power (workload run, typical) | 115.0 mW base, flight within 1% of base | 131.1 mW | 122.6 mW (missed, see Open) | 122.7 mW (0.07% above the base) |
+| Clock-network power (sign-off's clock group) | none | 33.0 mW | 24.7 mW | 24.7 mW |
+| Setup slack, func (slow, typical, fast) | at least 0 | +0.614, +1.977, +2.577 ns | +0.434, +2.043, +2.563 ns | +0.423, +2.053, +2.564 ns |
+| Hold slack, func (slow, typical, fast) | at least 0 | +0.105, +0.134, +0.056 ns | +0.122, +0.133, +0.058 ns | +0.109, +0.113, +0.051 ns |
+| Setup slack, shift (slow, typical, fast) | at least 0 | +13.03, +14.10, +14.71 ns | +13.06, +14.12, +14.72 ns | +13.06, +14.12, +14.72 ns |
+| Hold slack, shift (slow, typical, fast) | at least 0 | +0.217, +0.134, +0.058 ns | +0.259, +0.148, +0.067 ns | +0.252, +0.135, +0.051 ns |
+| Transition (core nets; SRAM pins to their own limit) | 1.0 ns base, 0.75 ns flight | worst 0.477 ns | met; worst 0.457 ns at slow (SRAM limit 0.595 ns) | met; worst 0.457 ns at slow (SRAM limit 0.595 ns), no pin over 0.75 ns |
+| Clock-pin slew, typical corner | 150 ps | 89 ps | 91 ps | 90 ps |
+| Static IR drop per rail | 3% | 0.227% | 0.294% (3.5 mV) | 0.300% (3.6 mV) |
+| Setup slack at placement, after repair | -0.376 ns or better | +0.143 ns | +0.143 ns (flow report) | same placement |
+| Cells, logic cells (synthesis) | 64,000 | 62,391, 59,732 | 62,391, 59,732 | same netlist |
+| Die area | at most 2,900,000 um2 | 2,895,811 um2 | 2,895,811 um2 (2081.76 x 1391.04 um) | same outline |
+| Utilization at floorplan, final | 53% | 52.86%, 61.30% | 52.86%, 60.66% (sign-off) | 60.72% (sign-off) |
+| Standard-cell area, macro area | none | 1,016,363 um2, 667,694 um2 | 998,760 um2, 667,694 um2 | 1,000,266 um2, 667,694 um2 |
+| Keep-out | 8% of the die at 60% width, mid-height | 8.16%, 60.00%, 50.00% | 8.16%, centre at 60.00% and 50.00% | held (own floorplan check) |
+| Moved cells (ECO) | at most 1,400 | 16 | | 16 (0.023% of 70,286) |
+| Global route overflow, router DRC | 0 | 0, 0 | 0, 0 | ECO reroute 0 violations |
+| DRC (KLayout deck), LVS | clean | clean, clean | clean, clean | clean, clean |
+| Antenna, routing, supply grid | clean | clean | clean | clean; frozen ports, logic, clock tree, pins, pin order and outline unchanged |
+| Hold buffers | under 8% of cell area | 1.38% | 1.31% | 1.32% |
+| Scan chains flushed | 8 | 8, 0 mismatches | 8, 0 mismatches | 8, 0 mismatches |
+| record_cycles, fll_latency_cycles | at most 512, at most 8 | 512, 7 | 512, 7 (locked testbench) | same RTL |
+| Line and branch coverage | 90% | 99.4%, 99.4% | 99.4%, 99.4% | same RTL |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 95.0% | 93.3%, 95.0% | same RTL |
+| clk skew at slow (typical, fast), own clock report | 200 ps | 149 ps (132, 129) | 147 ps (99, 79) | 145 ps (108, 86), same frozen tree |
+| clk/aclk offset at slow | 100 ps | +37 ps | +30 ps | +32 ps |
+| SRAM clock lead at slow | 0.3 to 0.5 ns | 0.358 to 0.465 ns | 0.301 to 0.459 ns | 0.300 to 0.459 ns |
+| Clock-tree transition at slow | 0.75 ns | 0.300 ns | 0.278 ns | 0.278 ns (frozen base tree) |
 
-The clock balance (`runs/clock_skew.rst`) took the `clk` skew at slow from
-0.299 ns on the flow's routed layout to 0.148 ns in three rounds, with 15
-pads taken out, 70 pads added, 4 pads ahead of SRAM clock pins and one
+The tree builder now gets a buffer list (buf_4 leaves, buf_16 and buf_8
+branches, a buf_16 root), where release 1.0 gave none and got buf_16 in
+every cell. The power moved as follows (sign-off's per-instance table
+grouped by `scripts/power_breakdown.py`):
+
+| Group | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Clock network | 32.92 mW | 24.66 mW |
+| Registers | 39.34 mW | 39.15 mW |
+| SRAMs | 37.02 mW | 37.02 mW |
+| Combinational | 21.83 mW | 21.76 mW |
+| Total | 131.1 mW | 122.6 mW |
+
+| Clock-tree cells | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Leaves | 542 buf_16, 185 buf_8, 80 buf_4 (16.6 mW) | 807 buf_4 (8.9 mW) |
+| Branches | 343 buf_16, 138 buf_8, 19 buf_4 (12.2 mW) | 358 buf_16, 111 buf_8, 31 buf_4 (11.1 mW) |
+| Balance pads (tree step, routed) | 139, 70 (2.0 mW) | 302, 72 (2.9 mW) |
+| Dummy loads | 240 (1.3 mW) | 280 (1.0 mW) |
+
+The clock balance (`runs/clock_skew.rst`) took the `clk` spread at slow
+from 0.253 ns on the flow's routed layout to 0.155 ns in three rounds, with
+11 pads taken out, 72 pads added, 4 pads ahead of SRAM clock pins and one
 buffer out of the `aclk` root chain. The flight ECO (`runs/flight_eco.rst`,
-from `make eco-record`) added 12 hold buffers, 76 slew and setup buffers
-and 1 antenna diode, resized 30 cells, moved 16 of the base layout's
-70,170 placed instances (0.023%) and rerouted 203 nets beside 88 new ones.
-Five hold buffers fell in reserve bands at SRAM pin edges (four at
-`u_lane_0/u_delay_32`, one at the accumulator), one at the `scan_in[6]` port and
-six elsewhere, five of them in `u_power`.
+from `make eco-record`) added 7 hold buffers, 67 slew and setup buffers
+and 2 antenna diodes, resized 29 cells, moved 16 of the base layout's
+70,286 placed instances (0.023%) and rerouted 194 nets beside 74 new ones.
 
-Stage times in `release-3` at 8 threads: synthesis 1 min 25 s, floorplan
-13 s, placement 7 min 29 s (global placement 3 min 36 s), clock tree
-16 min 56 s, global route 11 min 15 s, detailed route 22 min 38 s, final
-report 4 min 35 s (the flow to GDS 1 h 6 min); clock balance rounds 12 min
-37 s, 13 min 50 s and 18 min 27 s, each with its final report; base ECO
-9 min 28 s with its final report and GDS 4 min 40 s and its check about
-5 minutes; flight ECO 17 min 15 s with its final report and GDS 4 min 57 s
-(beside the base checks); base sign-off 33 minutes (its DRC 33 minutes);
-flight sign-off 44 minutes (its DRC 43 minutes; this one ran again beside
-the base release check and CI); clock report about 3 minutes for each
-revision; views 4 min 44 s (base) and 5 min 9 s (flight).
+Stage times in `release-4` at 8 threads: synthesis 1 min 7 s, placement
+6 min, clock tree 27 min, global route 12 min, detailed route 21 min, final
+report 3 min 41 s (the flow to GDS 1 h 12 min); clock balance rounds 8, 10
+and 9 min, each with its final report; base ECO 15 min with its final
+report and GDS 4 min; flight ECO 15 min with its final report and GDS 4
+min (beside the base checks); base sign-off 27 min 23 s (its DRC 27 min, the other checks beside it);
+flight sign-off 28 min 17 s (its DRC 28 min); clock report about 3 minutes for each revision.
+A second clean clone of the same commit, built beside the run to the
+flow's final layout, gave the same database at every stage
+(`runs/repeatability.rst`).
 
 Mutant survivors (three, the same in every run so far):
 
@@ -128,63 +146,84 @@ Mutant survivors (three, the same in every run so far):
 Closed:
 
 - Specification, interface description, integration notes, floorplan and
-  clocking notes, and the design review table.
+  clocking notes, and the design review table (with the rows H1 to H6 and
+  P1 of release 1.1).
 - Full RTL at two lanes with its reference model and self-checking testbench
-  (12 runs), coverage and mutants passing. RTL freeze at c86a799.
+  (12 runs), coverage and mutants passing. RTL freeze at c86a799. The
+  testbench is the one of release 1.0.
 - Constraints for the functional and shift modes, synthesis, floorplan, power
   grid, placement (timing-driven), scan stitching, the reset tree, clock
   trees with the clk/aclk balance and the padding of early subtrees, the
   clock balance on the routed layout, routing, the base and flight ECOs and
   GDS, rebuilt by `make` from a clean checkout.
-- Setup at the slow corner: the core reset is built as a tree of its own
-  before placement repair (`runs/place_driven.rst`), and the ECO repairs on
-  sign-off's parasitics (`runs/correlation.rst`). Slews: repaired by the ECO
-  on the same parasitics, with SRAM inputs held to 80% of their own limit.
-- The ECO's check of each mode alone at each corner, equal to sign-off's
-  figures to the picosecond on the same layout (`runs/release_3.rst`); the
-  ECO's further modes are repaired on their own constraints alone.
-- `clk` skew: 0.149 ns at slow against the plan's 0.200 ns after the fourth
-  attempt, the clock balance on the routed extraction, with every SRAM lead
-  inside 0.3 to 0.5 ns (`runs/clock_skew.rst`).
-- Both revisions in `release-3`: SIGNOFF PASS for the engineering model and
-  SIGNOFF PASS for the flight revision, including the frozen table, and
-  the own checks on both (GDS vias, floorplan on the placed and both final
-  layouts, clear arcs, scan shift through all eight chains on both layouts,
-  hold share, four-state reset simulation, TopMetal2, the ECO checks, the
-  ECO record and the clock report). `signoff/pending` is empty.
-- `signoff run ... --release` on both configurations: SIGNOFF PASS (29
-  checks for the base revision, 30 for the flight revision).
-- Hand-off views of both revisions (`make views`, `doc/integration.rst`).
-- The flight picture (`make flight-image`, `runs/flight_eco.rst`) outlines
-  and names the SRAMs, fills the keep-out in blue and marks hold buffers
-  with red dots, slew and setup buffers with yellow triangles, cells resized
-  in place with cyan squares and moved cells with magenta diamonds. It once
-  stopped with "the record lists no added cell". The picture read the log
-  of `make eco-record`, and a second make that starts the record on the
-  same folder (as `signoff-flight` does) empties that log at once. With a
-  second `make eco-record` started as the first record ended, on the
-  layouts of `release-3`, the picture stopped with that message in 3 of 3
-  tries. The record script now writes a record file of its own and renames
-  it into place, and the picture reads that file and checks it against the
-  record's own counts. The same tries then made the picture 3 times of 3.
+- Both revisions in one run of record, `release-4`: SIGNOFF PASS for the engineering model (29 checks) and for the flight revision (30 checks), including the frozen table, the own
+  checks on both (GDS vias, floorplan on the placed and both final layouts,
+  clear arcs, scan shift through all eight chains on both layouts, hold
+  share, four-state reset simulation, TopMetal2, the ECO checks, the ECO
+  record and the clock report). `signoff/pending` is empty.
+- `signoff run ... --release` on both configurations in the clone of
+  `release-4`: SIGNOFF PASS (30 checks for the base revision, 31 for the
+  flight revision).
+- Clock-network power: the tree builder gets a buffer list, and the clock
+  group fell from 32.9 to 24.7 mW and the block from 131.1 to 122.6 mW
+  (`runs/clock_power.rst`), with every release 1.0 figure held.
+- A power estimate in the flow from the workload run (`make
+  power-estimate`), 130.79 mW against sign-off's 131.11 mW on release 1.0's
+  final layout (`runs/power_estimate.rst`), and 122.26 against 122.59 mW (-0.3%) on release 1.1's (`make
+  power-compare` in the clone of `release-4`).
+- The abstract leaves the keep-out open on Metal1 to Metal3 and obstructs
+  the block's own Metal4, Metal5 and TopMetal1 shapes over it. The views
+  read-back checks the opening, and `make views-fault` shows it failing on
+  an abstract closed over the keep-out and on one without the block's
+  Metal4 shapes there. The integration notes say how the monitor is placed
+  and list the block's tracks over it. Views of both revisions of
+  `release-4` pass every read-back.
+- Repeatability: a clean rebuild did not repeat because the reset tree
+  destroyed old nets in the order of their handles, which gave its new nets
+  other numbers in each run, and the routers follow net order. With the nets
+  destroyed in name order, a second clean clone of e9f94f3 (`rebuild-2`)
+  gave the same database as `release-4` at every stage from placement to
+  the flow's final layout (`runs/repeatability.rst`).
+- `make flight-image`: the picture read the tee'd log of `make eco-record`,
+  which a second make starting the record on the same folder empties at
+  once. The record script now writes its own file and renames it into place.
+  A staged race failed 3 of 3 times before and passed 3 of 3 after. The
+  picture outlines and names the SRAMs, fills the keep-out in blue and
+  marks hold buffers with red dots, slew and setup buffers with yellow
+  triangles, cells resized in place with cyan squares, moved cells with
+  magenta diamonds and antenna diodes with green crosses.
+- The repeated code of release 1.0 is factored: the routed-database load,
+  the flight ECO's legalisation and reroute, the SRAM clock pad and the
+  SRAM pin split, and the views session setup. Clock round 1, the base ECO
+  and the flight ECO gave byte-identical databases on release 1.0's inputs
+  before and after.
 
 Open:
 
+- **Power target of 115.0 mW: missed.** The best figure is 122.6 mW for the
+  base revision (run `release-4`). Four attempts at a lighter tree were
+  made at the tree step (`runs/clock_power.rst`). buf_2 leaves under buf_8
+  branches with release 1.0's steps left 0.427 ns of spread after 605
+  balance pads (T3). Without the across-SRAM move they left 0.375 ns after
+  421 pads (T4). buf_2 for every leaf, sized by slew, left 0.444 ns (Q17).
+  buf_8 branches under the stock topology balanced to 0.168 ns, but with
+  396 pads and only 1.4 mW below the released tree in the estimate (T6).
+  What limits it: about 800 leaves are set by the fanout limit of 8, and
+  a weaker tree is balanced by pads that cost what the weaker buffers save.
+  A clock network near 16 mW needs a tree balanced by its structure rather
+  than by pads after the tree builder, which is not built in this release.
 - The mutant survivor of the lane clock gate's test enable has no committed
   test (see above). It differs from the design only in power, and the bench
   may not reach inside the design.
-- The hand-off SDC is exact at the slow corner only, and the abstract LEF
-  obstructs the keep-out on every layer (`doc/integration.rst`).
-- The worst clock-tree transition, 0.300 ns at slow, is on a 670 um tree
-  net (Manhattan from its driver) whose two pads the balance took out;
-  within the 0.75 ns bar, but the longest clock net in the tree.
-- Repeated code that `duplicates` lists and that was not factored, because
-  the run of record ran it as it stands: the loading of a routed database
-  in the clock balance and the base ECO (13 lines), the flight ECO's own
-  legalisation and reroute beside the shared ECO steps (about 50 lines),
-  the cell inserted ahead of an SRAM clock pin beside the tree's own pad
-  insertion, the split of an SRAM's pins into inputs and outputs in two
-  clock scripts, and the views scripts' session setup.
+- The hand-off SDC is exact at the slow corner only (`doc/integration.rst`).
+- The SRAM clock lead of the accumulator is 0.301 ns at slow in the base
+  revision and 0.300 ns in the flight revision, at the 0.3 ns bound.
+- `duplicates` lists three pairs that stay: the two netlist simulations
+  (`scripts/power_activity.py` and `scripts/scan_shift_sim.py`, cell model
+  collection; `scripts/power_cells.v` and `scripts/scan_shift_sim.v`,
+  two-state and four-state models of the same cells) and the two fault
+  cases of `power.mk`. The simulators need models of different kinds.
+- Repeatability is shown at 8 threads on this machine only.
 
 ## Building and testing
 
@@ -206,6 +245,12 @@ read_slang, Verilator, Icarus Verilog and KLayout, with the IHP SG13G2 PDK in
 | `make eco-record` | buffers added, cells resized and moved, nets rerouted and where the hold buffers fell, from the two layouts |
 | `make check-floorplan`, `make check-floorplan-final`, `make check-floorplan-flight` | floorplan and scan targets on the placed database and on both final layouts |
 | `make early` | `signoff run --early` on the placed database |
+| `make power-estimate POWER_STAGE=cts` (or `grt`, `final`) | the flow's power estimate of the workload run on the stage's database (`runs/power_estimate.rst`); `make power-compare POWER_STAGE=final` sets it against sign-off's per-instance power of the same layout |
+| `make flight-image` | the picture of the flight ECO's changes from its record |
+
+Release 1.0 is commit ae37f8f. `git checkout ae37f8f` and `make signoff`
+in an empty build folder rebuild both of its revisions and sign them off;
+its figures are in `runs/release_3.rst`.
 
 Own checks, each with a target that shows it failing on a deliberately broken
 input, are in `scripts/`: the floorplan check, the clear-arc check, the scan
