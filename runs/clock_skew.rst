@@ -195,3 +195,15 @@ The flow layout's clock report also failed the lead of
 ``u_lane_1/u_delay_64`` port B (0.506 ns); the first round's SRAM pads
 brought every lead inside the window. The figures on the final layouts,
 after the ECO, are in ``runs/release_3.rst``.
+
+Release 1.1
+-----------
+
+With the buf_4 leaves of release 1.1 (run record clock_power) the same
+three rounds ran in run ``release-4``: the ``clk`` spread at slow on each
+layout's extraction was 0.253 ns on the flow's routed layout, then 0.185
+and 0.155 ns before the second and third rounds, and the own clock report
+on sign-off's extraction read 0.147 ns (0.099 typical, 0.079 fast) on the
+final base layout and 0.145 ns on the flight layout. The rounds took 11
+pads out and added 72, plus 4 ahead of SRAM clock pins, and the accumulator's
+SRAM lead ended at 0.301 ns, at the 0.3 ns bound.

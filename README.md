@@ -104,9 +104,10 @@ grouped by `scripts/power_breakdown.py`):
 | Dummy loads | 240 (1.3 mW) | 280 (1.0 mW) |
 
 The clock balance (`runs/clock_skew.rst`) took the `clk` spread at slow
-from 0.253 ns on the flow's routed layout to 0.155 ns in three rounds, with
-11 pads taken out, 72 pads added, 4 pads ahead of SRAM clock pins and one
-buffer out of the `aclk` root chain. The flight ECO (`runs/flight_eco.rst`,
+from 0.253 ns on the flow's routed layout to 0.155 ns before its third
+round, and the own clock report read 0.147 ns of skew on the final layout.
+The rounds took 11 pads out, added 72 and 4 pads ahead of SRAM clock pins,
+and took one buffer out of the `aclk` root chain. The flight ECO (`runs/flight_eco.rst`,
 from `make eco-record`) added 7 hold buffers, 67 slew and setup buffers
 and 2 antenna diodes, resized 29 cells, moved 16 of the base layout's
 70,286 placed instances (0.023%) and rerouted 194 nets beside 74 new ones.
@@ -116,8 +117,10 @@ Stage times in `release-4` at 8 threads: synthesis 1 min 7 s, placement
 report 3 min 41 s (the flow to GDS 1 h 12 min); clock balance rounds 8, 10
 and 9 min, each with its final report; base ECO 15 min with its final
 report and GDS 4 min; flight ECO 15 min with its final report and GDS 4
-min (beside the base checks); base sign-off 27 min 23 s (its DRC 27 min, the other checks beside it);
-flight sign-off 28 min 17 s (its DRC 28 min); clock report about 3 minutes for each revision.
+min (beside the base checks); base sign-off 27 min 23 s (its DRC 27 min,
+the other checks beside it); flight sign-off 28 min 17 s (its DRC 28 min);
+clock report about 3 minutes for each revision; the whole `make signoff`
+2 h 54 min.
 A second clean clone of the same commit, built beside the run to the
 flow's final layout, gave the same database at every stage
 (`runs/repeatability.rst`).
