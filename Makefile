@@ -26,7 +26,7 @@ OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 
 .PHONY: ci-function all synth floorplan place cts grt route final gds check-gds images routed-image \
-  check-floorplan check-floorplan-final check-floorplan-final-fault check-floorplan-fault check-guards early trial-route ci eco \
+  check-floorplan check-floorplan-final check-floorplan-final-fault check-floorplan-fault check-floorplan-spare-fault check-guards early trial-route ci eco \
   power-sources check-clear-arcs scan-sim hold-share four-state-sim check-topmetal2 clock-report signoff signoff-revisions
 
 all: eco eco-flight check-gds check-floorplan early
@@ -121,7 +121,7 @@ ORFS_CLOCK_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   LOG_DIR=$$work/logs \
   OBJECTS_DIR=$$work/objects
 CLOCK_ECO_SCRIPTS = $(CURDIR)/flow/eco_clock.tcl \
-  $(CURDIR)/flow/clock_routed.tcl $(CURDIR)/flow/clock_leaves.tcl $(CURDIR)/flow/clock_root.tcl $(CURDIR)/flow/pin_direction.tcl \
+  $(CURDIR)/flow/clock_routed.tcl $(CURDIR)/flow/sram_clocks.tcl $(CURDIR)/flow/clock_leaves.tcl $(CURDIR)/flow/clock_root.tcl $(CURDIR)/flow/pin_direction.tcl \
   $(CURDIR)/flow/eco_route.tcl $(CURDIR)/flow/guards.tcl $(CURDIR)/flow/layer_rc.tcl $(CURDIR)/flow/corner_parasitics.tcl $(ECO_SDC)
 # Each round runs again when its input layout or one of the scripts is newer
 # than its extraction.
@@ -274,6 +274,20 @@ check-floorplan-fault: place
 	  echo "check_floorplan passed a broken database"; exit 1; \
 	else \
 	  echo "check_floorplan failed on the broken database, as it must"; \
+	fi
+
+# The check must fail its spare placement item on a copy with one spare
+# group in the keep-out.
+check-floorplan-spare-fault: place
+	RESULTS_DIR=$(RESULTS) FAULT_DIR=$(BUILD)/floorplan_spare_fault \
+	  $(OPENROAD) tests/cases/spare_keepout_fault.tcl
+	if RESULTS_DIR=$(BUILD)/floorplan_spare_fault FLOW_CONFIG=$(CURDIR)/flow/config.mk ACCUMULATOR_PLACEMENT=$(ACCUMULATOR_PLACEMENT) \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/floorplan_spare_fault/check.log 2>&1; then \
+	  echo "check_floorplan passed a spare group in the keep-out"; exit 1; \
+	elif grep -q '^FAIL *spare/placement .*in the keep-out' $(BUILD)/floorplan_spare_fault/check.log; then \
+	  echo "check_floorplan failed on the spare group in the keep-out, as it must"; \
+	else \
+	  echo "check_floorplan failed, but not on the spare placement"; exit 1; \
 	fi
 
 # Each flow guard must stop on its own broken input (exit 3) and pass the

@@ -250,36 +250,120 @@ proc sram_port_lead {macro port changes} {
   return [list $clock_pin [expr {$mean - [routed_arrival $clock_pin] - $driver_change}]]
 }
 
-# A port whose clock is predicted to lead its registers by more than the
-# high bar gets a cell ahead of its clock pin, when the lead less the cell's
-# predicted delay stays above the low bar. Returns the clock pins to pad.
-proc plan_sram_pads {low high pad_delay changes} {
-  set chosen {}
+# Each SRAM's clock driver takes the tree net and size that bring its
+# ports' predicted leads nearest the target. Sizes alone move a lead by
+# about 30 ps, and leads moved by up to 0.11 ns from the tree step to the
+# routed layout, so tree nets within 250 um of the driver are candidates
+# too, at 0.1 ps for each um of new wire. A size is measured by swapping it
+# in on the extraction, and a net by its driver's arrival with the planned
+# change of that driver. The driver stays as it is unless another choice
+# is 5 ps nearer. Returns the drivers to change, each with its size and net.
+proc plan_sram_drivers {target changes} {
+  set block [ord::get_db_block]
+  set taken [taken_sram_clocks]
+  set plan {}
   foreach macro [get_cells -hierarchical -filter "ref_name=~RM_IHPSG13_*" *] {
-    foreach port {A B} {
-      set lead [sram_port_lead $macro $port $changes]
-      if {$lead eq ""} {
-        continue
-      }
-      lassign $lead clock_pin value
-      set padded [expr {$value > $high && $value - $pad_delay >= $low}]
-      utl::report [format "Clock balance: %s lead predicted %.3f ns%s" [get_full_name $clock_pin] $value \
-        [expr {$padded ? [format ", %.3f ns with a pad" [expr {$value - $pad_delay}]] : ""}]]
-      if {$padded} {
-        lappend chosen [sta::sta_to_db_pin $clock_pin]
+    set macro_name [get_full_name $macro]
+    set name [sram_driver_name $macro_name]
+    set driver [$block findInst $name]
+    if {$driver eq "NULL"} {
+      error "$macro_name has no clock driver $name"
+    }
+    lassign [center_of [$driver getBBox]] driver_x driver_y
+    set input_net [[$driver findITerm A] getNet]
+    set current_arrival ""
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set current_arrival [routed_arrival [routed_pin [$iterm getInst] $iterm]]
       }
     }
+    set clock_pins {}
+    set leads {}
+    foreach port {A B} {
+      set lead [sram_port_lead $macro $port $changes]
+      if {$lead ne ""} {
+        lappend clock_pins [lindex $lead 0]
+        lappend leads [lindex $lead 1]
+      }
+    }
+
+    set nets [dict create [$input_net getName] [list $input_net 0.0 0.0]]
+    foreach candidate [tree_nets [$block findNet [lindex [dict get $taken $macro_name] 0 1]]] {
+      lassign $candidate net driver_pin place
+      lassign $place x y
+      set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+      if {$net eq $input_net || $distance > 250 || [llength [$net getITerms]] > 8} {
+        continue
+      }
+      set change 0.0
+      set driver_name [get_full_name [get_cells -of_objects $driver_pin]]
+      if {[dict exists $changes $driver_name]} {
+        set change [dict get $changes $driver_name]
+      }
+      dict set nets [$net getName] [list $net [expr {[routed_arrival $driver_pin] + $change - $current_arrival}] $distance]
+    }
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal] && [dict exists $changes [[$iterm getInst] getName]]} {
+        dict set nets [$input_net getName] [list $input_net [dict get $changes [[$iterm getInst] getName]] 0.0]
+      }
+    }
+
+    set original [[$driver getMaster] getName]
+    set base_arrival [routed_arrival [lindex $clock_pins 0]]
+    set shifts [dict create]
+    foreach master $::sram_driver_masters {
+      replace_cell $name $master
+      dict set shifts $master [expr {[routed_arrival [lindex $clock_pins 0]] - $base_arrival}]
+    }
+    replace_cell $name $original
+
+    set best ""
+    set best_cost inf
+    set keep_cost inf
+    dict for {net_name entry} $nets {
+      lassign $entry net net_shift distance
+      dict for {master shift} $shifts {
+        set predicted [lmap lead $leads {expr {$lead - $shift - $net_shift}}]
+        set worst 0.0
+        foreach lead $predicted {
+          set worst [expr {max($worst, abs($lead - $target))}]
+        }
+        set cost [expr {$worst + 0.0001 * $distance}]
+        if {$net eq $input_net && $master eq $original} {
+          set keep_cost $cost
+          set keep_leads $predicted
+        }
+        if {$cost < $best_cost} {
+          set best [list $name $master $net]
+          set best_cost $cost
+          set best_leads $predicted
+        }
+      }
+    }
+    set message [format "Clock balance: %s leads predicted %s ns with %s on %s" $macro_name \
+      [join [lmap lead $keep_leads {format %.3f $lead}] /] $original [$input_net getName]]
+    if {$best_cost < $keep_cost - 0.005} {
+      lassign $best - master net
+      append message [format ", %s ns with %s on %s" [join [lmap lead $best_leads {format %.3f $lead}] /] \
+        $master [$net getName]]
+      lappend plan $best
+    }
+    utl::report $message
   }
-  return $chosen
+  return $plan
 }
 
-proc apply_sram_pads {iterms pad_master} {
-  set master [[ord::get_db] findMaster $pad_master]
-  foreach iterm $iterms {
-    set name [free_cell_name clkpad_sram_]
-    lassign [$iterm getAvgXY] found x y
-    insert_pad_at $iterm $master $name $x $y
-    utl::report "Clock balance: $name ahead of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+proc apply_sram_drivers {plan} {
+  set block [ord::get_db_block]
+  foreach entry $plan {
+    lassign $entry name master net
+    set input [[$block findInst $name] findITerm A]
+    if {[$input getNet] ne $net} {
+      $input disconnect
+      $input connect $net
+    }
+    replace_cell $name $master
+    utl::report "Clock balance: $name as $master on [$net getName]"
   }
 }
 

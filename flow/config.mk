@@ -139,7 +139,7 @@ $(RESULTS_DIR)/1_2_yosys.v: $(PROJECT_DIR)/constraints/func.sdc
 $(RESULTS_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(FLOW_DIR)/guards.tcl $(LAYER_PARASITICS_FILE) $(FLOW_DIR)/keepout.tcl $(FLOW_DIR)/scan_replace.tcl $(MAKE_TRACKS) $(FASTROUTE_TCL)
 $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(FLOW_DIR)/reserve.tcl
 $(RESULTS_DIR)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
-$(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(SCAN_STITCH_TCL) $(FLOW_DIR)/guards.tcl
+$(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(SCAN_STITCH_TCL) $(FLOW_DIR)/guards.tcl $(FLOW_DIR)/spares.tcl
 $(RESULTS_DIR)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
 $(RESULTS_DIR)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(FLOW_DIR)/reserve_bands.tcl $(FLOW_DIR)/placed_report.tcl
 $(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/clock_root.tcl $(FLOW_DIR)/clock_sinks.tcl $(FLOW_DIR)/guards.tcl $(PROJECT_DIR)/constraints/func.sdc $(FLOW_DIR)/sram_clocks.tcl $(FLOW_DIR)/pin_direction.tcl $(FLOW_DIR)/stage_report.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/clock_leaves.tcl $(KORHOGO_SDC)

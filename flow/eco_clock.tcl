@@ -5,11 +5,11 @@
 # the east run round the SRAM strips and the keep-out, and pads that the tree
 # step put on estimates left those subtrees late. Here the tree is measured
 # on the extraction that sign-off reads: pads whose subtree ends above the
-# window are taken out, early subtrees get a pad, and SRAM ports whose clock
-# then leads its registers by more than 0.47 ns get one ahead of the clock
-# pin. The clk/aclk offset is kept by taking buffers out of the aclk root
-# chain. The changes are predicted from the measured delays, and the
-# layout's final report and the clock report give the routed figures.
+# window are taken out, early subtrees get a pad, and each SRAM's clock
+# driver is resized for a lead of 0.4 ns. The clk/aclk offset is kept by
+# taking buffers out of the aclk root chain. The changes are predicted from
+# the measured delays, and the layout's final report and the clock report
+# give the routed figures.
 
 # LOAD
 source $::env(FLOW_DIR)/eco_route.tcl
@@ -17,6 +17,7 @@ eco_load_routed $::env(CLOCK_ECO_INPUT) [lindex $::env(ECO_SDC) 0]
 
 source $::env(FLOW_DIR)/clock_leaves.tcl
 source $::env(FLOW_DIR)/clock_routed.tcl
+source $::env(FLOW_DIR)/sram_clocks.tcl
 eco_snapshot
 
 # WINDOW
@@ -76,7 +77,7 @@ foreach pin [dict values [flop_clock_pins aclk]] {
 }
 
 # SRAM LEAD
-set sram_pins [plan_sram_pads 0.3 0.47 $pad_delay $changes]
+set sram_drivers [plan_sram_drivers 0.4 $changes]
 
 # EDITS, ROUTE AND FILL
 apply_routed_balance $plan $pad_master
@@ -88,6 +89,6 @@ for {set index 0} {$index < $chain_added} {incr index} {
   insert_pad $head [$head getMaster] $name
   utl::report "Clock balance: $name ahead of [$head getName]"
 }
-apply_sram_pads $sram_pins $pad_master
+apply_sram_drivers $sram_drivers
 eco_legalise_and_route clock ECO
 eco_fill_and_write $::env(CLOCK_ECO_INPUT)

@@ -10,3 +10,8 @@ if {$stitched} {
 source $::env(FLOW_DIR)/guards.tcl
 check_unconstrained_endpoints $stitched $::env(INSERTED_PORTS)
 check_macros $::env(MACRO_HALO) 3.78
+
+# SPARE CELLS
+# After the guards, since the spare flops' tied clocks leave their data pins
+# untimed.
+source $::env(FLOW_DIR)/spares.tcl

@@ -127,53 +127,147 @@ proc taken_sram_clocks {} {
   return $by_inst
 }
 
-# Each SRAM's clock pins go to a tree net below the net that they came from,
-# with no net beyond the fanout limit. The nearest net whose lead lies
-# within the inner window is taken. Without one, the net whose driver
-# arrives closest to the target wins, with a penalty for distance.
+# SRAM CLOCK DRIVERS
+# Each SRAM's clock pins hang on a buffer of their own, placed at the pins.
+# Its input goes to a tree net below the net that the pins came from, and
+# its size sets the lead to within a few ps of the target. A tree net alone
+# gave leads from 0.282 to 0.476 ns at the tree step of release-4, since the
+# net arrivals step by a whole buffer. The routed rounds resize the driver
+# again on the extraction.
+set ::sram_driver_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc sram_driver_name {inst_name} {
+  return clkdrv_[string map {/ _} [file dirname $inst_name]]
+}
+
+proc sram_clock_driver {inst_name pins} {
+  set block [ord::get_db_block]
+  set name [sram_driver_name $inst_name]
+  set driver [$block findInst $name]
+  if {$driver ne "NULL"} {
+    return $driver
+  }
+  set inst [$block findInst $inst_name]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$driver findITerm X] connect $net
+  foreach pair $pins {
+    set iterm [$inst findITerm [lindex $pair 0]]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  lassign [center_of [[$inst findITerm [lindex $pins 0 0]] getBBox]] x y
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  return $driver
+}
+
+# Driver delay of each size, from the clock input to the SRAM pin, measured
+# on the first SRAM once its driver hangs on a net.
+proc sram_driver_delays {driver sram_pin} {
+  set delays [dict create]
+  set original [[$driver getMaster] getName]
+  foreach master $::sram_driver_masters {
+    replace_cell [$driver getName] $master
+    dict set delays $master [expr {[clock_arrival $sram_pin] - [clock_arrival [pin_of [get_cells [$driver getName]] A]]}]
+  }
+  replace_cell [$driver getName] $original
+  return $delays
+}
+
+# Lead of one SRAM over its registers with the driver at each size; the
+# size nearest the target is kept.
+proc size_sram_driver {driver sram_pin registers target_lead} {
+  set best ""
+  set best_error inf
+  foreach master $::sram_driver_masters {
+    replace_cell [$driver getName] $master
+    set lead [expr {[mean_register_arrival $registers] - [clock_arrival $sram_pin]}]
+    if {abs($lead - $target_lead) < $best_error} {
+      set best $master
+      set best_error [expr {abs($lead - $target_lead)}]
+      set best_lead $lead
+    }
+  }
+  replace_cell [$driver getName] $best
+  return [list $best $best_lead]
+}
+
+# The driver's input goes to the nearest tree net whose arrival gives a lead
+# within the inner window at some driver size, with no net beyond the fanout
+# limit. Without one, the net and size nearest the target win, with a
+# penalty for distance.
 proc connect_sram_clocks {target_lead distance_weight max_fanout inner_low inner_high} {
   set block [ord::get_db_block]
-  dict for {inst_name pins} [taken_sram_clocks] {
+  set taken [taken_sram_clocks]
+  set delays ""
+  set chosen {}
+  dict for {inst_name pins} $taken {
     set inst [$block findInst $inst_name]
+    set driver [sram_clock_driver $inst_name $pins]
+    set input [$driver findITerm A]
+    set sram_pin [pin_of [get_cells $inst_name] [lindex $pins 0 0]]
     set registers [interface_registers $inst_name]
     if {![llength $registers]} {
       error "$inst_name has no interface registers"
     }
-    set target [expr {[mean_register_arrival $registers] - $target_lead}]
-    lassign [center_of [[$inst findITerm [lindex $pins 0 0]] getBBox]] pin_x pin_y
+    if {$delays eq ""} {
+      if {[$input getNet] eq "NULL"} {
+        $input connect [$block findNet [lindex $pins 0 1]]
+      }
+      estimate_parasitics -placement
+      set delays [sram_driver_delays $driver $sram_pin]
+      utl::report "SRAM clock drivers: [join [lmap {master delay} $delays {format {%s %.3f} $master $delay}] {, }] ns"
+    }
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    set register_mean [mean_register_arrival $registers]
+    lassign [center_of [$driver getBBox]] pin_x pin_y
 
     set best ""
     set best_cost inf
     set inside ""
     set inside_distance inf
     foreach candidate [tree_nets [$block findNet [lindex $pins 0 1]]] {
-      lassign $candidate net driver place
-      if {[llength [$net getITerms]] + [llength $pins] > $max_fanout + 1} {
+      lassign $candidate net driver_pin place
+      if {[llength [$net getITerms]] + 1 > $max_fanout + 1} {
         continue
       }
       lassign $place x y
       set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-      set lead [expr {$target + $target_lead - [clock_arrival $driver]}]
-      if {$lead >= $inner_low && $lead <= $inner_high && $distance < $inside_distance} {
-        set inside $net
-        set inside_distance $distance
-      }
-      set cost [expr {abs([clock_arrival $driver] - $target) + $distance_weight * $distance}]
-      if {$cost < $best_cost} {
-        set best $net
-        set best_cost $cost
+      foreach {master delay} $delays {
+        set lead [expr {$register_mean - [clock_arrival $driver_pin] - $delay}]
+        if {$lead >= $inner_low && $lead <= $inner_high && $distance < $inside_distance} {
+          set inside $net
+          set inside_distance $distance
+        }
+        set cost [expr {abs($lead - $target_lead) + $distance_weight * $distance}]
+        if {$cost < $best_cost} {
+          set best $net
+          set best_cost $cost
+        }
       }
     }
     if {$inside ne ""} {
       set best $inside
     }
     if {$best eq ""} {
-      error "no tree net can take the clock pins of $inst_name"
+      error "no tree net can take the clock driver of $inst_name"
     }
-    foreach pair $pins {
-      [$inst findITerm [lindex $pair 0]] connect $best
-    }
-    utl::report "SRAM clock $inst_name: [llength $pins] pins on [$best getName]"
+    $input connect $best
+    lappend chosen [list $inst_name $driver $sram_pin $registers]
+  }
+
+  estimate_parasitics -placement
+  foreach entry $chosen {
+    lassign $entry inst_name driver sram_pin registers
+    lassign [size_sram_driver $driver $sram_pin $registers $target_lead] master lead
+    utl::report [format "SRAM clock %s: %s on %s, lead %.3f ns" $inst_name $master \
+      [[[$driver findITerm A] getNet] getName] $lead]
   }
 }
 
@@ -182,7 +276,7 @@ proc report_sram_clocks {stage lead_low lead_high} {
   set block [ord::get_db_block]
   set report [open [file join $::env(REPORTS_DIR) ${stage}_sram_clocks.rpt] w]
   puts $report "SRAM clock lead over the interface registers, slow corner, ns (target $lead_low to $lead_high)"
-  puts $report [format "%-32s %-28s %8s %8s %6s %7s" sram net pin registers count lead]
+  puts $report [format "%-32s %-40s %8s %8s %6s %7s" sram driver pin registers count lead]
   set outside 0
   dict for {inst_name pins} [taken_sram_clocks] {
     set pin_name [lindex $pins 0 0]
@@ -193,8 +287,13 @@ proc report_sram_clocks {stage lead_low lead_high} {
     if {$lead < $lead_low || $lead > $lead_high} {
       incr outside
     }
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    puts $report [format "%-32s %-28s %8.3f %8.3f %6d %7.3f" $inst_name [$net getName] \
+    set driver [$block findInst [sram_driver_name $inst_name]]
+    if {$driver ne "NULL"} {
+      set source "[string range [[$driver getMaster] getName] 7 end] on [[[$driver findITerm A] getNet] getName]"
+    } else {
+      set source [[[[$block findInst $inst_name] findITerm $pin_name] getNet] getName]
+    }
+    puts $report [format "%-32s %-40s %8.3f %8.3f %6d %7.3f" $inst_name $source \
       $pin_arrival $register_mean [llength $registers] $lead]
     utl::report [format "SRAM clock %s: lead %.3f ns over %d registers" $inst_name $lead [llength $registers]]
   }
@@ -204,17 +303,19 @@ proc report_sram_clocks {stage lead_low lead_high} {
   }
 }
 
-# SRAM clock pins off their tree nets again, so that they can be hung anew
+
+# The clock drivers off their tree nets again, so that they can be hung anew
 # once the tree below them has changed
 proc release_sram_clocks {} {
   set block [ord::get_db_block]
   dict for {inst_name pins} [taken_sram_clocks] {
-    set inst [$block findInst $inst_name]
-    foreach pair $pins {
-      set iterm [$inst findITerm [lindex $pair 0]]
-      if {[$iterm getNet] ne "NULL"} {
-        $iterm disconnect
-      }
+    set driver [$block findInst [sram_driver_name $inst_name]]
+    if {$driver eq "NULL"} {
+      error "$inst_name has no clock driver to release"
+    }
+    set input [$driver findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
     }
   }
 }

@@ -17,6 +17,13 @@ set top_supply_layer TopMetal1
 set scan_flop sg13g2_sdfrbpq_1
 set lockup_latch sg13g2_dllrq_1
 set scan_chains 8
+set spare_mix {
+  sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_a21oi_1 2 sg13g2_xor2_1 1 sg13g2_mux2_1 2
+  sg13g2_inv_1 2 sg13g2_inv_4 1 sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 2
+}
+set spare_tie sg13g2_tielo
+set spare_regions {seq regs peak fll clkrst}
+set spare_area_share {0.01 0.02}
 set site_width 0.48
 set row_height 3.78
 
@@ -31,6 +38,28 @@ proc result {status name detail} {
 proc check {condition name detail} {
   set holds [uplevel 1 [list expr $condition]]
   result [expr {$holds ? "PASS" : "FAIL"}] $name $detail
+}
+# A spare is free while every input hangs on a spare tie net and no output
+# drives anything; the metal-only ECO of a later revision uses it.
+proc spare_free {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL"} {
+        return 0
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match spare_*_tie_* [[$driver getInst] getName]]} {
+        return 0
+      }
+    } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      return 0
+    }
+  }
+  return 1
 }
 proc um {value} {
   return [ord::dbu_to_microns $value]
@@ -128,7 +157,9 @@ foreach inst [$block getInsts] {
     set placed_area [expr {$placed_area + $area}]
   }
   set name [$master getName]
-  if {$name eq $scan_flop} {
+  if {$name eq $scan_flop && [string match spare_* [$inst getName]] && [spare_free $inst]} {
+    continue
+  } elseif {$name eq $scan_flop} {
     incr flops
   } elseif {$name eq $lockup_latch && [string match scan_lockup_* [$inst getName]]} {
     incr lockups
@@ -465,6 +496,85 @@ foreach net [$block getNets] {
 }
 check {$high_signal == 0} layers/top "$high_signal shapes above $top_signal_layer (signals) or $top_supply_layer (supplies)"
 
+# SPARE CELLS
+# Groups of one mix, named spare_REGION_gNN_CELL_N, with the control units
+# and the grid as regions. Free spares are tied low and open; spares that a
+# metal-only ECO has used are counted apart.
+set groups [dict create]
+set spare_types [dict create]
+set region_state [dict create]
+set spare_area 0.0
+set outside_mix {}
+set misplaced {}
+set loose_spares {}
+set touchable {}
+set overloaded_ties {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^spare_([a-z]+)_g([0-9]+)_} $name -> region group]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set box [box_um [$inst getBBox]]
+  set spare_area [expr {$spare_area + ([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])}]
+  if {![$inst isDoNotTouch]} {
+    lappend touchable $name
+  }
+  if {[overlap $box $keepout] > 0} {
+    lappend misplaced "$name in the keep-out"
+  }
+  foreach macro $macros {
+    lassign [box_um [$macro getBBox]] x1 y1 x2 y2
+    set ring [list [expr {$x1 - 2 * $halo + 1e-3}] [expr {$y1 - 2 * $halo + 1e-3}] [expr {$x2 + 2 * $halo - 1e-3}] [expr {$y2 + 2 * $halo - 1e-3}]]
+    if {[overlap $box $ring] > 0} {
+      lappend misplaced "$name within two halos of [$macro getName]"
+    }
+  }
+  if {$master eq $spare_tie} {
+    set net [[$inst findITerm L_LO] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 9} {
+      lappend overloaded_ties $name
+    }
+    continue
+  }
+  dict set groups $region/$group 1
+  set state [expr {[spare_free $inst] ? "free" : "used"}]
+  dict incr spare_types "$master $state"
+  dict incr region_state "$region $state"
+  dict incr group_mix($region/$group) $master
+  if {$state eq "free"} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] eq "NULL"} {
+        lappend loose_spares $name
+      }
+    }
+  }
+}
+set region_groups [dict create]
+foreach key [dict keys $groups] {
+  dict incr region_groups [lindex [split $key /] 0]
+  foreach {master count} $spare_mix {
+    set found [expr {[dict exists $group_mix($key) $master] ? [dict get $group_mix($key) $master] : 0}]
+    if {$found != $count} {
+      lappend outside_mix "$key $master $found of $count"
+    }
+  }
+}
+set share [expr {$placed_area > 0 ? $spare_area / $placed_area : 0.0}]
+check {[dict size $groups] > 0 && ![llength $outside_mix]} spare/mix \
+  "[dict size $groups] groups, [llength $outside_mix] off the mix [lrange $outside_mix 0 3]"
+set missing_regions [lmap region $spare_regions {expr {[dict exists $region_groups $region] ? [continue] : $region}}]
+check {![llength $missing_regions] && [dict exists $region_groups grid]} spare/regions \
+  "groups by region: [join [lmap {region count} $region_groups {format {%s %d} $region $count}] {, }]; units without one: [expr {[llength $missing_regions] ? $missing_regions : {none}}]"
+check {$share >= [lindex $spare_area_share 0] && $share <= [lindex $spare_area_share 1]} spare/area \
+  [format "%.0f um2, %.2f%% of the standard-cell area" $spare_area [expr {100.0 * $share}]]
+puts [format "%-12s %-28s %s" INFO spare/regions [join [lmap {key count} [lsort -stride 2 $region_state] {format {%s %d} $key $count}] {, }]]
+puts [format "%-12s %-28s %s" INFO spare/types [join [lmap {key count} [lsort -stride 2 $spare_types] {format {%s %d} $key $count}] {, }]]
+check {![llength $misplaced]} spare/placement "[llength $misplaced] spares in the keep-out or within two halos of an SRAM [lrange $misplaced 0 3]"
+check {![llength $loose_spares] && ![llength $overloaded_ties]} spare/ties \
+  "[llength $loose_spares] free spares with an open input, [llength $overloaded_ties] ties over the fanout limit"
+check {![llength $touchable]} spare/dont_touch "[llength $touchable] spares without dont_touch [lrange $touchable 0 3]"
+
 # SCAN
 check {![llength $other_flops]} scan/flops "$flops $scan_flop, $lockups lockup latches, [llength $other_flops] other flops [lrange $other_flops 0 4]"
 if {[setting SCAN_STITCH_TCL] eq ""} {
@@ -509,7 +619,7 @@ if {[setting SCAN_STITCH_TCL] eq ""} {
     set loose 0
     set scan_enable_net [$block findNet scan_en]
     foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] ne $scan_flop} {
+      if {[[$inst getMaster] getName] ne $scan_flop || ([string match spare_* [$inst getName]] && [spare_free $inst])} {
         continue
       }
       if {![dict exists $mapped [$inst getName]]} {
