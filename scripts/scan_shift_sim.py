@@ -93,8 +93,20 @@ def chain_map(path, netlist_body):
             fail(f"chain map line {number}: position {order} of chain {chain} out of sequence")
         lengths[chain] += 1
         listed.add(plain(fields[2]))
-    flops = {plain(name) for name in
-             re.findall(r"^\s*sg13g2_sdfrbpq_[12]\s+(\\\S+|\S+)\s*\(", netlist_body, re.M)}
+    flops = {}
+    for match in re.finditer(r"^\s*sg13g2_sdfrbpq_[12]\s+(\\\S+|\S+)\s*\((.*?)\);", netlist_body, re.M | re.S):
+        flops[plain(match.group(1))] = match.group(2)
+    # A free spare flop is in no chain: its data, scan and reset pins are on
+    # spare tie nets.
+    spares = set()
+    for name in set(flops) - listed:
+        pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", flops[name]))
+        if name.startswith("spare_") and all(
+                re.fullmatch(r"spare_\w+_tie_\d+_net", plain(pins.get(pin, ""))) for pin in ("D", "SCD", "SCE", "RESET_B")):
+            spares.add(name)
+    flops = set(flops) - spares
+    if spares:
+        print(f"{len(spares)} free spare flops, tied off and in no chain")
     if flops != listed:
         fail(f"{len(flops - listed)} scan flops of the netlist are in no chain, "
              f"{len(listed - flops)} listed instances are no scan flops of the netlist")

@@ -70,12 +70,27 @@ def bypass_lockups(text):
     return text
 
 
+# Put one spare flop's scan enable on the chains' enable, as an ECO that
+# used it without joining it to a chain would leave it.
+def loose_spare(text, map_path):
+    chained = plain(map_path.read_text().splitlines()[1].split("\t")[2])
+    flops = instances(text, "sg13g2_sdfrbpq_1")
+    enable = pin_net(flops[chained].group(0), "SCE")
+    spares = sorted(name for name in flops if name.startswith("spare_"))
+    if not spares:
+        sys.exit("no spare flop in the netlist")
+    spare = flops[spares[0]]
+    net = pin_net(spare.group(0), "SCE")
+    print(f"spare {spares[0]}: scan enable moved from {net} to {enable}")
+    return text[:spare.start()] + spare.group(0).replace(f".SCE({net})", f".SCE({enable})") + text[spare.end():]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a copy of a netlist with a broken scan chain.")
     parser.add_argument("--netlist", required=True, type=Path)
     parser.add_argument("--map", required=True, type=Path)
     parser.add_argument("--out", required=True, type=Path)
-    parser.add_argument("--case", choices=["swap", "open", "no-lockup"], default="swap")
+    parser.add_argument("--case", choices=["swap", "open", "no-lockup", "loose-spare"], default="swap")
     parser.add_argument("--chain", type=int, default=3)
     parser.add_argument("--positions", type=int, nargs=2, default=[100, 402])
     arguments = parser.parse_args()
@@ -85,6 +100,8 @@ def main():
         broken = swap(text, arguments.map, arguments.chain, *arguments.positions)
     elif arguments.case == "open":
         broken = open_input(text, arguments.map, arguments.chain, arguments.positions[0])
+    elif arguments.case == "loose-spare":
+        broken = loose_spare(text, arguments.map)
     else:
         broken = bypass_lockups(text)
     if broken == text:
