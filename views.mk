@@ -7,9 +7,6 @@ VIEWS_FLIGHT_RESULTS ?= $(BUILD)/flow-flight/results
 VIEWS_BASE_SDC = $(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/shift.sdc
 VIEWS_FLIGHT_SDC = $(CURDIR)/constraints/func_flight.sdc $(CURDIR)/constraints/shift_flight.sdc
 VIEWS_CORNERS = slow typ fast
-# The port delays of the hand-off SDC are taken at the slow corner, where the
-# port budgets are specified and setup binds.
-VIEWS_SDC_CORNER = slow
 VIEWS_THREADS ?= 1
 VIEWS_OPENROAD = VIEWS_MACROS="$(VIEWS_MACROS)" openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 VIEWS_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
@@ -25,21 +22,25 @@ views: views-base views-flight
 
 # ONE MODE
 # $(1) revision, $(2) results folder, $(3) the project's SDC of the mode,
-# $(4) the mode
+# $(4) the mode. Each corner gets its own hand-off SDC, written in a session
+# with that corner alone, because the port delays carry the clock arrivals of
+# the corner.
 define mode_views
-$(VIEWS_DIR)/$(1)/korhogo_acq_$(4).sdc: $(3) $(2)/6_final.odb $(2)/6_final.spef $(CURDIR)/scripts/views_sdc.tcl $(VIEWS_SCRIPTS)
-	mkdir -p $(VIEWS_DIR)/$(1) $(VIEWS_DIR)/work/$(1)/sdc_$(4)
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)/korhogo_acq_$(4)_$(corner).sdc): \
+  $(VIEWS_DIR)/$(1)/korhogo_acq_$(4)_%.sdc: $(3) $(2)/6_final.odb $(2)/6_final.spef $(CURDIR)/scripts/views_sdc.tcl $(VIEWS_SCRIPTS)
+	mkdir -p $(VIEWS_DIR)/$(1) $(VIEWS_DIR)/work/$(1)/sdc_$(4)_$$*
 	VIEWS_ODB=$(2)/6_final.odb VIEWS_SPEF=$(2)/6_final.spef VIEWS_SDC=$(3) VIEWS_MODE=$(4) \
-	  VIEWS_CORNER=$(VIEWS_SDC_CORNER) VIEWS_OUT=$$@ VIEWS_SCRATCH=$(VIEWS_DIR)/work/$(1)/sdc_$(4) \
-	  $(VIEWS_OPENROAD) $(CURDIR)/scripts/views_sdc.tcl 2>&1 | tee $(VIEWS_DIR)/work/$(1)/sdc_$(4).log; \
-	  status=$$$${PIPESTATUS[0]}; rm -f $(VIEWS_DIR)/work/$(1)/sdc_$(4)/*.spef; exit $$$$status
+	  VIEWS_CORNER=$$* VIEWS_OUT=$$@ VIEWS_SCRATCH=$(VIEWS_DIR)/work/$(1)/sdc_$(4)_$$* \
+	  $(VIEWS_OPENROAD) $(CURDIR)/scripts/views_sdc.tcl 2>&1 | tee $(VIEWS_DIR)/work/$(1)/sdc_$(4)_$$*.log; \
+	  status=$$$${PIPESTATUS[0]}; rm -f $(VIEWS_DIR)/work/$(1)/sdc_$(4)_$$*/*.spef; exit $$$$status
 
 # The timing models are written from the hand-off SDC without its driving cells.
-$(VIEWS_DIR)/work/$(1)/model_$(4).sdc: $(VIEWS_DIR)/$(1)/korhogo_acq_$(4).sdc
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/work/$(1)/model_$(4)_$(corner).sdc): \
+  $(VIEWS_DIR)/work/$(1)/model_$(4)_%.sdc: $(VIEWS_DIR)/$(1)/korhogo_acq_$(4)_%.sdc
 	grep -v '^set_driving_cell' $$< > $$@
 
 $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)/korhogo_acq_$(4)_$(corner).lib): \
-  $(VIEWS_DIR)/$(1)/korhogo_acq_$(4)_%.lib: $(VIEWS_DIR)/work/$(1)/model_$(4).sdc $(2)/6_final.odb $(2)/6_final.spef \
+  $(VIEWS_DIR)/$(1)/korhogo_acq_$(4)_%.lib: $(VIEWS_DIR)/work/$(1)/model_$(4)_%.sdc $(2)/6_final.odb $(2)/6_final.spef \
   $(CURDIR)/scripts/views_liberty.tcl $(VIEWS_SCRIPTS)
 	mkdir -p $(VIEWS_DIR)/work/$(1)/liberty_$(4)_$$*
 	VIEWS_ODB=$(2)/6_final.odb VIEWS_SPEF=$(2)/6_final.spef VIEWS_MODEL_SDC=$$< VIEWS_MODE=$(4) \
@@ -47,14 +48,16 @@ $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)/korhogo_acq_$(4)_$(corner).l
 	  $(VIEWS_OPENROAD) $(CURDIR)/scripts/views_liberty.tcl 2>&1 | tee $(VIEWS_DIR)/work/$(1)/liberty_$(4)_$$*.log; \
 	  status=$$$${PIPESTATUS[0]}; rm -f $(VIEWS_DIR)/work/$(1)/liberty_$(4)_$$*/*.spef; exit $$$$status
 
-# The hand-off SDC alone against the project's, on the netlist and SPEF views
-$(VIEWS_DIR)/work/$(1)/check_$(4).ok: $(VIEWS_DIR)/$(1)/korhogo_acq_$(4).sdc $(VIEWS_DIR)/$(1)/korhogo_acq.v \
-  $(VIEWS_DIR)/$(1)/spef/$(VIEWS_SDC_CORNER).spef $(CURDIR)/scripts/views_check_timing.tcl $(VIEWS_SCRIPTS)
-	VIEWS_NETLIST=$(VIEWS_DIR)/$(1)/korhogo_acq.v VIEWS_SPEF_VIEW=$(VIEWS_DIR)/$(1)/spef/$(VIEWS_SDC_CORNER).spef \
-	  VIEWS_HANDOFF_SDC=$(VIEWS_DIR)/$(1)/korhogo_acq_$(4).sdc VIEWS_PROJECT_SDC=$(3) \
-	  VIEWS_ANNOTATION=$(VIEWS_DIR)/work/$(1)/sdc_$(4)/annotation.txt VIEWS_CORNER=$(VIEWS_SDC_CORNER) \
-	  VIEWS_SCRATCH=$(VIEWS_DIR)/work/$(1)/check_$(4) \
-	  $(VIEWS_OPENROAD) $(CURDIR)/scripts/views_check_timing.tcl 2>&1 | tee $(VIEWS_DIR)/work/$(1)/check_$(4).log; \
+# Each hand-off SDC alone against the project's, on the netlist and the SPEF
+# view of its corner
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/work/$(1)/check_$(4)_$(corner).ok): \
+  $(VIEWS_DIR)/work/$(1)/check_$(4)_%.ok: $(VIEWS_DIR)/$(1)/korhogo_acq_$(4)_%.sdc $(VIEWS_DIR)/$(1)/korhogo_acq.v \
+  $(VIEWS_DIR)/$(1)/spef/%.spef $(CURDIR)/scripts/views_check_timing.tcl $(VIEWS_SCRIPTS)
+	VIEWS_NETLIST=$(VIEWS_DIR)/$(1)/korhogo_acq.v VIEWS_SPEF_VIEW=$(VIEWS_DIR)/$(1)/spef/$$*.spef \
+	  VIEWS_HANDOFF_SDC=$(VIEWS_DIR)/$(1)/korhogo_acq_$(4)_$$*.sdc VIEWS_PROJECT_SDC=$(3) \
+	  VIEWS_ANNOTATION=$(VIEWS_DIR)/work/$(1)/sdc_$(4)_$$*/annotation.txt VIEWS_CORNER=$$* \
+	  VIEWS_SCRATCH=$(VIEWS_DIR)/work/$(1)/check_$(4)_$$* \
+	  $(VIEWS_OPENROAD) $(CURDIR)/scripts/views_check_timing.tcl 2>&1 | tee $(VIEWS_DIR)/work/$(1)/check_$(4)_$$*.log; \
 	  exit $$$${PIPESTATUS[0]}
 	touch $$@
 endef
@@ -69,7 +72,8 @@ views-$(1): $(4)
 	@$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) views-$(1)-files
 
 views-$(1)-files: $(VIEWS_DIR)/$(1)/korhogo_acq.gds $(VIEWS_DIR)/work/$(1)/read_back.ok \
-  $(foreach sdc,$(3),$(VIEWS_DIR)/work/$(1)/check_$(call view_mode,$(sdc)).ok) $(VIEWS_DIR)/work/$(1)/clock_offset.txt
+  $(foreach sdc,$(3),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/work/$(1)/check_$(call view_mode,$(sdc))_$(corner).ok)) \
+  $(VIEWS_DIR)/work/$(1)/clock_offset.txt
 	@ls -l $(VIEWS_DIR)/$(1) $(VIEWS_DIR)/$(1)/spef
 	@cat $(VIEWS_DIR)/work/$(1)/keepout.txt $(VIEWS_DIR)/work/$(1)/clock_offset.txt
 
@@ -122,7 +126,8 @@ $(eval $(call revision_views,flight,$(VIEWS_FLIGHT_RESULTS),$(VIEWS_FLIGHT_SDC),
 # Metal1 to Metal3 again, a LEF without the block's Metal4 shapes over the
 # keep-out, a Liberty model cut short, a SPEF whose first net names an index
 # that its name map lacks, a hand-off SDC with another number for the
-# adc_data[0] budget, and one that names a port the design lacks.
+# adc_data[0] budget, one that names a port the design lacks, and the slow
+# corner's hand-off SDC timed at the fast corner.
 VIEWS_FAULT = $(VIEWS_DIR)/work/fault
 views_expect_failure = if $(2) > $(VIEWS_FAULT)/$(1).log 2>&1; then \
 	  echo "views check passed the broken $(1)"; exit 1; \
@@ -130,8 +135,8 @@ views_expect_failure = if $(2) > $(VIEWS_FAULT)/$(1).log 2>&1; then \
 	  echo "views check failed on the broken $(1), as it must: $$(grep -m1 -E 'FAIL|Error' $(VIEWS_FAULT)/$(1).log)"; \
 	fi
 views_timing_check = VIEWS_NETLIST=$(VIEWS_DIR)/base/korhogo_acq.v VIEWS_SPEF_VIEW=$(1) VIEWS_HANDOFF_SDC=$(2) \
-	  VIEWS_PROJECT_SDC=$(CURDIR)/constraints/func.sdc VIEWS_ANNOTATION=$(VIEWS_DIR)/work/base/sdc_func/annotation.txt \
-	  VIEWS_CORNER=$(VIEWS_SDC_CORNER) VIEWS_SCRATCH=$(VIEWS_FAULT)/$(3) $(VIEWS_OPENROAD) $(CURDIR)/scripts/views_check_timing.tcl
+	  VIEWS_PROJECT_SDC=$(CURDIR)/constraints/func.sdc VIEWS_ANNOTATION=$(VIEWS_DIR)/work/base/sdc_func_$(4)/annotation.txt \
+	  VIEWS_CORNER=$(4) VIEWS_SCRATCH=$(VIEWS_FAULT)/$(3) $(VIEWS_OPENROAD) $(CURDIR)/scripts/views_check_timing.tcl
 
 views-fault: views-base
 	rm -rf $(VIEWS_FAULT)
@@ -146,10 +151,10 @@ views-fault: views-base
 	  $(VIEWS_DIR)/base/korhogo_acq.lef > $(VIEWS_FAULT)/keepout_shapes.lef
 	head -n 2000 $(VIEWS_DIR)/base/korhogo_acq_func_slow.lib > $(VIEWS_FAULT)/korhogo_acq_func_slow.lib
 	sed -E '0,/^\*D_NET \*[0-9]+/s//*D_NET *99999999/' \
-	  $(VIEWS_DIR)/base/spef/$(VIEWS_SDC_CORNER).spef > $(VIEWS_FAULT)/net.spef
+	  $(VIEWS_DIR)/base/spef/slow.spef > $(VIEWS_FAULT)/net.spef
 	sed -E '/-max .*adc_data\[0\]\}/s/^set_input_delay [-0-9.]+/set_input_delay 6.0000/' \
-	  $(VIEWS_DIR)/base/korhogo_acq_func.sdc > $(VIEWS_FAULT)/budget.sdc
-	sed 's/adc_valid/adc_valld/' $(VIEWS_DIR)/base/korhogo_acq_func.sdc > $(VIEWS_FAULT)/port.sdc
+	  $(VIEWS_DIR)/base/korhogo_acq_func_slow.sdc > $(VIEWS_FAULT)/budget.sdc
+	sed 's/adc_valid/adc_valld/' $(VIEWS_DIR)/base/korhogo_acq_func_slow.sdc > $(VIEWS_FAULT)/port.sdc
 	@$(call views_expect_failure,lef,VIEWS_LEF=$(VIEWS_FAULT)/pin.lef VIEWS_FACTS=$(VIEWS_DIR)/work/base/layout.txt \
 	  VIEWS_LIBERTY=$(VIEWS_DIR)/base/korhogo_acq_func_slow.lib $(VIEWS_OPENROAD) $(CURDIR)/scripts/views_read_back.tcl)
 	@$(call views_expect_failure,keepout_closed,VIEWS_LEF=$(VIEWS_FAULT)/keepout_closed.lef VIEWS_FACTS=$(VIEWS_DIR)/work/base/layout.txt \
@@ -158,6 +163,7 @@ views-fault: views-base
 	  VIEWS_LIBERTY=$(VIEWS_DIR)/base/korhogo_acq_func_slow.lib $(VIEWS_OPENROAD) $(CURDIR)/scripts/views_read_back.tcl)
 	@$(call views_expect_failure,liberty,VIEWS_LEF=$(VIEWS_DIR)/base/korhogo_acq.lef VIEWS_FACTS=$(VIEWS_DIR)/work/base/layout.txt \
 	  VIEWS_LIBERTY=$(VIEWS_FAULT)/korhogo_acq_func_slow.lib $(VIEWS_OPENROAD) $(CURDIR)/scripts/views_read_back.tcl)
-	@$(call views_expect_failure,spef,$(call views_timing_check,$(VIEWS_FAULT)/net.spef,$(VIEWS_DIR)/base/korhogo_acq_func.sdc,net))
-	@$(call views_expect_failure,sdc_budget,$(call views_timing_check,$(VIEWS_DIR)/base/spef/$(VIEWS_SDC_CORNER).spef,$(VIEWS_FAULT)/budget.sdc,budget))
-	@$(call views_expect_failure,sdc_port,$(call views_timing_check,$(VIEWS_DIR)/base/spef/$(VIEWS_SDC_CORNER).spef,$(VIEWS_FAULT)/port.sdc,port))
+	@$(call views_expect_failure,spef,$(call views_timing_check,$(VIEWS_FAULT)/net.spef,$(VIEWS_DIR)/base/korhogo_acq_func_slow.sdc,net,slow))
+	@$(call views_expect_failure,sdc_budget,$(call views_timing_check,$(VIEWS_DIR)/base/spef/slow.spef,$(VIEWS_FAULT)/budget.sdc,budget,slow))
+	@$(call views_expect_failure,sdc_port,$(call views_timing_check,$(VIEWS_DIR)/base/spef/slow.spef,$(VIEWS_FAULT)/port.sdc,port,slow))
+	@$(call views_expect_failure,sdc_corner,$(call views_timing_check,$(VIEWS_DIR)/base/spef/fast.spef,$(VIEWS_DIR)/base/korhogo_acq_func_slow.sdc,corner,fast))

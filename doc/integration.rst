@@ -269,8 +269,9 @@ File                              Content and how it is made
                                   resistance unscaled, by
                                   ``flow/corner_parasitics.tcl``, as sign-off scales
                                   its own extraction.
-``korhogo_acq_func.sdc``,         Hand-off constraints of each mode, which read on
-``korhogo_acq_shift.sdc``         their own.
+``korhogo_acq_MODE_CORNER.sdc``   Hand-off constraints for each mode (func, shift)
+                                  and corner (slow, typ, fast), which read on their
+                                  own.
 ``korhogo_acq_MODE_CORNER.lib``   Timing models for each mode (func, shift) and corner
                                   (slow, typ, fast) from write_timing_model.
 ================================= ===================================================
@@ -297,8 +298,8 @@ corner's Liberty and parasitics loaded. With several corners in one session
 the fast model takes the slow clock-to-output, which would hide hold misses
 at the parent.
 
-The models are written from the hand-off constraints with every
-set_driving_cell taken out. write_timing_model counts the clock port's
+The models are written from the hand-off constraints of their mode and
+corner with every set_driving_cell taken out. write_timing_model counts the clock port's
 driving cell into every arc, and the parent's own driver would then count
 twice. In a trial on the release-1 layout, a fast functional model written
 from the hand-off constraints with their driving cells kept had hold arcs up
@@ -324,29 +325,58 @@ write_sdc, and replaces each reference pin by its clock arrival. The late
 arrival is added to a -max input delay and taken from a -max output delay,
 and the early arrival likewise for -min.
 
-The numbers are taken at the slow corner. The specification states the port
-budgets at that corner, and setup of the port paths binds there, while
-typical and fast have more than 2 ns to spare. In the views run the
-reference arrivals were as follows.
+The clock arrives 1.6 to 1.7 ns earlier at the fast corner than at the slow
+one, so a port delay number holds at one corner only. Each mode therefore
+has one file for each corner, written in an openroad session with only that
+corner's Liberty and parasitics loaded. A parent times each analysis with
+the file of its mode and corner, together with the timing model and the SPEF
+of the same corner:
 
-======= ============================================ ========== ===========
-Clock   Reference register                           Late (ns)  Early (ns)
-======= ============================================ ========== ===========
-clk     u_lane_0/u_stage_3/delay_line[1]$_DFF_PN0_   2.7113     2.4531
-aclk    u_regs/s_axi_rdata[1]$_SDFFE_PN0P_           2.7435     2.4822
-======= ============================================ ========== ===========
+===== ====== ================================ ================================ ================== ==========================
+Mode  Corner Constraints                      Timing model                     SPEF               Used for
+===== ====== ================================ ================================ ================== ==========================
+func  slow   ``korhogo_acq_func_slow.sdc``    ``korhogo_acq_func_slow.lib``    ``spef/slow.spef`` setup and hold
+func  typ    ``korhogo_acq_func_typ.sdc``     ``korhogo_acq_func_typ.lib``     ``spef/typ.spef``  typical timing and power
+func  fast   ``korhogo_acq_func_fast.sdc``    ``korhogo_acq_func_fast.lib``    ``spef/fast.spef`` hold
+shift slow   ``korhogo_acq_shift_slow.sdc``   ``korhogo_acq_shift_slow.lib``   ``spef/slow.spef`` scan shift setup and hold
+shift typ    ``korhogo_acq_shift_typ.sdc``    ``korhogo_acq_shift_typ.lib``    ``spef/typ.spef``  typical scan shift timing
+shift fast   ``korhogo_acq_shift_fast.sdc``   ``korhogo_acq_shift_fast.lib``   ``spef/fast.spef`` scan shift hold
+===== ====== ================================ ================================ ================== ==========================
 
-So the ADC input, for example, reads ``-max 5.7113`` and ``-min 2.4531``, and
-an AXI output ``-max 4.7565`` and ``-min -2.4822``.
+The files of one mode differ only in their port delays and header. A tool
+that times several corners in one session with one set of constraints can't
+take them together, so each corner is timed in a session of its own.
 
-At other corners the clock arrives earlier, and these numbers no longer give
-the project's checks. Run at the fast corner, the views check found the
-``clk`` port paths 1.513 ns worse in setup and 1.369 ns better in hold at the
-inputs, the opposite at the outputs, and 1.565 and 1.416 ns for ``aclk``
-(``scripts/views_check_timing.tcl`` with ``VIEWS_CORNER=fast`` on the views
-of release-1). Hold at the typical and fast corners across the boundary is
-therefore judged with the timing models of that corner, or with the
-project's constraints, and not with the hand-off constraints.
+The reference arrivals of the base revision were as follows, with the
+final database of run ``release-4`` and the scripts of this section. Both
+modes take the same registers, and the flight revision's arrivals are within
+2.4 ps of these.
+
+===== ====== ============================================ ========= ==========
+Clock Corner Reference register                           Late (ns) Early (ns)
+===== ====== ============================================ ========= ==========
+clk   slow   u_capture/buffer_data[56]$_DFF_PN0_          3.0677    2.7755
+clk   typ    u_seq/core_status[110]$_SDFFE_PN0P_          1.9546    1.7684
+clk   fast   u_lane_0/u_stage_2/delayed_real[3]$_DFF_PN0_ 1.3389    1.2114
+aclk  slow   u_regs/axi_config[132]$_SDFFE_PN0P_          3.0598    2.7684
+aclk  typ    u_regs/axi_config[78]$_SDFFE_PN0P_           1.9257    1.7423
+aclk  fast   u_regs/axi_config[132]$_SDFFE_PN0P_          1.3078    1.1832
+===== ====== ============================================ ========= ==========
+
+So the ADC input, for example, reads ``-max 6.0677`` and ``-min 2.7755`` in
+the slow file and ``-max 4.3389`` and ``-min 1.2114`` in the fast one, and an
+AXI output ``-max 4.4402`` and ``-min -2.7684`` at slow and ``-max 6.1922``
+and ``-min -1.1832`` at fast.
+
+Release 1.1 delivered one file for each mode, with the slow corner's
+numbers. Timed at another corner, those files miss the project's port
+slacks by the shift of the clock arrival. ``scripts/views_check_timing.tcl``
+run at the typical and fast corners on the views of run ``release-4`` found
+the largest port slack difference 1.134 ns at typical and 1.752 ns at fast,
+in both modes and both revisions. At fast the ``clk`` inputs were 1.73 ns
+worse in setup and 1.56 ns better in hold, the outputs the opposite, and the
+``aclk`` ports 1.75 and 1.59 ns off. The per-corner files agree within
+0.04 ps at every corner (below).
 
 Read-back
 ~~~~~~~~~
@@ -363,21 +393,26 @@ fault.
   of its layer.
 - Each timing model is read alone. It must have every port and setup, hold
   and clock-to-output arcs.
-- The netlist, the slow SPEF and the hand-off constraints of each mode are
-  read together with no warning, and must leave as many drivers unannotated
-  and partially annotated as the layout. A second session reads the project's constraints on the
-  same netlist and SPEF. The worst setup and hold slack of the paths from
-  every input and to every output must agree within 1 ps.
-- ``make views-fault`` feeds the read-back seven broken copies of base views
+- The netlist, the SPEF of one corner and the hand-off constraints of one
+  mode at that corner are read together with no warning, at that corner
+  alone, and must leave as many drivers unannotated and partially annotated
+  as the layout. A second session reads the project's constraints on the
+  same netlist and SPEF at the same corner. The worst setup and hold slack
+  of the paths from every input and to every output must agree within 1 ps.
+  This is done for each mode at each of the three corners.
+- ``make views-fault`` feeds the read-back eight broken copies of base views
   (a pin missing from the abstract, an abstract obstructed over the
   keep-out on Metal1 to Metal3, one without the block's Metal4 shapes over
   the keep-out, a model cut short, a SPEF net with an unknown name, another
-  number for an ADC budget and a port misspelled in the constraints) and
-  fails unless each is caught. All seven were caught in the release 1.1
-  views run.
+  number for an ADC budget, a port misspelled in the constraints, and the
+  slow corner's constraints timed at the fast corner) and fails unless each
+  is caught. The first seven were caught in the release 1.1 views run. All
+  eight were caught on the per-corner views of the release-4 layouts (below),
+  the last with 448 of the 450 port slacks off.
 
 Results for the base revision of run ``release-4`` (both revisions took
-8 min 42 s with two sessions at a time beside the flight sign-off):
+8 min 42 s with two sessions at a time beside the flight sign-off), with the
+constraint rows from the per-corner views of its layouts:
 
 =============================== ============ =============================================
 View                            Size         Read-back
@@ -387,19 +422,28 @@ korhogo_acq.lef                 2.8 MB       2081.76 x 1391.04 um, 248 signal pi
                                              open on Metal1 to Metal3, pass
 korhogo_acq.v                   13.1 MB      70,286 instances
 spef/slow, typ, fast            63.4 MB each no warning, none partially annotated
-korhogo_acq_func.sdc            74 kB        450 port slacks agree, largest difference
-                                             0.04 ps
-korhogo_acq_shift.sdc           76 kB        452 port slacks agree, largest difference
-                                             0.04 ps
+korhogo_acq_func_CORNER.sdc     74 kB each   450 port slacks agree at each corner, largest
+                                             difference 0.04 ps (slow), 0.03 ps (typ, fast)
+korhogo_acq_shift_CORNER.sdc    77 kB each   452 port slacks agree at each corner, largest
+                                             difference 0.04 ps (slow), 0.03 ps (typ, fast)
 korhogo_acq_func_CORNER.lib     180 kB each  127 setup, 125 hold, 99 clock-to-output arcs
 korhogo_acq_shift_CORNER.lib    184 kB each  129 setup, 129 hold, 99 clock-to-output and
                                              3 combinational arcs (resets to the AXI
                                              readies)
 =============================== ============ =============================================
 
-Each session takes about half a minute. The two timing checks take about
-80 s each, the clock offset report about two minutes, and ``make
-views-fault`` about 2 minutes.
+The constraint rows come from the views written again from the same two
+final databases with the per-corner constraints (``make -j3
+views-base-files views-flight-files``, 9 min 46 s for both revisions). In
+that run the GDS, abstract, netlist, SPEF and timing models of both
+revisions were byte for byte those of run ``release-4``, the slow files'
+constraints were those of release 1.1 apart from the header, and every
+read-back passed on both revisions. The flight revision's six comparisons
+agree within 0.04 ps.
+
+Each session takes about half a minute. Each timing check takes about
+80 s, the clock offset report about two minutes, and ``make
+views-fault`` about 3 minutes.
 
 Flight revision
 ---------------
@@ -439,8 +483,13 @@ What is not covered
   on the final layout.
 - The timing models are read back for their ports and arcs but are not
   compared arc by arc with flat timing of the block.
-- The hand-off constraints give the project's port timing only at the slow
-  corner (see above).
+- The read-back compares each hand-off file with the project's constraints
+  in a session of one corner. Sign-off times several corners in one
+  session, where the helper picks one reference register for all of them.
+  On the base layout of run ``release-4`` a session with the slow and fast
+  corners took another ``clk`` register as reference, and its port slacks
+  differed from those of the single-corner sessions by up to 0.9 ps, inside
+  the check's 1 ps.
 - The abstract's keep-out check compares it with the shapes that the same
   session gathered from the database, so a shape that the gathering misses
   would be missed by both. Cut layers are not obstructed.

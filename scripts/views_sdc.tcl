@@ -90,8 +90,10 @@ dict for {pin arrivals} $references {
 }
 
 set output [open $::env(VIEWS_OUT) w]
-puts $output "# korhogo_acq, mode $::env(VIEWS_MODE): hand-off constraints written by scripts/views_sdc.tcl"
-puts $output "# from [file tail $::env(VIEWS_SDC)] on [file normalize $::env(VIEWS_ODB)]."
+puts $output "# korhogo_acq, mode $::env(VIEWS_MODE), $view_corner corner: hand-off constraints written by"
+puts $output "# scripts/views_sdc.tcl from [file tail $::env(VIEWS_SDC)] on [file normalize $::env(VIEWS_ODB)]."
+puts $output "# They give the block's port timing at the $view_corner corner only. Every other corner has"
+puts $output "# its own file, because the clock arrives at another time there."
 puts $output "# Port delays count from the clock edge at the port. Each is the budget against"
 puts $output "# the mean clock arrival at the registers plus the clock arrival at the"
 puts $output "# reference register at the $view_corner corner, late for -max and early for -min:"
