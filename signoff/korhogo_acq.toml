@@ -53,8 +53,3 @@ reason = "lockup latches where a scan chain passes from one clock branch to anot
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers only OKAY (0) and SLVERR (2), so bit 0 of both responses is always 0"
-
-[[allow]]
-what = "undriven"
-names = ["spare_*.CLK"]
-reason = "spare flip-flops keep their clock tied low, off the clock tree, until a metal-only ECO connects them"
