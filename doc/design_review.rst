@@ -6,8 +6,10 @@ alone, by working concrete cases through it: the floorplan's areas and pin
 counts, the timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. A second reading of the plan later
 raised five more cases (S1 to S5), the review of release 1.0's hand-off
-six (H1 to H6), and the clock-power work of release 1.1 one (P1). Each row gives the failing case, its
-severity, the fix that the plan or the specification now carries, and the
+six (H1 to H6), and the clock-power work of release 1.1 one (P1). The
+review of release 1.1 raised four (L1 to L4), the spare cells one more (L5),
+and the review of flight revision B's specification and change plan seven
+(B1 to B7). Each row gives the failing case, its severity, the fix that the plan or the specification now carries, and the
 test or run that covers it. A row marked open has no covering result yet.
 The bench runs named below all pass in the bench check of the sign-off
 command on the current RTL.
@@ -263,3 +265,99 @@ Findings
        buf_8 branches left 0.375 ns of spread after balancing at the tree
        step and was not taken to routing.
      - Run ``release-4``, power check.
+   * - L1
+     - The accumulator's SRAM clock led its registers by 0.301 ns (0.300 ns
+       in the flight revision) against the window of 0.3 to 0.5 ns, with no
+       room for a rebuild or an ECO. Its pins hung on a tree net directly,
+       and no net within reach gave a lead near 0.4 ns (0.282 ns at the tree
+       step of run ``release-4``).
+     - medium
+     - Each SRAM's clock pins hang on a buffer of their own, whose input net
+       and size set the lead to 0.4 ns at the tree step and again in each
+       routed balance round (Korhogo-ACQ floorplan and clocking, Clock
+       trees).
+     - Open: the run of record of release 1.2. On release-4's tree the new
+       step gave leads of 0.376 to 0.441 ns at the tree step.
+   * - L2
+     - Setup at the slow corner fell from +0.614 ns (release-3) to +0.434
+       ns (release-4), and the cause was not traced.
+     - low
+     - Traced in the run record setup_drop.
+     - Open: the run of record of release 1.2.
+   * - L3
+     - The second clone of release-4 was compared up to the flow's GDS only,
+       not through the clock rounds and the ECOs.
+     - low
+     - The second clone of the run of record goes through every revision's
+       final database, and they are compared.
+     - Open: the run of record of release 1.2.
+   * - L4
+     - The hand-off SDC carried the slow corner's clock arrivals, so a parent
+       timing the block at typ or fast saw its port paths 1.13 and 1.75 ns
+       off.
+     - medium
+     - One hand-off SDC for each mode and corner, each written with that
+       corner alone, and a read-back of each at its own corner (Korhogo-ACQ
+       integration notes, Hand-off views).
+     - The views of both revisions of release-4's layouts: every port slack
+       within 0.04 ps at every corner; ``make views-fault`` catches a slow
+       SDC read at fast.
+   * - L5
+     - The first spare script tied only the pins that the LEF types as
+       signals, so every spare flip-flop's clock pin stayed open; sign-off's
+       early run failed 76 registers as clocked in no mode, and the structure
+       check their clock pins as undriven.
+     - medium
+     - Clock pins are tied low with the rest, and the floorplan check counts
+       a spare with an open input as no longer free.
+     - The early sign-off run on a trial placement with the clock pins tied:
+       the constrained check passes, 19 of 19 items.
+   * - B1
+     - The existing register read-back writes CTRL with all bits set and
+       expects only bits 3:2 back; revision B returns bits 5:4 too, so the
+       unchanged check fails.
+     - medium
+     - The testbench patch takes the expected CTRL bits, like the ID, from
+       the revision.
+     - Revision B's bench run ``registers``.
+   * - B2
+     - No bench run would put a non-zero DC_WIDTH into a sweep, so a fault
+       that held the core copy at 0 or swapped the two bits would pass.
+     - medium
+     - Bench runs with every width and tones at bins 0 to +-4, a write
+       during a sweep, and each reset alone.
+     - Revision B's bench and mutant checks.
+   * - B3
+     - A sweep can miss a tone inside the window: with bins 0 to 127, STEP
+       62 bins and DC_WIDTH 2, a tone at bin 126 lies at ks = 2 at the last
+       step and beyond ks = 63 at the one before.
+     - medium
+     - The specification of revision B states the rule for STEP and for the
+       last step word (Korhogo-ACQ specification, Flight revision B).
+     - The specification; no bench run.
+   * - B4
+     - A trial map of the new mask logic onto the spare types took 8
+       inverters, and the two groups at u_peak held 6.
+     - low
+     - Four inv_1 in every group.
+     - The floorplan check's spare mix.
+   * - B5
+     - The scan shift simulation fails when a scan flip-flop of the netlist
+       is in no chain, and the free spare flip-flops are in none.
+     - low
+     - A flip-flop named as a spare whose clock, data, scan and reset pins are on
+       spare tie nets is accepted outside the chains.
+     - ``make scan-sim-spare-fault``: a spare with its scan enable on the
+       chains' enable fails the simulation.
+   * - B6
+     - Software cannot tell the engineering model from the flight revision;
+       both read ID 0x4B41_0002.
+     - low
+     - None in this block; the specification says so.
+     - The specification.
+   * - B7
+     - Cells of the old DC term that the patch no longer uses would keep
+       their inputs on live nets, a useless load.
+     - low
+     - The ECO moves their inputs onto a spare tie net.
+     - Open: revision B's ECO record.

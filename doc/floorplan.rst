@@ -270,15 +270,98 @@ with our own steps before and after it.
 SRAM clock pins lead their interface registers by 0.3 to 0.5 ns at the
 slow corner, which adds read margin and covers most of the SRAM inputs'
 hold. The tree builder would balance them with the registers, so they are
-taken off their nets before the tree is built and hung afterwards on a net
-of their own branch (``clk``, or the lane's gated clock). For each SRAM the
-flow finds the registers that drive its inputs or take its outputs. It
-takes the nearest tree net whose lead lies between 0.36 and 0.44 ns, and
-without one the net whose driver arrives closest to 0.4 ns before their
-mean arrival, with a penalty of 0.3 ps for each um of distance. No net goes
-beyond the fanout limit. Leads moved by up to 0.11 ns between the tree and
-the routed layout in run ``route-1``, hence the inner window. The report
-``4_cts_sram_clocks.rpt`` gives each lead.
+taken off their nets before the tree is built. From release 1.2 on, each
+SRAM's clock pins then hang on a clock buffer of their own
+(``clkdrv_<unit>_<memory>``), placed at the pins, and the lead is set by
+the choice of that buffer's input net and its size:
+
+- For each SRAM the flow finds the registers that drive its inputs or take
+  its outputs, and aims at a lead of 0.4 ns, the middle of the window.
+- The buffer's input goes to the nearest tree net of the SRAM's own branch
+  (``clk``, or the lane's gated clock) whose arrival gives a lead of 0.36
+  to 0.44 ns with one of the sizes buf_2 to buf_16. Without one, the net
+  and size nearest 0.4 ns win, with 0.3 ps of penalty for each um. No net
+  goes beyond the fanout limit.
+- The size nearest 0.4 ns is then measured and kept. The sizes move a lead
+  by about 30 ps, the choice of net by whole tree stages.
+- Each routed balance round predicts every port's lead on the extraction,
+  with the round's other changes, and may move the buffer to a tree net
+  within 250 um and change its size, where that brings both ports 5 ps or
+  more nearer 0.4 ns.
+
+Before release 1.2 the pins hung on a tree net directly. Net arrivals step
+by a whole buffer, so in run ``release-4`` the leads came out between 0.282
+and 0.483 ns at the tree step, and the accumulator ended at 0.301 ns on the
+routed layout, on the window's bound (run record sram_lead). The report
+``4_cts_sram_clocks.rpt`` gives each lead and buffer.
+
+Spare cells
+-----------
+
+The base layout carries spare cells, so that a late logic fix can be made
+in the metal layers alone (revision B is one). They are placed right after
+global placement by ``flow/spares.tcl`` and legalised with the rest. Every
+spare is named ``spare_<region>_g<NN>_<cell>_<N>``, and the scripts find
+them by that prefix.
+
+The population follows from one case: a fix of about 30 gates and four
+flip-flops in one control unit, with hold and slew repair of its new paths
+at the flight revision's limits. One group holds:
+
+================ ===== ==========================================================
+Cell             Count Use
+================ ===== ==========================================================
+sdfrbpq_1        2     the design's own scan flip-flop
+nand2_1, nor2_1  4, 4  the bulk of a remapped cone
+a21oi_1          2     AND-OR-invert
+xor2_1           1     compare and parity terms
+mux2_1           2     load enables and read selects
+inv_1, inv_4     4, 1  inversions, and a stronger one for a long net
+buf_2, buf_4     1, 1  slew repair of a new long net (0.75 ns limit)
+dlygate4sd3_1    2     hold repair of new paths at 60 ps uncertainty
+tielo            7     tie-offs, at most 8 inputs each (the fanout limit)
+================ ===== ==========================================================
+
+Two groups cover the case, with 36 gates, 4 flip-flops, 4 buffers and 4
+delay cells. The drive strengths are the smallest that serve a control
+fan-out of one to four loads, and the stronger inverter and buffers serve a
+net of up to a few hundred um. Trial maps of revision B's mask logic onto
+these types took about twice as many inverters as the first mix had, hence
+four.
+
+The groups stand where a fix would need them:
+
+- A 7 by 5 grid over the core (pitch 292 by 269 um), so that a fix anywhere
+  in the datapath finds a group within about 280 um. A grid point that
+  falls on the keep-out, within two halos of an SRAM or within 35 um of the
+  core edge moves to the nearest free place within half a pitch, and is
+  dropped without one or where that place lies beside another group.
+- More groups at the control and configuration units, at the cells nearest
+  the centres of as many clusters of the unit's cells: three at u_seq, two
+  each at u_regs, u_peak and u_fll (which is spread from the ADC pins to
+  the LO pins) and one at u_clkrst. These lie within about 100 um of the
+  unit's logic.
+- None lies in the keep-out, within two halos of an SRAM (its pin-access
+  channel and the hold-buffer reserve band along its pin edge, the only
+  reserved bands of this floorplan) or within 35 um of a forbidden area
+  once legalised.
+
+On the global placement of run ``release-4`` this gives 38 groups (28 on
+the grid and 10 at the units), 1,178 cells and 14,962 um2, 1.6% of the
+standard-cell area. The floorplan check counts the spares by type, region
+and state (free or used), checks the mix of every group, the area share
+(1% to 2%), the tie-offs and dont_touch, and fails on a spare in the
+keep-out or the SRAM bands (``make check-floorplan-spare-fault``).
+
+Every input is tied low, the flip-flops' clock, reset, scan enable and scan
+input included, and outputs stay open. A flip-flop tied low on its reset
+holds 0, so the four-state simulation sees no X there. The flip-flops are
+in no scan chain and on no clock tree, so they draw no clock power, and the
+scan simulation accepts a flip-flop outside the chains only where it is
+such a spare. Every spare is dont_touch. Note that the cell library's LEF
+types a flip-flop's clock pin as a clock pin, so a script that looks for
+signal pins alone leaves it open (the first trial placement did, and the
+early sign-off run failed those registers as clocked in no mode).
 
 Timing repair
 -------------

@@ -2,7 +2,6 @@
 # arrive within a narrow window below the latest arrival of that clock.
 
 source $::env(FLOW_DIR)/clock_root.tcl
-source $::env(FLOW_DIR)/spare_cells.tcl
 
 # Need of a subtree that drives no flip-flop (dummy loads, macro branches)
 set ::clock_pad_none 1e6
@@ -169,7 +168,7 @@ proc flop_clock_pins {clock} {
   set flops [dict create]
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {![[[$iterm getInst] getMaster] isBlock] && ![behind_spare_gate [$iterm getNet]]} {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
       dict set flops "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $pin
     }
   }

@@ -1,11 +1,3 @@
-# SPARE CELLS
-# The spare clock gates and flops were left free for the tree builder.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-
 # CLOCK ROOT
 # The tree builder puts the clk root buffer at the centre of the sinks, below
 # the keep-out, and the port net then runs under the keep-out to reach it.

@@ -1,16 +1,11 @@
 # SPARE CELLS
 # Groups of one mix, placed after global placement and legalised with the
 # rest: one on each point of a regular grid over the standard-cell area, and
-# more around the control and configuration units. Every input is tied low
-# and outputs stay open. A flop tied low on its reset holds 0, so four-state
-# simulation sees no X there. The derivation of mix, count and places is in
-# the floorplan notes.
-#
-# The group's flops take their clock from the group's spare clock gate,
-# whose enable and test enable are tied low, so they see no edge and draw no
-# clock power. A flop with its clock pin on a tie cell would carry no clock
-# at all, and sign-off refuses a register that no mode clocks. The gate's
-# clock pin is the group's only load on the clk tree.
+# more around the control and configuration units. Every input is tied low,
+# a flop's clock, reset and scan pins included, outputs stay open, and
+# nothing may resize, buffer or remove them. A flop tied low on its reset
+# holds 0, so four-state simulation sees no X there. The derivation of mix,
+# count and places is in the floorplan notes.
 set spare_mix {
   sg13g2_sdfrbpq_1     2
   sg13g2_nand2_1       4
@@ -23,7 +18,6 @@ set spare_mix {
   sg13g2_buf_2         1
   sg13g2_buf_4         1
   sg13g2_dlygate4sd3_1 2
-  sg13g2_slgcp_1       1
 }
 set spare_tie_master sg13g2_tielo
 set spare_tie_fanout 8
@@ -214,10 +208,6 @@ foreach {unit count} $spare_unit_groups {
 # A group is laid out in rows about 40 um wide from its point. Detailed
 # placement then moves it and its neighbours to legal sites.
 set tie_master [$db findMaster $spare_tie_master]
-set clock_net [$block findNet clk]
-if {$clock_net eq "NULL"} {
-  error "spare cells: no clk net"
-}
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set row_width [spare_um 40]
@@ -239,21 +229,12 @@ foreach point $points {
         [format "%s_%s_%d" $prefix [string range $master_name 7 end] $index]]
     }
   }
-  set gate [$block findInst ${prefix}_slgcp_1_0]
-  set gated [odb::dbNet_create $block ${prefix}_gated_clock]
-  $gated setSigType CLOCK
-  [$gate findITerm GCLK] connect $gated
-  [$gate findITerm CLK] connect $clock_net
+  # The LEF types a flop's clock pin as a clock, not a signal
   set inputs {}
   foreach inst $members {
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL" || [$iterm getNet] ne "NULL"} {
-        continue
-      }
-      if {[$mterm getName] eq "CLK"} {
-        $iterm connect $gated
-      } else {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
         lappend inputs $iterm
       }
     }
@@ -286,12 +267,8 @@ foreach point $points {
   incr group
 }
 global_connect
-
-# The tree builder reconnects every sink, so the spare clock gates and flops
-# get dont_touch only once the tree is built.
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match spare_* [$inst getName]] && $master ne "sg13g2_slgcp_1" && $master ne "sg13g2_sdfrbpq_1"} {
+  if {[string match spare_* [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }

@@ -19,7 +19,7 @@ set lockup_latch sg13g2_dllrq_1
 set scan_chains 8
 set spare_mix {
   sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_a21oi_1 2 sg13g2_xor2_1 1 sg13g2_mux2_1 2
-  sg13g2_inv_1 4 sg13g2_inv_4 1 sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 2 sg13g2_slgcp_1 1
+  sg13g2_inv_1 4 sg13g2_inv_4 1 sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 2
 }
 set spare_tie sg13g2_tielo
 set spare_regions {seq regs peak fll clkrst}
@@ -40,34 +40,21 @@ proc check {condition name detail} {
   result [expr {$holds ? "PASS" : "FAIL"}] $name $detail
 }
 # A spare is free while every input hangs on a spare tie net and no output
-# drives anything, except that its clock gate's clock comes from the tree
-# and its flops' clocks from that gate (through any buffer the tree builder
-# put in). The metal-only ECO of a later revision uses free spares.
-source [file join [file dirname [info script]] ../flow/spare_cells.tcl]
+# drives anything; the metal-only ECO of a later revision uses it. The LEF
+# types a flop's clock pin as a clock, not a signal.
 proc spare_free {inst} {
-  set gate [string match sg13g2_slgcp_1 [[$inst getMaster] getName]]
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
     set net [$iterm getNet]
-    set pin [[$iterm getMTerm] getName]
     if {[$iterm isInputSignal]} {
       if {$net eq "NULL"} {
         return 0
       }
-      if {$pin eq "CLK" && ($gate || [behind_spare_gate $net])} {
-        continue
-      }
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || ![string match spare_*_tie_* [[$driver getInst] getName]]} {
         return 0
-      }
-    } elseif {$gate && $net ne "NULL"} {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![string match spare_* [[$load getInst] getName]]} {
-          return 0
-        }
       }
     } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       return 0
@@ -531,9 +518,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set box [box_um [$inst getBBox]]
   set spare_area [expr {$spare_area + ([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])}]
-  # The tree step sets dont_touch on the spare clock gates and flops
-  set after_tree [expr {[info exists ::env(FLOORPLAN_ODB)] || $master ni {sg13g2_slgcp_1 sg13g2_sdfrbpq_1}}]
-  if {$after_tree && ![$inst isDoNotTouch]} {
+  if {![$inst isDoNotTouch]} {
     lappend touchable $name
   }
   if {[overlap $box $keepout] > 0} {
@@ -560,7 +545,7 @@ foreach inst [$block getInsts] {
   dict incr group_mix($region/$group) $master
   if {$state eq "free"} {
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] eq "NULL"} {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK} && [$iterm getNet] eq "NULL"} {
         lappend loose_spares $name
       }
     }

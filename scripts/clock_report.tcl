@@ -157,13 +157,11 @@ proc judge {ok message} {
 
 # REGISTERS BY CLOCK
 # Flip-flops only: SRAMs are judged by their lead, and latches (clock gates,
-# lockups) by transition alone. Free spare flops sit behind their held spare
-# clock gate and are left out.
-source [file join [file dirname [info script]] ../flow/spare_cells.tcl]
+# lockups) by transition alone.
 foreach name {clk aclk} {
   set flops($name) {}
   foreach cell [all_registers -clock $name -edge_triggered -cells] {
-    if {![is_macro $cell] && ![behind_spare_gate [[[sta::sta_to_db_inst $cell] findITerm CLK] getNet]]} {
+    if {![is_macro $cell]} {
       lappend flops($name) $cell
     }
   }

@@ -96,13 +96,13 @@ def chain_map(path, netlist_body):
     flops = {}
     for match in re.finditer(r"^\s*sg13g2_sdfrbpq_[12]\s+(\\\S+|\S+)\s*\((.*?)\);", netlist_body, re.M | re.S):
         flops[plain(match.group(1))] = match.group(2)
-    # A free spare flop is in no chain: its data, scan and reset pins are on
+    # A free spare flop is in no chain: its clock, data, scan and reset pins are on
     # spare tie nets.
     spares = set()
     for name in set(flops) - listed:
         pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", flops[name]))
         if name.startswith("spare_") and all(
-                re.fullmatch(r"spare_\w+_tie_\d+_net", plain(pins.get(pin, ""))) for pin in ("D", "SCD", "SCE", "RESET_B")):
+                re.fullmatch(r"spare_\w+_tie_\d+_net", plain(pins.get(pin, ""))) for pin in ("CLK", "D", "SCD", "SCE", "RESET_B")):
             spares.add(name)
     flops = set(flops) - spares
     if spares:
