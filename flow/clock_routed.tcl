@@ -49,6 +49,29 @@ proc predicted_spread {order sinks shift} {
   return [list $low $high]
 }
 
+# Worst setup slack of the paths that the flip-flops under each tree cell
+# launch
+proc subtree_launch_slacks {order children sinks} {
+  set slacks [dict create]
+  foreach inst [lreverse $order] {
+    set name [$inst getName]
+    set worst $::clock_pad_none
+    foreach pin [dict get $sinks $name] {
+      foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"] {
+        set slack [get_property $output slack_max]
+        if {$slack ne "" && $slack ne "INF"} {
+          set worst [expr {min($worst, $slack)}]
+        }
+      }
+    }
+    foreach child [dict get $children $name] {
+      set worst [expr {min($worst, [dict get $slacks [$child getName]])}]
+    }
+    dict set slacks $name $worst
+  }
+  return $slacks
+}
+
 # The window is [floor, floor + window]. Parents come before children, and
 # each cell carries the change that the edits above it are predicted to
 # bring.
@@ -63,12 +86,18 @@ proc predicted_spread {order sinks shift} {
 #   flip-flop that is left, since no edit here makes that one earlier.
 # - A cell whose subtree starts below the floor and ends low enough for a
 #   pad gets one, of the predicted delay pad_delay, ahead of its input.
+#   Where the subtree starts less than pad_tolerance under the floor, the
+#   pad goes in only if the paths that its flip-flops launch keep
+#   setup_floor. In round 3 of run release-4 a pad for a shortfall of 3 ps
+#   made the core reset synchroniser 0.113 ns later, and its paths into the
+#   AXI registers lost that much.
 # Returns the pads taken out, the cells padded and the predicted change at
 # each cell.
-proc plan_routed_balance {clock port_name floor window pad_delay pad_headroom slew_weight loss_floor} {
+proc plan_routed_balance {clock port_name floor window pad_delay pad_headroom slew_weight loss_floor pad_tolerance setup_floor} {
   set flops [flop_clock_pins $clock]
   lassign [clock_tree_cells $port_name $flops] roots order children sinks
   set bounds [subtree_arrivals $order $children $sinks]
+  set launch_slacks [subtree_launch_slacks $order $children $sinks]
 
   # Pads out
   set ceiling [expr {$floor + $window}]
@@ -118,7 +147,8 @@ proc plan_routed_balance {clock port_name floor window pad_delay pad_headroom sl
     set change [expr {[dict get $shift $name] + $extra}]
     lassign [dict get $bounds $name] low high
     if {$high > -$::clock_pad_none && [tree_output $inst] ne "NULL" && ![dict exists $taken $name] &&
-        $low + $change < $floor && $high + $change + $pad_delay + $pad_headroom <= $ceiling} {
+        $low + $change < $floor && $high + $change + $pad_delay + $pad_headroom <= $ceiling &&
+        ($floor - $low - $change >= $pad_tolerance || [dict get $launch_slacks $name] - $pad_delay >= $setup_floor)} {
       lappend padded [list $inst [expr {$low + $change}] [expr {$high + $change}]]
       set extra [expr {$extra + $pad_delay}]
     }

@@ -25,11 +25,9 @@ eco_snapshot
 # scan_mode is constant in the functional constraints, so the resizer would
 # leave its net alone, although sign-off holds it to the slew limit too.
 unset_case_analysis [get_ports scan_mode]
-# The resizer counts antenna diodes as fanout and sign-off does not. On
-# route-3 it split two nets that sign-off passed, so fanout is not repaired
-# here.
-set_max_fanout 1000 [current_design]
+set held [hold_diode_fanout_nets 8]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+release_nets $held
 
 # SLEW AT THE DRIVER
 # repair_design places repeaters by Steiner estimates of the wires, which

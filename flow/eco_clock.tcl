@@ -37,7 +37,10 @@ utl::report [format "Clock balance: clk %d flip-flops from %.3f to %.3f ns, spre
 set floor [arrival_quantile $flops 0.02]
 set pad_delay [median_pad_delay clk clk $pad_master]
 utl::report [format "Clock balance: %s pads add %.3f ns (median)" $pad_master $pad_delay]
-set plan [plan_routed_balance clk clk $floor $window $pad_delay 0.03 0.5 0.03]
+# A subtree less than 10 ps under the floor is padded only where its
+# launched paths keep the layout's worst setup slack.
+set setup_floor [expr {1e9 * [sta::worst_slack_cmd max]}]
+set plan [plan_routed_balance clk clk $floor $window $pad_delay 0.03 0.5 0.03 0.010 $setup_floor]
 set changes [pin_changes clk clk [lindex $plan 2]]
 
 # CLK AND ACLK OFFSET

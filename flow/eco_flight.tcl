@@ -98,10 +98,9 @@ global_route -start_incremental
 # scan_mode is constant in the functional constraints, and sign-off holds its
 # net to the transition limit as well.
 unset_case_analysis [get_ports scan_mode]
-# The resizer counts antenna diodes as fanout and sign-off does not, so
-# fanout is left as the base layout has it.
-set_max_fanout 1000 [current_design]
+set held [hold_diode_fanout_nets 8]
 repair_design -slew_margin $::env(FLIGHT_SLEW_MARGIN) -cap_margin $::env(FLIGHT_CAP_MARGIN) -verbose
+release_nets $held
 
 # SLEW AT THE DRIVER
 # repair_design spaces its repeaters by Steiner estimates and can resize no

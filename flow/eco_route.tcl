@@ -184,6 +184,42 @@ proc eco_fill_and_write {{sdc_input ""}} {
   }
 }
 
+# FANOUT OF ANTENNA DIODES
+# Liberty's default_max_fanout of 8 binds below any set_max_fanout, and the
+# resizer counts antenna diodes as loads, which sign-off does not. On
+# release-4 the base ECO split a net of 6 gates and 3 diodes on the worst
+# path and cost it 0.30 ns. Nets over the limit only with their diodes are
+# held while repair_design runs. Returns the nets held.
+proc hold_diode_fanout_nets {limit} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        incr diodes
+      } else {
+        incr loads
+      }
+    }
+    if {$diodes && $loads <= $limit && $loads + $diodes > $limit && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  utl::report "ECO: [llength $held] nets over the fanout limit only with their antenna diodes held from repair_design"
+  return $held
+}
+
+proc release_nets {nets} {
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+}
+
 # SLEW TARGETS
 # Pins over a transition limit, found by setting the design's limit to it for
 # one report. The caller sets the design's own limit again.
