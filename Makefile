@@ -25,9 +25,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 
-.PHONY: ci-function all synth floorplan place cts grt route final gds check-gds images routed-image \
+.PHONY: ci-function ci-function-flight-b all synth floorplan place cts grt route final gds check-gds images routed-image \
   check-floorplan check-floorplan-final check-floorplan-final-fault check-floorplan-fault check-floorplan-spare-fault check-guards early trial-route ci eco \
-  power-sources check-clear-arcs scan-sim hold-share four-state-sim check-topmetal2 clock-report signoff signoff-revisions
+  power-sources check-clear-arcs scan-sim scan-sim-spare-fault hold-share four-state-sim check-topmetal2 clock-report signoff signoff-revisions
 
 all: eco eco-flight check-gds check-floorplan early
 
@@ -341,6 +341,20 @@ scan-sim: eco-layout
 	python3 scripts/scan_shift_sim.py --netlist $(FINAL)/6_final.v --map $(RESULTS)/scan_chains.tsv \
 	  --work $(BUILD)/scan_sim 2>&1 | tee $(REPORTS)/scan_sim.log; exit $${PIPESTATUS[0]}
 
+# The simulation must fail on a copy of the netlist whose spare flop left
+# its tie-off without joining a chain.
+scan-sim-spare-fault: eco-layout
+	python3 tests/cases/scan_broken_chain.py --netlist $(FINAL)/6_final.v --map $(RESULTS)/scan_chains.tsv \
+	  --out $(BUILD)/scan_sim_spare_fault/6_final.v --case loose-spare
+	if python3 scripts/scan_shift_sim.py --netlist $(BUILD)/scan_sim_spare_fault/6_final.v --map $(RESULTS)/scan_chains.tsv \
+	  --work $(BUILD)/scan_sim_spare_fault/work > $(BUILD)/scan_sim_spare_fault/sim.log 2>&1; then \
+	  echo "scan_shift_sim passed a spare flop off its tie-off"; exit 1; \
+	elif grep -q 'scan flops of the netlist are in no chain' $(BUILD)/scan_sim_spare_fault/sim.log; then \
+	  echo "scan_shift_sim failed on the loose spare flop, as it must"; \
+	else \
+	  echo "scan_shift_sim failed, but not on the loose spare flop"; exit 1; \
+	fi
+
 hold-share: eco-layout
 	HOLD_ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/hold_share.tcl 2>&1 | tee $(REPORTS)/hold_share.log; \
 	  exit $${PIPESTATUS[0]}
@@ -394,9 +408,14 @@ signoff-revisions: eco-layout
 
 # CI
 # Every step runs even when one before it fails, and the last line counts them.
-CI_STEPS = ci-function place check-floorplan early four-state-sim
+CI_STEPS = ci-function ci-function-flight-b place check-floorplan early four-state-sim
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_function
+
+# Revision B's patched RTL and testbench, so that the patches stay applied
+# and passing
+ci-function-flight-b: flight-b-source
+	signoff run signoff/korhogo_acq_flight_b.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff_function_flight_b
 
 ci:
 	passed=0; failed=0; \
@@ -410,3 +429,4 @@ ci:
 include flight.mk
 include views.mk
 include power.mk
+include eco.mk

@@ -1,0 +1,222 @@
+# FLIGHT REVISION B SOURCE
+# Revision B's RTL, model, testbench and documents are the frozen design's
+# with the patches in eco/ applied, in name order, to a copy. The frozen
+# sources stay as they are, so make still rebuilds the base and flight
+# revisions from them.
+FLIGHT_B_SOURCE = $(BUILD)/flight_b/src
+FLIGHT_B_COPIED = rtl model tb doc tests design.json
+FLIGHT_B_PATCH_KINDS = doc model rtl tb
+FLIGHT_B_PATCHES = $(sort $(wildcard eco/flight_b_*.patch))
+
+# Sign-off reads design.json's paths from the project's root, so every path
+# that points into the copy gets the copy's folder in front of it. Paths
+# outside the copied folders (the flow configuration and its constraints)
+# stay on the project's own files.
+define FLIGHT_B_DESIGN_JSON
+import json, os, sys
+
+source, prefix, copied = sys.argv[1], sys.argv[2], sys.argv[3].split()
+path = os.path.join(source, "design.json")
+design = json.load(open(path))
+
+def moved(name):
+    if name.split("/")[0] not in copied:
+        return name
+    if not os.path.exists(os.path.join(source, name)):
+        sys.exit(f"design.json names {name}, which is not in the copy")
+    return prefix + name
+
+for key in ("files", "inc"):
+    design[key] = [moved(name) for name in design[key]]
+for key in ("files", "inc", "data"):
+    design["bench"][key] = [moved(name) for name in design["bench"][key]]
+for key in ("spec", "model"):
+    if design[key]:
+        design[key] = moved(design[key])
+design["flow"]["config"] = moved(design["flow"]["config"])
+design["flow"]["sdc"] = [moved(name) for name in design["flow"]["sdc"]]
+
+with open(path, "w") as output:
+    json.dump(design, output, indent=2)
+    output.write("\n")
+endef
+export FLIGHT_B_DESIGN_JSON
+
+# The copy is built afresh in a folder beside it and replaces the old one
+# only where its content differs, so later stages see new dates only after a
+# real change. Every patch must apply exactly, without fuzz or reject. On a
+# failure the old copy is removed too, since it no longer matches the
+# sources, and the failed one is left for inspection.
+.PHONY: flight-b-source
+flight-b-source:
+	@set -e; \
+	fresh=$(FLIGHT_B_SOURCE).new; \
+	trap 'if [ -d $$fresh ]; then rm -rf $(FLIGHT_B_SOURCE); echo "flight revision B source failed, see $$fresh"; fi' EXIT; \
+	rm -rf $$fresh; \
+	mkdir -p $$fresh; \
+	for kind in $(FLIGHT_B_PATCH_KINDS); do \
+	  test -f eco/flight_b_$$kind.patch || { echo "missing eco/flight_b_$$kind.patch"; exit 1; }; \
+	done; \
+	cp -R $(FLIGHT_B_COPIED) $$fresh/; \
+	for patch in $(FLIGHT_B_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -d $$fresh -p1 --no-backup-if-mismatch --fuzz=0 --forward --batch --quiet -i $(CURDIR)/$$patch || \
+	    { echo "$$patch does not apply to the frozen sources"; exit 1; }; \
+	done; \
+	if find $$fresh -name '*.rej' -o -name '*.orig' | grep -q .; then \
+	  echo "patches left rejects in $$fresh"; exit 1; \
+	fi; \
+	python3 -c "$$FLIGHT_B_DESIGN_JSON" $$fresh $(FLIGHT_B_SOURCE:$(CURDIR)/%=%)/ "$(FLIGHT_B_COPIED)"; \
+	if diff -r -q $$fresh $(FLIGHT_B_SOURCE) > /dev/null 2>&1; then \
+	  rm -rf $$fresh; \
+	  echo "flight revision B source: $(FLIGHT_B_SOURCE) is up to date"; \
+	else \
+	  rm -rf $(FLIGHT_B_SOURCE); \
+	  mv $$fresh $(FLIGHT_B_SOURCE); \
+	  echo "flight revision B source: $(FLIGHT_B_SOURCE) rebuilt"; \
+	fi
+
+# FLIGHT REVISION B SYNTHESIS
+# The flow's own synthesis (flow/config.mk, flow/synth.tcl) on the patched
+# copy's RTL. Its netlist is revision B's files.synth and the target of the
+# patch that the metal-only stage maps onto spare cells.
+FLIGHT_B_SYNTH = $(BUILD)/flight_b/synth
+FLIGHT_B_SYNTH_WORK = $(BUILD)/flight_b/synth_work
+FLIGHT_B_RTL = $(shell python3 -c 'import json, os, sys; print(" ".join(os.path.join(sys.argv[2], name) for name in json.load(open(sys.argv[1]))["files"]))' \
+  $(FLIGHT_B_SOURCE)/design.json $(CURDIR) 2>/dev/null)
+ORFS_FLIGHT_B_SYNTH = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  ACCUMULATOR_PLACEMENT=$(ACCUMULATOR_PLACEMENT) \
+  WORK_HOME=$(FLIGHT_B_SYNTH_WORK) \
+  RESULTS_DIR=$(FLIGHT_B_SYNTH) \
+  REPORTS_DIR=$(FLIGHT_B_SYNTH_WORK)/reports \
+  LOG_DIR=$(FLIGHT_B_SYNTH_WORK)/logs \
+  OBJECTS_DIR=$(FLIGHT_B_SYNTH_WORK)/objects
+
+# The RTL list is read from the copy's design.json after the copy is brought
+# up to date, so a second make reads it. The netlist is remade only when
+# one of the copied RTL files or the synthesis settings is newer.
+.PHONY: flight-b-synth flight-b-synth-netlist
+flight-b-synth: flight-b-source
+	@$(MAKE) --no-print-directory flight-b-synth-netlist
+
+flight-b-synth-netlist:
+	@test -n "$(FLIGHT_B_RTL)" || { echo "no RTL list in $(FLIGHT_B_SOURCE)/design.json"; exit 1; }
+	@if [ -f $(FLIGHT_B_SYNTH)/1_2_yosys.v ] && \
+	  [ -z "$$(find $(FLIGHT_B_RTL) flow/config.mk flow/synth.tcl constraints/func.sdc -newer $(FLIGHT_B_SYNTH)/1_2_yosys.v 2>&1)" ]; then \
+	  echo "Flight revision B synthesis: $(FLIGHT_B_SYNTH)/1_2_yosys.v is up to date"; \
+	else \
+	  set -e; rm -rf $(FLIGHT_B_SYNTH) $(FLIGHT_B_SYNTH_WORK); \
+	  $(ORFS_FLIGHT_B_SYNTH) VERILOG_FILES="$(FLIGHT_B_RTL)" $(FLIGHT_B_SYNTH)/1_2_yosys.v; \
+	  cat $(FLIGHT_B_SYNTH_WORK)/reports/synth_cells.txt $(FLIGHT_B_SYNTH_WORK)/reports/rtl_stamp.txt; \
+	fi
+
+# FLIGHT REVISION B PATCH PLAN
+# The logic that changed between the flight layout's netlist and revision
+# B's synthesis, mapped onto the spare cell types. The plan names every old
+# net by its database name.
+FLIGHT_B_INPUT ?= $(FLIGHT_RESULTS)
+FLIGHT_B_INPUT_CHAINS ?= $(RESULTS)/scan_chains.tsv
+FLIGHT_B_PLAN_DIR = $(BUILD)/flight_b/plan
+FLIGHT_B_PLAN = $(FLIGHT_B_PLAN_DIR)/plan.tsv
+FLIGHT_B_THREADS ?= 8
+FLIGHT_B_WORK ?= $(BUILD)/flow-flight-b
+FLIGHT_B_RESULTS = $(FLIGHT_B_WORK)/results
+FLIGHT_B_REPORTS = $(FLIGHT_B_WORK)/reports
+ORFS_FLIGHT_B = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  ACCUMULATOR_PLACEMENT=$(ACCUMULATOR_PLACEMENT) \
+  NUM_CORES=$(FLIGHT_B_THREADS) \
+  WORK_HOME=$(FLIGHT_B_WORK) \
+  RESULTS_DIR=$(FLIGHT_B_RESULTS) \
+  REPORTS_DIR=$(FLIGHT_B_REPORTS) \
+  LOG_DIR=$(FLIGHT_B_WORK)/logs \
+  OBJECTS_DIR=$(FLIGHT_B_WORK)/objects
+
+# The -netlist, -derive and -stage targets take one step alone on the
+# results that are there.
+.PHONY: flight-b-plan flight-b-plan-derive
+flight-b-plan: flight-b-synth
+	@$(MAKE) --no-print-directory flight-b-plan-derive
+
+flight-b-plan-derive:
+	mkdir -p $(FLIGHT_B_PLAN_DIR)
+	python3 scripts/eco_patch.py --old $(FLIGHT_B_INPUT)/6_final.v --new $(FLIGHT_B_SYNTH)/1_2_yosys.v \
+	  $$(for library in $$($(ORFS_FLIGHT_B) print-TYP_LIB_FILES | sed -n 's/^TYP_LIB_FILES: //p'); do echo --liberty $$library; done) \
+	  --chains $(FLIGHT_B_INPUT_CHAINS) --plan $(FLIGHT_B_PLAN) --work $(FLIGHT_B_PLAN_DIR) \
+	  2>&1 | tee $(FLIGHT_B_PLAN_DIR)/eco_patch.log; exit $${PIPESTATUS[0]}
+
+# FLIGHT REVISION B LAYOUT
+# The plan applied to the flight layout by reconnection of spare cells, the
+# new paths' hold and slew repaired with spare delay cells and buffers, and
+# only the changed nets routed again on Metal1 to Metal5. Hold on the new
+# paths is repaired to 0.05 ns and slew to 20% under the flight limit, the
+# flight ECO's margins.
+FLIGHT_B_HOLD_MARGIN = 0.05
+FLIGHT_B_SLEW_MARGIN = 20
+FLIGHT_B_SDC = $(FLIGHT_SDC)
+FLIGHT_B_INPUTS = $(FLIGHT_B_INPUT)/6_final.odb $(FLIGHT_B_INPUT)/6_final.spef $(FLIGHT_B_PLAN) \
+  $(CURDIR)/flow/eco_flight_b.tcl $(CURDIR)/flow/eco_route.tcl $(CURDIR)/flow/guards.tcl $(CURDIR)/flow/layer_rc.tcl \
+  $(CURDIR)/flow/stage_report.tcl $(CURDIR)/flow/corner_parasitics.tcl $(CURDIR)/eco.mk $(FLIGHT_B_SDC)
+
+.PHONY: eco-flight-b eco-flight-b-build eco-flight-b-stage check-eco-flight-b
+eco-flight-b: eco-flight-b-build
+	@if [ ! -f $(FLIGHT_B_CHECK_DIR)/summary.txt ] || \
+	  [ -n "$$(find $(FLIGHT_B_RESULTS)/6_final.gds -newer $(FLIGHT_B_CHECK_DIR)/summary.txt 2>&1)" ]; then \
+	  $(MAKE) --no-print-directory check-eco-flight-b || true; \
+	fi
+	@$(FLIGHT_B_CHECK_VERDICT)
+
+eco-flight-b-build: flight-b-plan
+	@$(MAKE) --no-print-directory eco-flight-b-stage
+
+eco-flight-b-stage:
+	@if [ -f $(FLIGHT_B_RESULTS)/6_final.gds ] && [ -z "$$(find $(FLIGHT_B_INPUTS) -newer $(FLIGHT_B_RESULTS)/6_final.gds 2>&1)" ]; then \
+	  echo "Flight revision B ECO: $(FLIGHT_B_RESULTS)/6_final.gds is up to date"; \
+	else \
+	  set -e; rm -rf $(FLIGHT_B_WORK); mkdir -p $(FLIGHT_B_RESULTS) $(FLIGHT_B_REPORTS); \
+	  FLIGHT_B_INPUT=$(FLIGHT_B_INPUT) FLIGHT_B_SDC="$(FLIGHT_B_SDC)" FLIGHT_B_PLAN=$(FLIGHT_B_PLAN) \
+	    FLIGHT_B_CHAINS=$(FLIGHT_B_INPUT_CHAINS) FLIGHT_B_HOLD_MARGIN=$(FLIGHT_B_HOLD_MARGIN) \
+	    FLIGHT_B_SLEW_MARGIN=$(FLIGHT_B_SLEW_MARGIN) FLIGHT_SLEW_LIMIT=$(FLIGHT_SLEW_LIMIT) \
+	    $(ORFS_FLIGHT_B) run RUN_SCRIPT=$(CURDIR)/flow/eco_flight_b.tcl RUN_LOG_NAME_STEM=6_0_flight_b; \
+	  test -f $(FLIGHT_B_RESULTS)/6_1_fill.odb; \
+	  test -s $(FLIGHT_B_RESULTS)/scan_chains.tsv; \
+	  $(ORFS_FLIGHT_B) do-6_report do-gds; \
+	fi
+
+# CHECK OF THE REVISION B LAYOUT
+# Each mode alone at each corner, as the flight layout is checked.
+FLIGHT_B_CHECK_DIR = $(FLIGHT_B_WORK)/check
+FLIGHT_B_CHECK_VERDICT = test -s $(FLIGHT_B_CHECK_DIR)/summary.txt && ! grep -qv ' PASS$$' $(FLIGHT_B_CHECK_DIR)/summary.txt || \
+  { echo "Flight revision B ECO check failed, see $(FLIGHT_B_CHECK_DIR)/summary.txt"; exit 1; }
+check-eco-flight-b:
+	mkdir -p $(FLIGHT_B_CHECK_DIR)
+	CORNERS= CORNER_SPEF=$(FLIGHT_B_RESULTS)/6_final.spef CORNER_SPEF_DIR=$(FLIGHT_B_CHECK_DIR) \
+	  openroad -no_init -no_splash -threads 1 -exit flow/corner_parasitics.tcl > $(FLIGHT_B_CHECK_DIR)/corner_parasitics.log 2>&1
+	@rm -f $(FLIGHT_B_CHECK_DIR)/summary.txt $(FLIGHT_B_CHECK_DIR)/summary.tmp; \
+	for sdc in $(FLIGHT_B_SDC); do \
+	  mode=$$(basename $$sdc .sdc); \
+	  for corner in $(FLIGHT_CHECK_CORNERS); do \
+	    variable=$$(echo $$corner | tr a-z A-Z)_LIB_FILES; \
+	    liberty=$$($(ORFS_FLIGHT_B) print-$$variable | sed -n "s/^$$variable: //p"); \
+	    run=$(FLIGHT_B_CHECK_DIR)/$${mode}_$$corner; \
+	    ( ECO_CHECK_MODE=$$mode ECO_CHECK_CORNER=$$corner ECO_CHECK_SDC=$$sdc ECO_CHECK_LIBERTY="$$liberty" \
+	      ECO_CHECK_ODB=$(FLIGHT_B_RESULTS)/6_final.odb ECO_CHECK_SPEF=$(FLIGHT_B_CHECK_DIR)/$$corner.spef \
+	      ECO_CHECK_SETUP_MARGIN=$(FLIGHT_CHECK_SETUP_MARGIN) ECO_CHECK_HOLD_MARGIN=$(FLIGHT_CHECK_HOLD_MARGIN) \
+	      ECO_CHECK_SLEW_LIMIT=$(FLIGHT_SLEW_LIMIT) ECO_CHECK_REPORT=$$run.rpt \
+	      openroad -no_init -no_splash -threads 1 -exit flow/eco_check.tcl > $$run.log 2>&1; \
+	      echo $$? > $$run.status ) & \
+	  done; \
+	  wait; \
+	  for corner in $(FLIGHT_CHECK_CORNERS); do \
+	    run=$(FLIGHT_B_CHECK_DIR)/$${mode}_$$corner; \
+	    status=$$(cat $$run.status); \
+	    line=$$(grep '^ECO CHECK ' $$run.log); \
+	    if [ -z "$$line" ] || { [ "$$status" != 0 ] && [ "$${line##* }" = PASS ]; }; then \
+	      line="ECO CHECK $$mode $$corner gave no figures (exit $$status, see $$run.log) FAIL"; \
+	    fi; \
+	    echo "$$line" | tee -a $(FLIGHT_B_CHECK_DIR)/summary.tmp; \
+	  done; \
+	done; \
+	mv $(FLIGHT_B_CHECK_DIR)/summary.tmp $(FLIGHT_B_CHECK_DIR)/summary.txt
+	@$(FLIGHT_B_CHECK_VERDICT)
