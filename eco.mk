@@ -220,3 +220,67 @@ check-eco-flight-b:
 	done; \
 	mv $(FLIGHT_B_CHECK_DIR)/summary.tmp $(FLIGHT_B_CHECK_DIR)/summary.txt
 	@$(FLIGHT_B_CHECK_VERDICT)
+
+# REVISION B ECO RECORD
+# Spares used and left, their distance to the logic they serve, the nets
+# rerouted and their layers, the timing of both layouts by mode and corner
+# from their checks, and the chain lengths. The picture reads the record
+# file, never the log.
+FLIGHT_B_BEFORE_CHECK ?= $(FLIGHT_CHECK_DIR)/summary.txt
+FLIGHT_B_RECORD = $(FLIGHT_B_REPORTS)/eco_record_b.txt
+FLIGHT_B_RECORD_INPUTS = RECORD_FLIGHT_ODB=$(FLIGHT_B_INPUT)/6_final.odb RECORD_FLIGHT_CHAINS=$(FLIGHT_B_INPUT_CHAINS) \
+  RECORD_FLIGHT_CHECK=$(FLIGHT_B_BEFORE_CHECK) RECORD_B_CHAINS=$(FLIGHT_B_RESULTS)/scan_chains.tsv \
+  RECORD_B_CHECK=$(FLIGHT_B_CHECK_DIR)/summary.txt
+
+.PHONY: eco-record-b eco-record-b-fault flight-b-image
+eco-record-b: eco-flight-b
+	@$(MAKE) --no-print-directory eco-record-b-write
+
+.PHONY: eco-record-b-write
+eco-record-b-write:
+	mkdir -p $(FLIGHT_B_REPORTS)
+	$(FLIGHT_B_RECORD_INPUTS) RECORD_B_ODB=$(FLIGHT_B_RESULTS)/6_final.odb RECORD_FILE=$(FLIGHT_B_RECORD) \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/eco_record_b.tcl 2>&1 | tee $(FLIGHT_B_REPORTS)/eco_record_b.log; \
+	  exit $${PIPESTATUS[0]}
+
+# The record must stop on a revision B database that is not there, and
+# remove the record file that an earlier run left.
+eco-record-b-fault:
+	@mkdir -p $(FLIGHT_B_REPORTS); \
+	fault_record=$(FLIGHT_B_REPORTS)/eco_record_b_fault.txt; \
+	touch $$fault_record; \
+	if $(FLIGHT_B_RECORD_INPUTS) RECORD_B_ODB=$(FLIGHT_B_WORK)/missing.odb RECORD_FILE=$$fault_record \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/eco_record_b.tcl > $(FLIGHT_B_REPORTS)/eco_record_b_fault.log 2>&1; then \
+	  echo "eco_record_b passed a missing revision B database"; exit 1; \
+	elif ! grep -q '^FAIL: RECORD_B_ODB' $(FLIGHT_B_REPORTS)/eco_record_b_fault.log; then \
+	  echo "eco_record_b failed, but not on the missing database (see $(FLIGHT_B_REPORTS)/eco_record_b_fault.log)"; exit 1; \
+	elif [ -e $$fault_record ]; then \
+	  echo "eco_record_b failed on the missing database but left $$fault_record"; exit 1; \
+	else \
+	  echo "eco_record_b failed on the missing revision B database and removed the old record, as it must"; \
+	fi
+
+# Revision B's layout with the spares that it uses and the nets that it
+# rerouted, framed as the flight picture is
+flight-b-image: eco-record-b
+	FLIGHT_B_RESULTS=$(FLIGHT_B_RESULTS) FLIGHT_B_RECORD=$(FLIGHT_B_RECORD) FLIGHT_B_IMAGE=$(FLIGHT_B_REPORTS)/flight_b.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 1 -gui -exit flow/flight_b_image.tcl
+
+# The stage must stop when a cell moves. The fault case moves one used
+# spare by a site after the reconnection, in a work area of its own.
+.PHONY: eco-flight-b-fault
+eco-flight-b-fault:
+	@fault_work=$(FLIGHT_B_WORK)-fault; rm -rf $$fault_work; mkdir -p $$fault_work/results $$fault_work/reports; \
+	if FLIGHT_B_FAULT=move FLIGHT_B_INPUT=$(FLIGHT_B_INPUT) FLIGHT_B_SDC="$(FLIGHT_B_SDC)" FLIGHT_B_PLAN=$(FLIGHT_B_PLAN) \
+	    FLIGHT_B_CHAINS=$(FLIGHT_B_INPUT_CHAINS) FLIGHT_B_HOLD_MARGIN=$(FLIGHT_B_HOLD_MARGIN) \
+	    FLIGHT_B_SLEW_MARGIN=$(FLIGHT_B_SLEW_MARGIN) FLIGHT_SLEW_LIMIT=$(FLIGHT_SLEW_LIMIT) \
+	    $(ORFS_FLIGHT_B) WORK_HOME=$$fault_work RESULTS_DIR=$$fault_work/results REPORTS_DIR=$$fault_work/reports \
+	    LOG_DIR=$$fault_work/logs OBJECTS_DIR=$$fault_work/objects \
+	    run RUN_SCRIPT=$(CURDIR)/flow/eco_flight_b.tcl RUN_LOG_NAME_STEM=6_0_flight_b_fault > $$fault_work/fault.log 2>&1 && \
+	    [ -f $$fault_work/results/6_1_fill.odb ]; then \
+	  echo "the revision B stage passed a moved cell"; exit 1; \
+	elif ! grep -q 'instances changed: .* moved' $$fault_work/fault.log; then \
+	  echo "the revision B stage failed, but not on the moved cell (see $$fault_work/fault.log)"; exit 1; \
+	else \
+	  echo "the revision B stage stopped on the moved cell, as it must"; \
+	fi

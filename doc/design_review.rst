@@ -319,14 +319,17 @@ Findings
      - medium
      - The testbench patch takes the expected CTRL bits, like the ID, from
        the revision.
-     - Revision B's bench run ``registers``.
+     - Revision B's bench run ``registers,dcctrl``.
    * - B2
      - No bench run would put a non-zero DC_WIDTH into a sweep, so a fault
        that held the core copy at 0 or swapped the two bits would pass.
      - medium
-     - Bench runs with every width and tones at bins 0 to +-4, a write
-       during a sweep, and each reset alone.
-     - Revision B's bench and mutant checks.
+     - Bench tests with every width and tones at bins -4 to +4, DC_EXCL on
+       and off, a write during a sweep, and an AXI reset alone in a dwell
+       (``dcwidth``, ``dcctrl``, ``dcreset``, riding on existing runs since
+       sign-off takes at most 12 runs).
+     - Revision B's bench check (16 of 16 items) and mutant check (28 of 30,
+       control 19 of 20, the survivors those of the frozen bench).
    * - B3
      - A sweep can miss a tone inside the window: with bins 0 to 127, STEP
        62 bins and DC_WIDTH 2, a tone at bin 126 lies at ks = 2 at the last

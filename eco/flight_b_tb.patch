@@ -139,7 +139,7 @@ diff -ruN a/tb/korhogo_tb_tests.svh b/tb/korhogo_tb_tests.svh
      for (int pattern = 0; pattern < 3; pattern++)
        for (int index = 0; index < 12; index++) begin
          value = (pattern == 0) ? 32'hFFFF_FFFF : (pattern == 1) ? 32'h5A5A_A5A5 : lfsr_next();
-@@ -1192,3 +1192,264 @@
+@@ -1192,3 +1192,273 @@
      if (overflow_count != 0)
        fail($sformatf("model: %0d FFT words left 16 bits", overflow_count));
    endtask
@@ -212,8 +212,9 @@ diff -ruN a/tb/korhogo_tb_tests.svh b/tb/korhogo_tb_tests.svh
 +    peak_t         peak;
 +    string         what;
 +    bit            masked;
++    int            state;
 +
-+    watchdog_cycles = 360000;
++    watchdog_cycles = 420000;
 +    reset_both();
 +    adc_mode = ADC_BURST;
 +    setting = dc_width_config();
@@ -261,10 +262,18 @@ diff -ruN a/tb/korhogo_tb_tests.svh b/tb/korhogo_tb_tests.svh
 +    end
 +    start_sweep(CTRL_DC_EXCL | 2 * CTRL_DC_WIDTH);
 +    take_step(2, "dcwidth bins -4 to 0", entry);
-+    wait_state(STATE_IDLE, int'(dwell_cycles(setting)) + 4096, "dcwidth bins -4 to 0 sweep end");
++    start_sweep(CTRL_HOLD | CTRL_DC_EXCL | 2 * CTRL_DC_WIDTH);
++    wait_state(STATE_HELD, int'(dwell_cycles(setting)) + 4096, "dcwidth bins -4 to 0 HOLD");
 +    check_stopped_dwell(entry.edge_number, step_of(2), 1'b1, "dcwidth bins -4 to 0", peak, 2);
 +    expect_equal("dcwidth bins -4 to 0 model n", peak.count, 2);
-+    expect_irq_bits(IRQ_SWEEP_DONE, "dcwidth bins -4 to 0");
++
++    // a resume at the last step ends the sweep
++    clear_irq();
++    start_sweep(CTRL_DC_EXCL | 2 * CTRL_DC_WIDTH);
++    expect_no_offer(setting.settle + 600, "dcwidth resume at the last step");
++    read_state(state);
++    expect_equal("dcwidth state after a resume at the last step", state, STATE_IDLE);
++    expect_irq_bits(IRQ_SWEEP_DONE, "dcwidth resume at the last step");
 +  endtask
 +
 +  task automatic test_dcctrl();
