@@ -234,7 +234,8 @@ proc connect_sram_clocks {target_lead distance_weight max_fanout inner_low inner
     set inside_distance inf
     foreach candidate [tree_nets [$block findNet [lindex $pins 0 1]]] {
       lassign $candidate net driver_pin place
-      if {[llength [$net getITerms]] + 1 > $max_fanout + 1} {
+      if {[llength [$net getITerms]] + 1 > $max_fanout + 1 ||
+          [string match clkdrv_* [get_full_name [get_cells -of_objects $driver_pin]]]} {
         continue
       }
       lassign $place x y
