@@ -133,8 +133,11 @@ proc taken_sram_clocks {} {
 # its size sets the lead to within a few ps of the target. A tree net alone
 # gave leads from 0.282 to 0.476 ns at the tree step of release-4, since the
 # net arrivals step by a whole buffer. The routed rounds resize the driver
-# again on the extraction.
-set ::sram_driver_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# again on the extraction. The buffers differ by about 30 ps, and the two
+# delay cells add about 0.12 and 0.21 ns, with a transition of 0.15 ns at the
+# SRAM pins: in run spares-2 a lane SRAM led by 0.485 ns with no later tree
+# net in reach, and only a slower driver could take it back.
+set ::sram_driver_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 
 proc sram_driver_name {inst_name} {
   return clkdrv_[string map {/ _} [file dirname $inst_name]]
