@@ -114,7 +114,8 @@ flight-b-synth-netlist:
 # FLIGHT REVISION B PATCH PLAN
 # The logic that changed between the flight layout's netlist and revision
 # B's synthesis, mapped onto the spare cell types. The plan names every old
-# net by its database name.
+# net by its database name, and replaces the old plan only when its content
+# differs, so that the layout stage runs again only then.
 FLIGHT_B_INPUT ?= $(FLIGHT_RESULTS)
 FLIGHT_B_INPUT_CHAINS ?= $(RESULTS)/scan_chains.tsv
 FLIGHT_B_PLAN_DIR = $(BUILD)/flight_b/plan
@@ -143,8 +144,13 @@ flight-b-plan-derive:
 	mkdir -p $(FLIGHT_B_PLAN_DIR)
 	python3 scripts/eco_patch.py --old $(FLIGHT_B_INPUT)/6_final.v --new $(FLIGHT_B_SYNTH)/1_2_yosys.v \
 	  $$(for library in $$($(ORFS_FLIGHT_B) print-TYP_LIB_FILES | sed -n 's/^TYP_LIB_FILES: //p'); do echo --liberty $$library; done) \
-	  --chains $(FLIGHT_B_INPUT_CHAINS) --plan $(FLIGHT_B_PLAN) --work $(FLIGHT_B_PLAN_DIR) \
-	  2>&1 | tee $(FLIGHT_B_PLAN_DIR)/eco_patch.log; exit $${PIPESTATUS[0]}
+	  --chains $(FLIGHT_B_INPUT_CHAINS) --plan $(FLIGHT_B_PLAN).new --work $(FLIGHT_B_PLAN_DIR) \
+	  2>&1 | tee $(FLIGHT_B_PLAN_DIR)/eco_patch.log; test $${PIPESTATUS[0]} = 0
+	@if cmp -s $(FLIGHT_B_PLAN).new $(FLIGHT_B_PLAN); then \
+	  rm $(FLIGHT_B_PLAN).new; echo "Flight revision B plan: $(FLIGHT_B_PLAN) is up to date"; \
+	else \
+	  mv $(FLIGHT_B_PLAN).new $(FLIGHT_B_PLAN); echo "Flight revision B plan: $(FLIGHT_B_PLAN) rewritten"; \
+	fi
 
 # FLIGHT REVISION B LAYOUT
 # The plan applied to the flight layout by reconnection of spare cells, the
@@ -156,7 +162,7 @@ FLIGHT_B_HOLD_MARGIN = 0.05
 FLIGHT_B_SLEW_MARGIN = 20
 FLIGHT_B_SDC = $(FLIGHT_SDC)
 FLIGHT_B_INPUTS = $(FLIGHT_B_INPUT)/6_final.odb $(FLIGHT_B_INPUT)/6_final.spef $(FLIGHT_B_PLAN) \
-  $(CURDIR)/flow/eco_flight_b.tcl $(CURDIR)/flow/eco_route.tcl $(CURDIR)/flow/guards.tcl $(CURDIR)/flow/layer_rc.tcl \
+  $(CURDIR)/flow/eco_flight_b.tcl $(CURDIR)/flow/spare_cells.tcl $(CURDIR)/flow/eco_route.tcl $(CURDIR)/flow/guards.tcl $(CURDIR)/flow/layer_rc.tcl \
   $(CURDIR)/flow/stage_report.tcl $(CURDIR)/flow/corner_parasitics.tcl $(CURDIR)/eco.mk $(FLIGHT_B_SDC)
 
 .PHONY: eco-flight-b eco-flight-b-build eco-flight-b-stage check-eco-flight-b
