@@ -276,14 +276,20 @@ Findings
        and size set the lead to 0.4 ns at the tree step and again in each
        routed balance round (Korhogo-ACQ floorplan and clocking, Clock
        trees).
-     - Open: the run of record of release 1.2. On release-4's tree the new
-       step gave leads of 0.376 to 0.441 ns at the tree step.
+     - Open: the run of record of release 1.2. Trial run ``spares-1`` ended
+       with every lead between 0.353 and 0.461 ns; ``spares-2`` left one at
+       0.497 ns, which the delay cells in the driver list took to 0.360 ns
+       in a fourth round (run record spares).
    * - L2
      - Setup at the slow corner fell from +0.614 ns (release-3) to +0.434
        ns (release-4), and the cause was not traced.
      - low
-     - Traced in the run record setup_drop.
-     - Open: the run of record of release 1.2.
+     - Traced in the run record setup_drop: a fanout repair of the base ECO
+       that counted antenna diodes (0.297 ns) and a clock pad of round 3
+       (0.113 ns). Both ECOs hold such nets from repair_design, and a pad
+       for a shortfall under 10 ps must keep the worst launched slack.
+     - Trial run ``spares-2``: +0.653 ns at slow (base), +0.603 ns
+       (flight). Open: the run of record of release 1.2.
    * - L3
      - The second clone of release-4 was compared up to the flow's GDS only,
        not through the clock rounds and the ECOs.

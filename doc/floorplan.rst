@@ -346,8 +346,8 @@ The groups stand where a fix would need them:
   reserved bands of this floorplan) or within 35 um of a forbidden area
   once legalised.
 
-On the global placement of run ``release-4`` this gives 38 groups (28 on
-the grid and 10 at the units), 1,178 cells and 14,962 um2, 1.6% of the
+On the placement of run ``spares-2`` this gives 38 groups (28 on
+the grid and 10 at the units), 1,178 cells and 14,962 um2, 1.57% of the
 standard-cell area. The floorplan check counts the spares by type, region
 and state (free or used), checks the mix of every group, the area share
 (1% to 2%), the tie-offs and dont_touch, and fails on a spare in the

@@ -32,3 +32,9 @@ tree-t6,ae37f8f with buf_8 branches (tree step and global route on release-3's p
 rebuild-2,e9f94f3 (second clean clone beside release-4),final report,,,,,0,,"every database from global placement to the final report equals release-4's byte for byte (repeatability.rst)"
 release-4,e9f94f3,sign-off,0.434,0.000,0.058,0,0,998760,"release 1.1 run of record: one make signoff --record on a clean checkout, both revisions: base SIGNOFF PASS (29 checks); buf_4 leaves under buf_16/buf_8 branches; power 122.6 mW against 131.1 (clock network 24.7 against 33.0); three clock balance rounds took clk spread from 0.253 to 0.155 ns, own clock report 0.147 ns; every own check passes; hold 1.31% (release_4.rst)"
 flight-4,e9f94f3 (flight ECO of release-4 on its base layout),sign-off,0.423,0.000,0.051,0,0,1000266,"flight revision of release-4, inside the same make signoff: 7 hold and 67 slew or setup buffers, 29 resized, 16 cells moved (0.023%); SIGNOFF PASS (30 checks), frozen passes; power 122.7 mW; clock report 0.145 ns (flight_eco.rst, release_4.rst)"
+views-corner,e9f94f3 layouts with the views scripts of e65831f,hand-off views,,,,,,,"views of release-4's two layouts with one SDC for each mode and corner: every port slack within 0.04 ps of the project's at slow, typ and fast on both revisions, where the slow-only SDC was 1.13 ns off at typ and 1.75 ns at fast; views-fault catches all 8 cases (integration notes)"
+spares-1,be2214d and uncommitted spare and SRAM-driver scripts,base ECO,0.579,0.000,-0.013,0,,,"first trial with spare cells: spare flop clock pins left open (LEF clock pins), flight ECO stopped on them; SRAM leads 0.353 to 0.461 ns after three rounds (spares.rst)"
+spares-2,58aaf50 with scripts of 581c02e 6148766 eb232b0,sign-off,0.653,0.000,0.064,0,0,1011702,"spares tied, SRAM clock drivers, setup-drop fixes: base 28 checks pass, only record fails (setup moved up from 0.434); power 121.5 mW; own checks pass; worst transition 0.912 ns on a diode-held scan net; lane 1 SRAM lead 0.497 ns in the clock report (spares.rst)"
+flight-spares-2,flight ECO of spares-2,sign-off,0.603,0.000,0.052,0,0,1013491,"flight revision on spares-2: 29 checks pass, only record fails; 18 cells moved; power 121.6 mW; worst transition 0.622 ns (spares.rst)"
+spares-2r4,06738f1 round script on spares-2's third round,clock round 4,,,,,,,"one more clock round with delay cells in the SRAM driver list: lane 1 SRAM lead 0.485 to 0.360 ns, every lead 0.359 to 0.437 ns in the flow report (spares.rst)"
+flight-b-trial,stage of 90d8f34 before its free-spare test was shared; on flight-spares-2,metal-only ECO,,,0.052,,,,"revision B from spares: 43 gates and 4 flops plus 2 delay cells, no cell added, removed, resized or moved; frozen, equiv and structure pass; check fails at slow with 5 pins over 0.75 ns (worst 0.808 ns)"

@@ -18,6 +18,40 @@ their Metal5 straps; the empty rectangle is the keep-out of the die's
 process and temperature monitor, which carries only Metal4, Metal5 and
 TopMetal1 shapes of the block). It is made by `flow/routed_image.tcl`.
 
+**Release 1.2: in progress, not built in a run of record.** Release 1.1
+(below) is the signed-off state of the design. Release 1.2 adds a third
+revision, flight revision B, a metal-only change of the flight revision that
+widens the DC exclusion (CTRL bits 5:4, DC_WIDTH) and is made from spare
+cells of the base layout alone. What has landed for it:
+
+- Spare cells in the base layout: 38 groups of one mix (two scan flip-flops,
+  18 gates, two buffers, two delay cells and their tie cells) on a grid and
+  at the control units, tied low, dont_touch, 1.57% of the standard-cell
+  area, counted and placed as the floorplan check and its fault case hold
+  them (Korhogo-ACQ floorplan and clocking, Spare cells).
+- Each SRAM's clock pins on a driver of its own, hung and sized for a lead
+  of 0.4 ns at the tree step and in each routed balance round (release 1.1
+  had the accumulator at 0.301 ns, on the window's bound).
+- The setup drop of release 1.1 traced (`runs/setup_drop.rst`): a fanout
+  repair in the base ECO that counted antenna diodes, and one clock pad of
+  round 3. Both are fixed in the scripts.
+- One hand-off SDC for each mode and corner, each read back at its own
+  corner (Korhogo-ACQ integration notes).
+- Revision B's specification, interface description, model, RTL and
+  testbench as patches in `eco/`, which `make flight-b-source` applies to a
+  copy; its sign-off configuration `signoff/korhogo_acq_flight_b.toml`; its
+  bench passes on the patched RTL (16 of 16 items, mutants 28 of 30), and CI
+  runs its design and bench checks. The review of its specification and
+  change plan is in the design review table (rows B1 to B7).
+
+Trial runs `spares-1` and `spares-2` (`runs/spares.rst`) took the spares and
+the SRAM drivers through the flow. In `spares-2` both revisions passed
+every sign-off check but `record`, whose setup figure moved up (base setup
++0.653 ns at slow against release 1.1's +0.434, flight +0.603 ns; power
+121.5 and 121.6 mW), and every own check passed. Those are trial figures,
+not release figures. What is open for release 1.2 is listed under Open
+below.
+
 **Release 1.1. Status: signed off; the 115 mW power target is missed (122.6 mW).** Release 1.1 keeps both revisions of
 release 1.0, the engineering model and the flight revision (an ECO on the
 engineering model's routed database with the flight-parts review's 60 ps
@@ -203,6 +237,30 @@ Closed:
 
 Open:
 
+- **Release 1.2 has no run of record yet.** Its changes are built only in
+  the trial runs `spares-1` and `spares-2` (`runs/spares.rst`), not in one
+  `make signoff --record` from a clean checkout with a second clone beside
+  it, and the figures in the table above are release 1.1's. The second
+  clone is to be compared through every revision's final database.
+- **Flight revision B's metal-only ECO stage** (`flow/eco_flight_b.tcl`,
+  `scripts/eco_patch.py`, `make eco-flight-b`) is being written: see the
+  status below the table of commands. Revision B has no routed database,
+  ECO record, views or sign-off yet, and `make signoff` does not build it.
+- The SRAM clock lead: the drivers hold every lead between 0.353 and 0.461
+  ns in `spares-1`; in `spares-2` one lane SRAM ended at 0.485 ns, which the
+  two delay cells added to the driver list took back to 0.360 ns in a
+  fourth round run by hand. The three rounds of `make` have not yet been
+  run with that list.
+- The base ECO now holds nets that break the fanout limit only through
+  antenna diodes, and holds them from slew repair as well: in `spares-2`
+  the worst base transition was 0.912 ns on such a scan net, within the
+  1.0 ns limit but twice release 1.1's 0.457 ns. The flight ECO's repair at
+  the driver kept the flight revision at 0.622 ns.
+- Releases 1.0 (ae37f8f) and 1.1 (4cc6fa8) have not been rebuilt from
+  their commits in this release (see Building and testing).
+- A mutant draw with another seed on revision B's bench left two datapath
+  survivors that the frozen bench shares (a twiddle-delay bit of lane 1 and
+  a bit of the spectrum window read); no test was written for them.
 - **Power target of 115.0 mW: missed.** The best figure is 122.6 mW for the
   base revision (run `release-4`). Four attempts at a lighter tree were
   made at the tree step (`runs/clock_power.rst`). buf_2 leaves under buf_8
@@ -218,9 +276,6 @@ Open:
 - The mutant survivor of the lane clock gate's test enable has no committed
   test (see above). It differs from the design only in power, and the bench
   may not reach inside the design.
-- The hand-off SDC is exact at the slow corner only (`doc/integration.rst`).
-- The SRAM clock lead of the accumulator is 0.301 ns at slow in the base
-  revision and 0.300 ns in the flight revision, at the 0.3 ns bound.
 - `duplicates` lists three pairs that stay: the two netlist simulations
   (`scripts/power_activity.py` and `scripts/scan_shift_sim.py`, cell model
   collection; `scripts/power_cells.v` and `scripts/scan_shift_sim.v`,
@@ -237,7 +292,7 @@ read_slang, Verilator, Icarus Verilog and KLayout, with the IHP SG13G2 PDK in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` installs what is missing and calls it): sign-off of lock, design, bench, coverage and mutants, the flow through placement with its guards, the floorplan and scan check, the early sign-off and the four-state reset simulation; it ends with a count of passed and failed steps |
+| `make ci` | the test command (`.ci/run` installs what is missing and calls it): sign-off of lock, design, bench, coverage and mutants, of revision B's design and bench on its patched copy, the flow through placement with its guards, the floorplan and scan check, the early sign-off and the four-state reset simulation; it ends with a count of passed and failed steps |
 | `make` | both revisions: the flow from synthesis to GDS in `build/flow`, three rounds of clock balance on the routed layout in `build/flow-clock-1` to `-3`, the base ECO in `build/flow-eco` (the engineering-model layout) and the flight ECO in `build/flow-flight` |
 | `make signoff` | both revisions, the own checks on both final layouts and both `signoff` runs (`build/signoff_full`, `build/signoff_flight`); the flight ECO runs beside the base checks |
 | `make signoff SIGNOFF_ARGS=--record` | as `make signoff`, and writes both runs' figures to `runs/signoff.csv` |
@@ -250,10 +305,34 @@ read_slang, Verilator, Icarus Verilog and KLayout, with the IHP SG13G2 PDK in
 | `make early` | `signoff run --early` on the placed database |
 | `make power-estimate POWER_STAGE=cts` (or `grt`, `final`) | the flow's power estimate of the workload run on the stage's database (`runs/power_estimate.rst`); `make power-compare POWER_STAGE=final` sets it against sign-off's per-instance power of the same layout |
 | `make flight-image` | the picture of the flight ECO's changes from its record |
+| `make flight-b-source` | flight revision B's sources: the frozen RTL, model, testbench and documents with the patches in `eco/` applied, in `build/flight_b/src` |
+| `make flight-b-synth`, `make flight-b-plan` | revision B's synthesis (its `files.synth`) and the patch that its metal-only ECO maps onto spare cells |
+| `make eco-flight-b` | revision B's metal-only ECO on the flight layout, with the check of every mode at every corner (in development, see below) |
+| `make check-floorplan-spare-fault`, `make scan-sim-spare-fault` | the floorplan check failing on a spare group in the keep-out, and the scan simulation failing on a spare flop off its tie-off |
 
-Release 1.0 is commit ae37f8f. `git checkout ae37f8f` and `make signoff`
-in an empty build folder rebuild both of its revisions and sign them off;
-its figures are in `runs/release_3.rst`.
+Release 1.0 is commit ae37f8f and release 1.1 commit 4cc6fa8. `git
+checkout` of either and `make signoff` in an empty build folder rebuild both
+of its revisions and sign them off; their figures are in
+`runs/release_3.rst` and `runs/release_4.rst`. The sign-off lock check of
+those commits fails against today's locked limits, which added revision B's
+limits file: copy `signoff/korhogo_acq_flight_b.limits.toml` from the
+current commit into the older checkout first. Neither has been rebuilt
+since it was released.
+
+Revision B's metal-only ECO (`flow/eco_flight_b.tcl`, `scripts/eco_patch.py`)
+derives the patch from the patched synthesis: registers and ports by name,
+nets matched on random vectors and proved, the smallest change for each
+changed endpoint, mapped onto the spare types. For the real patch it gave
+43 gates and 4 flip-flops. The stage maps them onto the nearest free
+spares, gives the new flip-flops the clock, reset and nearest chain of
+their function, repairs hold and slew with spare cells only, and reroutes
+with no placement or fill change, failing if any cell is added, removed,
+resized or moved. On the flight layout of `spares-2` (run `flight-b-trial`)
+sign-off's frozen, equiv and structure checks passed, but its own check
+found 5 pins over the 0.75 ns transition limit at the slow corner (worst
+0.808 ns): the repair works on placement estimates, and routed wires from
+far spares exceed them. The record and picture scripts exist but were not
+run on that layout, and revision B has no views or full sign-off yet.
 
 Own checks, each with a target that shows it failing on a deliberately broken
 input, are in `scripts/`: the floorplan check, the clear-arc check, the scan
