@@ -276,7 +276,11 @@ Open:
 - The mutant survivor of the lane clock gate's test enable has no committed
   test (see above). It differs from the design only in power, and the bench
   may not reach inside the design.
-- `duplicates` lists three pairs that stay: the two netlist simulations
+- `duplicates` lists six pairs in revision B's unfinished stage, left until
+  it passes: its check recipe beside the flight revision's (`eco.mk`,
+  `flight.mk`), its ECO record and picture beside the flight ones, and
+  repeated steps inside `scripts/eco_patch.py` and `eco.mk`.
+- `duplicates` lists three older pairs that stay: the two netlist simulations
   (`scripts/power_activity.py` and `scripts/scan_shift_sim.py`, cell model
   collection; `scripts/power_cells.v` and `scripts/scan_shift_sim.v`,
   two-state and four-state models of the same cells) and the two fault
