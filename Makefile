@@ -376,18 +376,23 @@ clock-report:
 	  openroad -no_init -no_splash -threads 1 -exit scripts/clock_report.tcl 2>&1 | tee $(REPORTS)/clock_report.log; \
 	  exit $${PIPESTATUS[0]}
 
-# Both revisions. The flight ECO starts from the base layout as soon as that
-# is built, and the flight revision's checks and sign-off follow it beside
-# the base revision's. Every own check runs even when one before it fails,
-# and the target fails if any did. The steps after the flow run in a make of
-# their own, which reads this file once the flow is done.
+# All three revisions. The flight ECO starts from the base layout as soon as
+# that is built, and once its layout is checked, the flight revision's
+# sign-off and revision B's ECO and sign-off run beside the base revision's.
+# Every own check runs even when one before it fails, and the target fails
+# if any did. The steps after the flow run in a make of their own, which
+# reads this file once the flow is done.
 signoff: gds
 	@$(MAKE) --no-print-directory signoff-revisions
 
 signoff-revisions: eco-layout
 	status=0; \
 	( $(MAKE) --no-print-directory eco-flight-build > $(BUILD)/eco_flight.log 2>&1; echo $$? > $(BUILD)/eco_flight.status; \
-	  $(MAKE) --no-print-directory signoff-flight > $(BUILD)/signoff_flight.log 2>&1; echo $$? > $(BUILD)/signoff_flight.status ) & \
+	  $(MAKE) --no-print-directory eco-flight-stage >> $(BUILD)/eco_flight.log 2>&1; \
+	  ( $(MAKE) --no-print-directory signoff-flight-b-checks > $(BUILD)/signoff_flight_b.log 2>&1; \
+	    echo $$? > $(BUILD)/signoff_flight_b.status ) & \
+	  $(MAKE) --no-print-directory signoff-flight > $(BUILD)/signoff_flight.log 2>&1; echo $$? > $(BUILD)/signoff_flight.status; \
+	  wait ) & \
 	$(MAKE) --no-print-directory eco-stage || status=1; \
 	$(MAKE) --no-print-directory check-gds || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
@@ -401,9 +406,10 @@ signoff-revisions: eco-layout
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) -j 8 --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	wait; \
-	cat $(BUILD)/signoff_flight.log; \
+	cat $(BUILD)/signoff_flight.log $(BUILD)/signoff_flight_b.log; \
 	test "$$(cat $(BUILD)/eco_flight.status)" = 0 || { echo "flight ECO failed, see $(BUILD)/eco_flight.log"; status=1; }; \
 	test "$$(cat $(BUILD)/signoff_flight.status)" = 0 || { echo "flight sign-off failed, see $(BUILD)/signoff_flight.log"; status=1; }; \
+	test "$$(cat $(BUILD)/signoff_flight_b.status)" = 0 || { echo "revision B sign-off failed, see $(BUILD)/signoff_flight_b.log"; status=1; }; \
 	exit $$status
 
 # CI
@@ -430,3 +436,31 @@ include flight.mk
 include views.mk
 include power.mk
 include eco.mk
+
+# REPEATABILITY
+# A second clean clone of the same commit, built beside this one at the same
+# thread counts ('make eco-flight-b-layout' there), must give the same file
+# at every stage database, clock round and revision: make compare-builds
+# OTHER_BUILD=that clone's build folder.
+OTHER_BUILD ?=
+.PHONY: compare-builds compare-builds-fault
+compare-builds:
+	@test -n "$(OTHER_BUILD)" || { echo "compare-builds needs OTHER_BUILD, the second clone's build folder"; exit 1; }
+	mkdir -p $(REPORTS)
+	python3 scripts/compare_builds.py $(BUILD) $(OTHER_BUILD) 2>&1 | tee $(REPORTS)/compare_builds.txt; exit $${PIPESTATUS[0]}
+
+# The comparison must fail on a copy of this build in which the base ECO's
+# database is the flight revision's.
+compare-builds-fault:
+	@fault=$(BUILD)/compare_fault; rm -rf $$fault; \
+	for file in $$(cd $(BUILD) && ls -d flow/results/*.odb flow*/results/6_final.* flow*/results/scan_chains.tsv flow-clock-*/results/6_final.odb 2>/dev/null | sort -u); do \
+	  mkdir -p $$fault/$$(dirname $$file); ln -s $(BUILD)/$$file $$fault/$$file; \
+	done; \
+	ln -sfn $(BUILD)/flow-flight/results/6_final.odb $$fault/flow-eco/results/6_final.odb; \
+	if python3 scripts/compare_builds.py $(BUILD) $$fault > $$fault.log 2>&1; then \
+	  echo "compare_builds passed a build whose base ECO database is another"; exit 1; \
+	elif grep -q '^flow-eco/results/6_final.odb .*FAIL, differs' $$fault.log && [ $$(grep -c '^flow.* FAIL' $$fault.log) = 1 ]; then \
+	  echo "compare_builds failed on the swapped base ECO database alone, as it must"; \
+	else \
+	  echo "compare_builds failed, but not on the swapped database alone (see $$fault.log)"; exit 1; \
+	fi

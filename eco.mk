@@ -120,7 +120,7 @@ FLIGHT_B_INPUT ?= $(FLIGHT_RESULTS)
 FLIGHT_B_INPUT_CHAINS ?= $(RESULTS)/scan_chains.tsv
 FLIGHT_B_PLAN_DIR = $(BUILD)/flight_b/plan
 FLIGHT_B_PLAN = $(FLIGHT_B_PLAN_DIR)/plan.tsv
-FLIGHT_B_THREADS ?= 8
+FLIGHT_B_THREADS ?= 4
 FLIGHT_B_WORK ?= $(BUILD)/flow-flight-b
 FLIGHT_B_RESULTS = $(FLIGHT_B_WORK)/results
 FLIGHT_B_REPORTS = $(FLIGHT_B_WORK)/reports
@@ -290,3 +290,77 @@ eco-flight-b-fault:
 	else \
 	  echo "the revision B stage stopped on the moved cell, as it must"; \
 	fi
+
+# OWN CHECKS AND SIGN-OFF OF REVISION B
+# The same scripts as on the flight layout, on revision B's database, its
+# chain map and its patched RTL. 'make eco-flight-b-layout' builds the
+# layout without judging it, so that the own checks run whatever the stage's
+# check says.
+FLIGHT_B_CONFIG = signoff/korhogo_acq_flight_b.toml
+FLIGHT_B_SIGNOFF_OUT ?= $(BUILD)/signoff_flight_b
+.PHONY: eco-flight-b-layout check-gds-flight-b check-floorplan-flight-b scan-sim-flight-b hold-share-flight-b \
+  check-topmetal2-flight-b four-state-sim-flight-b clock-report-flight-b signoff-flight-b signoff-flight-b-checks
+eco-flight-b-layout: eco-flight-layout
+	@$(MAKE) --no-print-directory eco-flight-b-build
+
+check-gds-flight-b:
+	mkdir -p $(FLIGHT_B_REPORTS)
+	klayout -b -r flow/check_gds.py -rd gds=$(FLIGHT_B_RESULTS)/6_final.gds -rd def_file=$(FLIGHT_B_RESULTS)/6_final.def -rd top=korhogo_acq \
+	  -rd macros="$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')" \
+	  2>&1 | tee $(FLIGHT_B_REPORTS)/check_gds.log; exit $${PIPESTATUS[0]}
+
+check-floorplan-flight-b:
+	mkdir -p $(FLIGHT_B_REPORTS)
+	RESULTS_DIR=$(RESULTS) FLOORPLAN_ODB=$(FLIGHT_B_RESULTS)/6_final.odb FLOORPLAN_CHAINS=$(FLIGHT_B_RESULTS)/scan_chains.tsv \
+	  FLOW_CONFIG=$(CURDIR)/flow/config.mk ACCUMULATOR_PLACEMENT=$(ACCUMULATOR_PLACEMENT) \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLIGHT_B_REPORTS)/check_floorplan.log; \
+	  exit $${PIPESTATUS[0]}
+
+# Through all eight chains at the lengths that the ECO wrote
+scan-sim-flight-b:
+	mkdir -p $(FLIGHT_B_REPORTS)
+	python3 scripts/scan_shift_sim.py --netlist $(FLIGHT_B_RESULTS)/6_final.v --map $(FLIGHT_B_RESULTS)/scan_chains.tsv \
+	  --work $(FLIGHT_B_WORK)/scan_sim 2>&1 | tee $(FLIGHT_B_REPORTS)/scan_sim.log; exit $${PIPESTATUS[0]}
+
+hold-share-flight-b:
+	mkdir -p $(FLIGHT_B_REPORTS)
+	HOLD_ODB=$(FLIGHT_B_RESULTS)/6_final.odb $(OPENROAD) scripts/hold_share.tcl 2>&1 | tee $(FLIGHT_B_REPORTS)/hold_share.log; \
+	  exit $${PIPESTATUS[0]}
+
+check-topmetal2-flight-b:
+	mkdir -p $(FLIGHT_B_REPORTS)
+	python3 scripts/check_topmetal2.py $(FLIGHT_B_RESULTS)/6_final.gds --top korhogo_acq 2>&1 | tee $(FLIGHT_B_REPORTS)/check_topmetal2.log; \
+	  exit $${PIPESTATUS[0]}
+
+# The reset simulation of the patched RTL
+four-state-sim-flight-b: flight-b-source
+	python3 scripts/four_state_sim.py --design $(FLIGHT_B_SOURCE)/design.json --work $(BUILD)/four_state_sim_flight_b
+
+# Skew, offset, leads and tree transition from revision B's sign-off
+# extraction, so this runs after the sign-off command.
+clock-report-flight-b:
+	mkdir -p $(FLIGHT_B_REPORTS)
+	CLOCK_ODB=$(FLIGHT_B_RESULTS)/6_final.odb CLOCK_SDC=$(CURDIR)/constraints/func_flight.sdc \
+	  CLOCK_SPEF_DIR=$(FLIGHT_B_SIGNOFF_OUT)/parasitics \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/clock_report.tcl 2>&1 | tee $(FLIGHT_B_REPORTS)/clock_report.log; \
+	  exit $${PIPESTATUS[0]}
+
+# Every own check runs even when one before it fails, and the target fails
+# if any did. signoff-flight-b-checks expects the flight layout built.
+signoff-flight-b: eco-flight-layout
+	@$(MAKE) --no-print-directory signoff-flight-b-checks
+
+signoff-flight-b-checks:
+	status=0; \
+	$(MAKE) --no-print-directory eco-flight-b || status=1; \
+	test -f $(FLIGHT_B_RESULTS)/6_final.odb || { echo "no revision B layout, see the stage's log"; exit 1; }; \
+	$(MAKE) --no-print-directory check-gds-flight-b || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-flight-b || status=1; \
+	$(MAKE) --no-print-directory scan-sim-flight-b || status=1; \
+	$(MAKE) --no-print-directory hold-share-flight-b || status=1; \
+	$(MAKE) --no-print-directory check-topmetal2-flight-b || status=1; \
+	$(MAKE) --no-print-directory four-state-sim-flight-b || status=1; \
+	$(MAKE) --no-print-directory eco-record-b-write || status=1; \
+	signoff run $(FLIGHT_B_CONFIG) $(SIGNOFF_ARGS) -j 8 --out $(FLIGHT_B_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory clock-report-flight-b || status=1; \
+	exit $$status

@@ -4,6 +4,7 @@
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_BASE_RESULTS ?= $(FINAL)
 VIEWS_FLIGHT_RESULTS ?= $(BUILD)/flow-flight/results
+VIEWS_FLIGHT_B_RESULTS ?= $(BUILD)/flow-flight-b/results
 VIEWS_BASE_SDC = $(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/shift.sdc
 VIEWS_FLIGHT_SDC = $(CURDIR)/constraints/func_flight.sdc $(CURDIR)/constraints/shift_flight.sdc
 VIEWS_CORNERS = slow typ fast
@@ -16,9 +17,9 @@ VIEWS_SCRIPTS = $(CURDIR)/scripts/views_session.tcl $(CURDIR)/flow/corner_parasi
 # is mode func).
 view_mode = $(firstword $(subst _, ,$(basename $(notdir $(1)))))
 
-.PHONY: views views-base views-flight views-base-files views-flight-files views-fault
+.PHONY: views views-base views-flight views-flight-b views-base-files views-flight-files views-flight-b-files views-fault
 
-views: views-base views-flight
+views: views-base views-flight views-flight-b
 
 # ONE MODE
 # $(1) revision, $(2) results folder, $(3) the project's SDC of the mode,
@@ -119,6 +120,8 @@ endef
 
 $(eval $(call revision_views,base,$(VIEWS_BASE_RESULTS),$(VIEWS_BASE_SDC),eco))
 $(eval $(call revision_views,flight,$(VIEWS_FLIGHT_RESULTS),$(VIEWS_FLIGHT_SDC),eco-flight))
+# Revision B keeps the flight revision's constraints
+$(eval $(call revision_views,flight-b,$(VIEWS_FLIGHT_B_RESULTS),$(VIEWS_FLIGHT_SDC),eco-flight-b))
 
 # BROKEN VIEWS
 # Each read-back must fail on a copy of a base view with one fault: a LEF

@@ -8,8 +8,9 @@ plans, and the design's own hazards. A second reading of the plan later
 raised five more cases (S1 to S5), the review of release 1.0's hand-off
 six (H1 to H6), and the clock-power work of release 1.1 one (P1). The
 review of release 1.1 raised four (L1 to L4), the spare cells one more (L5),
-and the review of flight revision B's specification and change plan seven
-(B1 to B7). Each row gives the failing case, its severity, the fix that the plan or the specification now carries, and the
+the review of flight revision B's specification and change plan seven
+(B1 to B7), and the full sign-off of revision B's trial layout three
+(B8 to B10). Each row gives the failing case, its severity, the fix that the plan or the specification now carries, and the
 test or run that covers it. A row marked open has no covering result yet.
 The bench runs named below all pass in the bench check of the sign-off
 command on the current RTL.
@@ -368,5 +369,38 @@ Findings
      - Cells of the old DC term that the patch no longer uses would keep
        their inputs on live nets, a useless load.
      - low
-     - The ECO moves their inputs onto a spare tie net.
-     - Open: revision B's ECO record.
+     - The ECO follows each net that a pin move leaves, and a cell that
+       then drives nothing has its inputs moved onto the nearest spare tie
+       net with room; the list is in the stage's reports
+       (``eco_b_dead_cells.txt``).
+     - Trial stage on the flight layout of ``spares-2``: the patch keeps
+       the old compare net in use, so no cell is left without a load and
+       none was tied. No run has exercised the tie-off itself.
+   * - B8
+     - The new flip-flops took the reset net of the reference register,
+       which held eight loads already: two reset tree nets ended at nine,
+       over the fanout limit, in sign-off's electrical check of the trial
+       layout ``flight-b-trial``.
+     - medium
+     - Reset and scan enable come from the nearest register of the same
+       function (or chain) whose net has room under the limit, as the
+       clock already did.
+     - Open: the run of record of release 1.2.
+   * - B9
+     - A new net from the register block to the sequencer's new flip-flop,
+       hundreds of microns long, ended on a delay cell's small gate: 311
+       against 200 on Metal3, which the router's antenna check marks and
+       sign-off's antenna check fails. No diode may be added.
+     - medium
+     - After the route, the stage reads the router's antenna check for the
+       rerouted nets, and each input that breaks the rule gets a spare
+       buffer beside it, whose larger gate takes the long wire; the nets are
+       routed again.
+     - Open: the run of record of release 1.2.
+   * - B10
+     - The slew repair of new nets worked on placement estimates; routed,
+       one new net reached 0.808 ns at slow against the 0.75 ns limit.
+     - medium
+     - The routed layout is extracted and timed in the stage, and a net
+       over 0.6 ns gets a spare buffer at its driver and is routed again.
+     - Open: the run of record of release 1.2.

@@ -3,9 +3,11 @@ Korhogo-ACQ integration notes
 
 ``korhogo_acq`` goes into the tracking ASIC as a hard block. It is one flat
 level in IHP SG13G2 with seven SRAMs, the core clock ``clk`` at 133 MHz and
-the AXI clock ``aclk`` at half that rate. Two revisions are delivered on the
-same floorplan: the base revision for the engineering model, and the flight
-revision, an ECO on the routed base layout under the flight-parts limits.
+the AXI clock ``aclk`` at half that rate. Three revisions are delivered on
+the same floorplan: the base revision for the engineering model; the flight
+revision, an ECO on the routed base layout under the flight-parts limits;
+and flight revision B, a metal-only change of the flight revision that adds
+the DC_WIDTH field (section Flight revision B below).
 The ports, registers and their behaviour are given in the Korhogo-ACQ
 interface description, and the floorplan, grid and clock trees in the
 Korhogo-ACQ floorplan and clocking notes.
@@ -474,6 +476,59 @@ agreeing with the project's constraints within 0.04 ps. In that run the
 flight revision lets ``aclk`` lag ``clk`` at the pins by up to 0.146 ns and
 lead it by up to 0.069 ns (fast corner), against 0.166 and 0.091 ns for the
 base revision: the extra 20 ps of hold uncertainty comes out of both.
+
+Flight revision B
+-----------------
+
+Flight revision B is the flight revision's routed layout with one logic
+change made in Metal1 to Metal5 alone: CTRL bits 5:4 become DC_WIDTH, and
+with DC_EXCL set the peak search leaves out every bin within DC_WIDTH of
+bin 0 (Korhogo-ACQ specification, section Flight revision B). The change
+uses spare cells of the base layout and adds, removes, resizes or moves no
+cell; its ECO record lists the spares used, the nets rerouted and the
+timing before and after. Its sign-off configuration is
+``signoff/korhogo_acq_flight_b.toml``, and its limits are the flight
+revision's.
+
+For the parent this means:
+
+- The abstract, the feed points, the pins and the keep-out are the flight
+  revision's, and so the base revision's: a parent floorplan made with the
+  base views takes revision B's views as they are.
+- The netlist, the SPEF, the timing models and the GDS change. The two new
+  configuration flip-flops and their core copies join the ``aclk`` tree and
+  the configuration copy's gated clock as new sinks; the rest of the tree
+  is the flight revision's.
+- The hand-off constraints are the flight revision's (60 ps of hold
+  uncertainty and a 0.75 ns transition limit).
+- The scan chains that take the new flip-flops grow by two each (chains 6
+  and 7 in the layout of the trial run); the test program takes the chain
+  lengths from revision B's chain map.
+
+``make views-flight-b`` writes revision B's views into
+``build/views/flight-b`` from ``build/flow-flight-b``, with the same files
+and read-backs as the other two revisions.
+
+Which revision is which
+-----------------------
+
+================== ============================ =========== ===================================
+Revision           Layout                       ID          Software
+================== ============================ =========== ===================================
+Base               ``build/flow-eco``           0x4B41_0002 engineering model
+                   (after the base ECO)
+Flight             ``build/flow-flight``        0x4B41_0002 flight model, first tape-out
+Flight revision B  ``build/flow-flight-b``      0x4B41_0012 flight model with DC_WIDTH
+================== ============================ =========== ===================================
+
+The ID register reads 0x4B41_0002 in the base and the flight revision, and
+0x4B41_0012 in revision B: bits 7:4 hold the revision number, 1 in revision
+B and 0 before it. Bits 3:0 are NUM_LANES in all three. The base and the
+flight revision have the same logic and cannot be told apart by software;
+a parent that needs to tell them apart must do so from its own part
+number. Software that writes DC_WIDTH on the base or the flight revision
+writes bits that have no flip-flop there and read back 0, so reading CTRL
+back after a write shows whether the field exists.
 
 What is not covered
 -------------------

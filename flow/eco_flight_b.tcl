@@ -83,6 +83,30 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# Of several masters, the one whose nearest free spare lies nearest to a
+# point: a buffer at a driver serves only if it stands near the driver.
+proc nearest_master {masters point} {
+  global free
+  set best ""
+  set best_distance inf
+  foreach master $masters {
+    if {![dict exists $free $master]} {
+      continue
+    }
+    foreach inst [dict get $free $master] {
+      set gap [distance [center $inst] $point]
+      if {$gap < $best_distance} {
+        set best $master
+        set best_distance $gap
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "Flight B ECO: no free spare of [join $masters {, }] left"
+  }
+  return $best
+}
+
 # Takes the free spare of a master nearest to a point out of the pool.
 proc take_spare {master point} {
   global free
@@ -409,6 +433,68 @@ foreach fields $plan_moves {
   reconnect $iterm [choose_net $new_net [center $inst]]
 }
 
+# Spare buffers taken so far, which also number their new nets
+set buffered 0
+
+# Orders two cells by their distance to a point
+proc closer {point a b} {
+  return [expr {[distance [center $a] $point] - [distance [center $b] $point]}]
+}
+
+# The net on a pin of the nearest of some cells that has room under the
+# fanout limit, so that a new load breaks no limit (the reset tree ends in
+# nets of up to eight loads), or none
+proc nearest_net_with_room {insts pin point} {
+  global max_fanout
+  set best ""
+  set best_distance inf
+  foreach inst $insts {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [load_count [$iterm getNet]] >= $max_fanout} {
+      continue
+    }
+    set gap [distance [center $inst] $point]
+    if {$gap < $best_distance} {
+      set best [$iterm getNet]
+      set best_distance $gap
+    }
+  }
+  return $best
+}
+
+# When the nets of the function's own registers are all full (a reset tree
+# is built with eight loads on nearly every leaf), a spare buffer beside the
+# new flop splits the nearest full net: its input takes the net's load that
+# lies nearest to it, and its output drives that load and the new flop, so
+# the net keeps eight loads and the buffer drives two.
+proc split_full_net {net point} {
+  global block buffered
+  set buffer [take_spare [nearest_master {sg13g2_buf_2 sg13g2_buf_4} $point] $point]
+  set nearest ""
+  set nearest_distance inf
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+      continue
+    }
+    set gap [distance [center [$iterm getInst]] [center $buffer]]
+    if {$gap < $nearest_distance} {
+      set nearest $iterm
+      set nearest_distance $gap
+    }
+  }
+  if {$nearest eq ""} {
+    error "Flight B ECO: [$net getName] has no load to hand to a spare buffer"
+  }
+  set branch [odb::dbNet_create $block "eco_b_branch_$buffered"]
+  incr buffered
+  reconnect $nearest $branch
+  reconnect [$buffer findITerm A] $net
+  reconnect [$buffer findITerm X] $branch
+  utl::report [format "Flight B ECO: %s splits %s, taking %s/%s (%.1f um away)" [$buffer getName] [$net getName] \
+    [[$nearest getInst] getName] [[$nearest getMTerm] getName] [ord::dbu_to_microns $nearest_distance]]
+  return $branch
+}
+
 # NEW FLOPS
 # Clock and reset come from the register nearest to the spare among those
 # of its function, on a clock net with room under the fanout limit.
@@ -443,7 +529,13 @@ foreach fields $plan_flops {
     error "Flight B ECO: every clock net of the registers of $id is at the fanout limit"
   }
   reconnect [$spare findITerm CLK] [[$best findITerm CLK] getNet]
-  reconnect [$spare findITerm RESET_B] [[$best findITerm RESET_B] getNet]
+  set references [lmap name [split [dict get $options REFERENCE] |] {find_inst $name}]
+  set reset_net [nearest_net_with_room $references RESET_B [center $spare]]
+  if {$reset_net eq ""} {
+    set reset_net [split_full_net [[[lindex [lsort -command [list closer [center $spare]] $references] 0] findITerm RESET_B] getNet] \
+      [center $spare]]
+  }
+  reconnect [$spare findITerm RESET_B] $reset_net
   reconnect [$spare findITerm D] [choose_net [dict get $options D] [center $spare]]
   reconnect [$spare findITerm Q] [plan_net [dict get $options Q]]
   dict set flop_clock $id [list [dict get $options DOMAIN] $best]
@@ -500,7 +592,11 @@ foreach fields $plan_flops {
   set scan_net [$scan_input getNet]
   reconnect [$spare findITerm SCD] $scan_net
   reconnect $scan_input [[$spare findITerm Q] getNet]
-  reconnect [$spare findITerm SCE] [[$previous findITerm SCE] getNet]
+  set enable_net [[$previous findITerm SCE] getNet]
+  if {[load_count $enable_net] >= $max_fanout} {
+    set enable_net [split_full_net $enable_net [center $spare]]
+  }
+  reconnect [$spare findITerm SCE] $enable_net
   dict set chains $chain [linsert [dict get $chains $chain] [expr {$index + 1}] [list [$spare getName] $domain]]
   utl::report [format "Flight B ECO: %s joins chain %s after %s (%.1f um)" [$spare getName] $chain \
     [$previous getName] [ord::dbu_to_microns $best_distance]]
@@ -523,6 +619,91 @@ foreach inst [dict values $assigned] {
     }
   }
 }
+# OLD LOGIC WITHOUT LOADS
+# A pin move can leave the cell that drove the pin's old net with no load.
+# Such a cell, and each cell before it that then drives nothing else, stays
+# where it is, but its inputs go to the nearest spare tie net with room, so
+# that it neither loads a live net nor switches (design review, row B7).
+# Registers, spares and cells that drive a port are left alone.
+proc nearest_tie_net {point} {
+  global block max_fanout
+  set best ""
+  set best_distance inf
+  foreach net [$block getNets] {
+    if {![string match spare_*_tie_*_net [$net getName]] || [load_count $net] >= $max_fanout} {
+      continue
+    }
+    set place [net_point $net]
+    if {$place eq ""} {
+      continue
+    }
+    set gap [distance $place $point]
+    if {$gap < $best_distance} {
+      set best $net
+      set best_distance $gap
+    }
+  }
+  if {$best eq ""} {
+    error "Flight B ECO: no spare tie net with room left"
+  }
+  return $best
+}
+
+set dead_cells {}
+set pending_nets {}
+foreach fields $plan_moves {
+  foreach name [split [lindex $fields 2] |] {
+    set net [find_net $name]
+    if {$net ne "NULL"} {
+      lappend pending_nets $net
+    }
+  }
+}
+while {[llength $pending_nets]} {
+  set net [lindex $pending_nets 0]
+  set pending_nets [lrange $pending_nets 1 end]
+  if {[$net isSpecial] || [load_count $net] > 0} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock] || [string match spare_* [$inst getName]] ||
+      [lsearch -exact $dead_cells [$inst getName]] >= 0} {
+    continue
+  }
+  set live 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [load_count [$iterm getNet]] > 0} {
+      set live 1
+    }
+  }
+  if {$live} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set old [$iterm getNet]
+    set tie [nearest_tie_net [center $inst]]
+    reconnect $iterm $tie
+    lappend pending_nets $old
+  }
+  lappend dead_cells [$inst getName]
+  utl::report "Flight B ECO: [$inst getName] ([$master getName]) drives nothing after the patch, inputs tied low"
+}
+set handle [open [file join $::env(REPORTS_DIR) eco_b_dead_cells.txt] w]
+puts $handle "# Cells of the flight logic that drive nothing after the patch, inputs moved to a spare tie net"
+foreach name [lsort $dead_cells] {
+  puts $handle $name
+}
+close $handle
+utl::report "Flight B ECO: [llength $dead_cells] cells of the old logic tied off"
+
 # FAULT CASE
 # FLIGHT_B_FAULT=move shifts one used spare by one site here, which the
 # comparison below must refuse.
@@ -652,20 +833,13 @@ foreach sdc [lreverse $sdc_files] {
 
 # SLEW AND HOLD REPAIR WITH SPARES
 # A new net over the slew target, 20% under the flight limit, gets a spare
-# buf_4 at its driver. Then an endpoint under the hold margin at any corner
+# buffer at its driver. Then an endpoint under the hold margin at any corner
 # of any mode gets a spare delay cell in front of it, by reconnection only,
 # until every endpoint meets the margin or the rounds end. The main mode is
 # the one timed last above.
 set slew_target [expr {$::env(FLIGHT_SLEW_LIMIT) * (1 - $::env(FLIGHT_B_SLEW_MARGIN) / 100.0)}]
-set buffered 0
-foreach net [$block getNets] {
-  if {![string match eco_b_* [$net getName]]} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
+# The worst slew at the inputs that a net drives, over the loaded corners
+proc net_worst_slew {net} {
   set worst 0.0
   foreach load [$net getITerms] {
     if {[$load isInputSignal]} {
@@ -676,22 +850,52 @@ foreach net [$block getNets] {
       set worst [expr {max($worst, [get_property $sta_pin slew_max])}]
     }
   }
-  if {$worst > $slew_target} {
-    set buffer [take_spare sg13g2_buf_4 [center [$driver getInst]]]
-    set buffered_net [odb::dbNet_create $block "[$net getName]_buffered"]
+  return $worst
+}
+# A net over the target gets the free spare buf_4 or buf_2 nearest to its
+# driver, which takes every input load of the net.
+proc buffer_slow_nets {candidates tag} {
+  global block slew_target buffered
+  set count 0
+  foreach net $candidates {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set worst [net_worst_slew $net]
+    if {$worst <= $slew_target} {
+      continue
+    }
     foreach load [$net getITerms] {
-      if {[$load isInputSignal]} {
+      if {[$load isInputSignal] && [[$load getMTerm] getSigType] eq "CLOCK"} {
+        error [format "Flight B ECO: clock net %s at %.3f ns, over the slew target; a spare buffer would change the tree" [$net getName] $worst]
+      }
+    }
+    set point [center [$driver getInst]]
+    set buffer [take_spare [nearest_master {sg13g2_buf_4 sg13g2_buf_2} $point] $point]
+    set buffered_net [odb::dbNet_create $block "eco_b_slew_$buffered"]
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
         reconnect $load $buffered_net
       }
     }
     reconnect [$buffer findITerm A] $net
     reconnect [$buffer findITerm X] $buffered_net
     incr buffered
-    utl::report [format "Flight B ECO: %s at the driver of %s (%.3f ns)" [$buffer getName] [$net getName] $worst]
+    incr count
+    utl::report [format "Flight B ECO: %s (%s) at the driver of %s (%.3f ns)" [$buffer getName] $tag [$net getName] $worst]
+  }
+  return $count
+}
+set new_nets {}
+foreach net [$block getNets] {
+  if {[string match eco_b_* [$net getName]]} {
+    lappend new_nets $net
   }
 }
-if {$buffered > 8} {
-  error "Flight B ECO: $buffered new nets over the slew target, more than a patch of this size can have"
+set placement_buffers [buffer_slow_nets $new_nets placement]
+if {$placement_buffers > 8} {
+  error "Flight B ECO: $placement_buffers new nets over the slew target, more than a patch of this size can have"
 }
 estimate_parasitics -placement
 
@@ -731,47 +935,164 @@ for {set round 0} {$round < 5} {incr round} {
 if {[dict size $short]} {
   utl::warn FLW 3 "Flight B ECO: [dict size $short] endpoints still under the hold margin: [join [dict keys $short] {, }]"
 }
-utl::report "Flight B ECO: $repair_index delay cells and $buffered buffers from the spares"
+utl::report "Flight B ECO: $repair_index delay cells and $buffered buffers from the spares so far"
 check_instances $instances_before "after the repair"
 
 # ROUTE
 # Only the nets whose pins changed lose their wires. The routing layers are
 # the flow's, stored in the database (Metal2 to Metal5, Metal1 for pin
-# access), and nothing is placed again.
+# access), and nothing is placed again. The global route is open from the
+# start of the stage, or from the start of a routed round.
 set touched_names {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+proc route_changed_nets {tag} {
+  global block touched_names
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[catch {eco_net_unchanged $net} unchanged]} {
+      error "Flight B ECO: net [$net getName] could not be compared: $::errorInfo"
+    }
+    if {$unchanged} {
+      continue
+    }
+    if {[lsearch -exact $touched_names [$net getName]] < 0} {
+      lappend touched_names [$net getName]
+    }
+    incr count
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-  if {[catch {eco_net_unchanged $net} unchanged]} {
-    error "Flight B ECO: net [$net getName] could not be compared: $::errorInfo"
-  }
-  if {$unchanged} {
-    continue
-  }
-  lappend touched_names [$net getName]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  utl::report "Flight B ECO: $count nets routed again ($tag)"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_flight_b_$tag.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/flight_b_route_drc_$tag.rpt -verbose 1
+  if {![design_is_routed]} {
+    set open_nets {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend open_nets [$net getName]
+      }
+    }
+    error "Flight B ECO: the design has unrouted nets ([llength $open_nets] without a wire: [join [lrange $open_nets 0 9] {, }])"
   }
 }
-set touched [llength $touched_names]
+route_changed_nets route_1
+
+# ROUTED ROUNDS
+# Placement estimates miss the detours of the real wires: in run spares-2 a
+# new net that the estimate held under the target ended at 0.808 ns at slow
+# on the routed extraction. So the routed layout is extracted with the
+# platform's rules, scaled for each corner as the check of the stage does,
+# and every rerouted net over the slew target gets a spare buffer at its
+# driver. A long new wire can also end on a small gate and break the
+# antenna rule (in the same run, 311 against 200 on Metal3 at a delay
+# cell's input, which sign-off's antenna check failed), and no diode may be
+# added: the router's antenna check is read for the rerouted nets, and each
+# input that breaks the rule gets the nearest spare buf_4 or buf_2 beside
+# it, whose larger gate takes the long wire. The changed nets are routed again, until no
+# rerouted net is over the target or breaks the rule, or three rounds have
+# run.
+# Pins of rerouted nets that the router's antenna check marks as violated
+proc antenna_pins {report touched} {
+  set pins [dict create]
+  set handle [open $report]
+  set net ""
+  set pin ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match "*(VIOLATED)*" $line]} {
+      if {$net eq "" || $pin eq ""} {
+        close $handle
+        error "Flight B ECO: antenna report $report has a violation outside a net and pin: $line"
+      }
+      if {[lsearch -exact $touched $net] >= 0} {
+        dict set pins $pin $net
+      }
+    }
+  }
+  close $handle
+  return $pins
+}
+proc shield_antenna_pin {pin_name} {
+  global block free buffered
+  set inst [find_inst [file dirname $pin_name]]
+  if {$inst eq "NULL"} {
+    error "Flight B ECO: antenna pin $pin_name not found"
+  }
+  set iterm [$inst findITerm [file tail $pin_name]]
+  set buffer [take_spare [nearest_master {sg13g2_buf_4 sg13g2_buf_2} [center $inst]] [center $inst]]
+  set net [$iterm getNet]
+  set shielded [odb::dbNet_create $block "eco_b_antenna_$buffered"]
+  reconnect [$buffer findITerm A] $net
+  reconnect [$buffer findITerm X] $shielded
+  reconnect $iterm $shielded
+  incr buffered
+  utl::report "Flight B ECO: [$buffer getName] takes the wire of [$net getName] in front of $pin_name (antenna)"
+}
+set main_sdc [lindex $sdc_files 0]
+define_process_corner -ext_model_index 0 X
+for {set round 1} {$round <= 3} {incr round} {
+  set routed_dir [file join $::env(OBJECTS_DIR) routed_parasitics_$round]
+  file mkdir $routed_dir
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef [file join $routed_dir nominal.spef]
+  set ::env(CORNER_SPEF) [file join $routed_dir nominal.spef]
+  set ::env(CORNER_SPEF_DIR) $routed_dir
+  source $::env(FLOW_DIR)/corner_parasitics.tcl
+  set candidates {}
+  foreach name $touched_names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend candidates $net
+    }
+  }
+  set over {}
+  foreach sdc $sdc_files {
+    time_mode $sdc
+    foreach net $candidates {
+      set worst [net_worst_slew $net]
+      if {$worst > $slew_target} {
+        dict set over [$net getName] $net
+        utl::report [format "Flight B ECO: routed round %d, %s, %s at %.3f ns" $round [file tail $sdc] [$net getName] $worst]
+      }
+    }
+  }
+  set antenna_report [file join $routed_dir antennas.rpt]
+  check_antennas -report_file $antenna_report
+  if {![file exists $antenna_report]} {
+    error "Flight B ECO: the router's antenna check wrote no report"
+  }
+  set antennas [antenna_pins $antenna_report $touched_names]
+  dict for {pin net} $antennas {
+    utl::report "Flight B ECO: routed round $round, $pin on $net breaks the antenna rule"
+  }
+  if {![dict size $over] && ![dict size $antennas]} {
+    utl::report [format "Flight B ECO: routed round %d, every rerouted net under the slew target (%.3f ns) and within the antenna rule" $round $slew_target]
+    break
+  }
+  if {$round == 3} {
+    error "Flight B ECO: after three routed rounds [dict size $over] rerouted nets over the slew target ([join [dict keys $over] {, }]) and [dict size $antennas] pins over the antenna rule ([join [dict keys $antennas] {, }])"
+  }
+  eco_snapshot
+  global_route -start_incremental
+  time_mode $main_sdc
+  buffer_slow_nets [dict values $over] routed_$round
+  foreach pin [dict keys $antennas] {
+    shield_antenna_pin $pin
+  }
+  check_instances $instances_before "after routed round $round"
+  route_changed_nets route_[expr {$round + 1}]
+}
 set handle [open [file join $::env(REPORTS_DIR) eco_b_nets.txt] w]
 puts $handle [join [lsort $touched_names] "\n"]
 close $handle
-utl::report "Flight B ECO: $touched nets rerouted"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_flight_b.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/flight_b_route_drc.rpt -verbose 1
+utl::report "Flight B ECO: [llength $touched_names] nets rerouted, $buffered spare buffers for slew, antenna and full nets"
 check_antennas -report_file $::env(REPORTS_DIR)/flight_b_antennas.log
-if {![design_is_routed]} {
-  set open_nets {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend open_nets [$net getName]
-    }
-  }
-  error "Flight B ECO: the design has unrouted nets ([llength $open_nets] without a wire: [join [lrange $open_nets 0 9] {, }])"
-}
 check_instances $instances_before "after the route"
 
 # WRITE

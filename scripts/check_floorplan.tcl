@@ -561,6 +561,9 @@ if {[setting SCAN_STITCH_TCL] eq ""} {
 } else {
   # Chain map written by the stitching script
   set map_file [file join $::env(RESULTS_DIR) scan_chains.tsv]
+  if {[info exists ::env(FLOORPLAN_CHAINS)]} {
+    set map_file $::env(FLOORPLAN_CHAINS)
+  }
   if {![file exists $map_file]} {
     result FAIL scan/map "no chain map at $map_file"
   } else {

@@ -17,12 +17,17 @@ def fail(message):
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset simulation of the RTL in Icarus Verilog")
     parser.add_argument("--work", default="build/four_state_sim", help="folder for the compiled simulation")
+    parser.add_argument("--design", default=str(ROOT / "design.json"),
+                        help="design.json to simulate, its paths read from the project's root")
     parser.add_argument("--replace", action="append", default=[], metavar="RTL=COPY",
                         help="simulate COPY in place of the RTL file RTL")
     args = parser.parse_args()
 
     # SOURCES
-    design = json.loads((ROOT / "design.json").read_text())
+    design_file = pathlib.Path(args.design)
+    if not design_file.exists():
+        fail(f"no design description {design_file}")
+    design = json.loads(design_file.read_text())
     replacements = {}
     for item in args.replace:
         original, _, copy = item.partition("=")

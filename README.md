@@ -297,10 +297,10 @@ read_slang, Verilator, Icarus Verilog and KLayout, with the IHP SG13G2 PDK in
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (`.ci/run` installs what is missing and calls it): sign-off of lock, design, bench, coverage and mutants, of revision B's design and bench on its patched copy, the flow through placement with its guards, the floorplan and scan check, the early sign-off and the four-state reset simulation; it ends with a count of passed and failed steps |
-| `make` | both revisions: the flow from synthesis to GDS in `build/flow`, three rounds of clock balance on the routed layout in `build/flow-clock-1` to `-3`, the base ECO in `build/flow-eco` (the engineering-model layout) and the flight ECO in `build/flow-flight` |
-| `make signoff` | both revisions, the own checks on both final layouts and both `signoff` runs (`build/signoff_full`, `build/signoff_flight`); the flight ECO runs beside the base checks |
-| `make signoff SIGNOFF_ARGS=--record` | as `make signoff`, and writes both runs' figures to `runs/signoff.csv` |
-| `make views` | the hand-off views of both revisions in `build/views/base` and `build/views/flight` (GDS, LEF abstract, Liberty at three corners, netlist, SPEF at three corners, one SDC for each mode), each read back |
+| `make` | the base and the flight revision: the flow from synthesis to GDS in `build/flow`, three rounds of clock balance on the routed layout in `build/flow-clock-1` to `-3`, the base ECO in `build/flow-eco` (the engineering-model layout) and the flight ECO in `build/flow-flight`; `make eco-flight-b-layout` adds revision B in `build/flow-flight-b` |
+| `make signoff` | all three revisions, the own checks on the three final layouts and the three `signoff` runs (`build/signoff_full`, `build/signoff_flight`, `build/signoff_flight_b`); the flight ECO runs beside the base checks, and revision B's ECO and sign-off beside the flight sign-off |
+| `make signoff SIGNOFF_ARGS=--record` | as `make signoff`, and writes the three runs' figures to `runs/signoff.csv` |
+| `make views` | the hand-off views of the three revisions in `build/views/base`, `build/views/flight` and `build/views/flight-b` (GDS, LEF abstract, Liberty at three corners, netlist, SPEF at three corners, one SDC for each mode and corner), each read back |
 | `make synth`, `make place`, `make route`, `make gds` | single flow stages |
 | `make clock-eco-build` | the clock balance rounds alone, each routed and extracted again (`runs/clock_skew.rst`) |
 | `make eco`, `make eco-flight` | the base and the flight ECO, each ending with its check of every mode alone at every corner (`make eco-check-fault` shows that check failing) |
@@ -311,7 +311,10 @@ read_slang, Verilator, Icarus Verilog and KLayout, with the IHP SG13G2 PDK in
 | `make flight-image` | the picture of the flight ECO's changes from its record |
 | `make flight-b-source` | flight revision B's sources: the frozen RTL, model, testbench and documents with the patches in `eco/` applied, in `build/flight_b/src` |
 | `make flight-b-synth`, `make flight-b-plan` | revision B's synthesis (its `files.synth`) and the patch that its metal-only ECO maps onto spare cells |
-| `make eco-flight-b` | revision B's metal-only ECO on the flight layout, with the check of every mode at every corner (in development, see below) |
+| `make eco-flight-b` | revision B's metal-only ECO on the flight layout, with the check of every mode at every corner |
+| `make signoff-flight-b` | revision B's own checks (GDS vias, floorplan and spares, scan shift at the new chain lengths, hold share, TopMetal2, four-state reset simulation of the patched RTL, ECO record) and its `signoff` run, then its clock report |
+| `make eco-record-b`, `make flight-b-image` | revision B's ECO record (spares used and left, nets rerouted and their layers, timing before and after, chain lengths) and its picture |
+| `make compare-builds OTHER_BUILD=...` | every stage database, clock round and revision's final database of this build against a second clone's, by sha1, and each GDS by strmcmp (`make compare-builds-fault` shows it failing) |
 | `make check-floorplan-spare-fault`, `make scan-sim-spare-fault` | the floorplan check failing on a spare group in the keep-out, and the scan simulation failing on a spare flop off its tie-off |
 
 Release 1.0 is commit ae37f8f and release 1.1 commit 4cc6fa8. `git
