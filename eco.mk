@@ -162,7 +162,7 @@ FLIGHT_B_HOLD_MARGIN = 0.05
 FLIGHT_B_SLEW_MARGIN = 20
 FLIGHT_B_SDC = $(FLIGHT_SDC)
 FLIGHT_B_INPUTS = $(FLIGHT_B_INPUT)/6_final.odb $(FLIGHT_B_INPUT)/6_final.spef $(FLIGHT_B_PLAN) \
-  $(CURDIR)/flow/eco_flight_b.tcl $(CURDIR)/flow/spare_cells.tcl $(CURDIR)/flow/eco_route.tcl $(CURDIR)/flow/guards.tcl $(CURDIR)/flow/layer_rc.tcl \
+  $(CURDIR)/flow/eco_flight_b.tcl $(CURDIR)/flow/eco_extract.tcl $(CURDIR)/flow/spare_cells.tcl $(CURDIR)/flow/eco_route.tcl $(CURDIR)/flow/guards.tcl $(CURDIR)/flow/layer_rc.tcl \
   $(CURDIR)/flow/stage_report.tcl $(CURDIR)/flow/corner_parasitics.tcl $(CURDIR)/eco.mk $(FLIGHT_B_SDC)
 
 .PHONY: eco-flight-b eco-flight-b-build eco-flight-b-stage check-eco-flight-b
