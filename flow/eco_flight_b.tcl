@@ -436,41 +436,6 @@ foreach fields $plan_moves {
 # Spare buffers taken so far, which also number their new nets
 set buffered 0
 
-# The leaf net of a clock whose driver lies nearest to a new flip-flop and
-# that has room under the fanout limit. The tree builder names the leaves
-# of one clock alike (clknet_5_2__leaf_u_seq/config_clk,
-# clknet_leaf_10_s_axi_aclk). A leaf that ends near the new flip-flop adds
-# little wire to its clock: in a trial, the leaf of a reference register
-# 116 um away made the new flip-flop one end of a clk skew of 0.204 ns at
-# slow, against 0.158 ns on the flight layout.
-proc nearest_leaf_net {net point} {
-  global block max_fanout
-  if {![regexp {leaf_(?:[0-9]+_)?(.+)$} [$net getName] -> clock]} {
-    return $net
-  }
-  set best ""
-  set best_distance inf
-  foreach candidate [$block getNets] {
-    if {![regexp {leaf_(?:[0-9]+_)?(.+)$} [$candidate getName] -> other] || $other ne $clock ||
-        [load_count $candidate] >= $max_fanout} {
-      continue
-    }
-    set driver [$candidate getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set gap [distance [center [$driver getInst]] $point]
-    if {$gap < $best_distance} {
-      set best $candidate
-      set best_distance $gap
-    }
-  }
-  if {$best eq ""} {
-    error "Flight B ECO: no leaf of [$net getName]'s clock has room under the fanout limit"
-  }
-  return $best
-}
-
 # Orders two cells by their distance to a point
 proc closer {point a b} {
   return [expr {[distance [center $a] $point] - [distance [center $b] $point]}]
@@ -563,7 +528,7 @@ foreach fields $plan_flops {
   if {$best eq ""} {
     error "Flight B ECO: every clock net of the registers of $id is at the fanout limit"
   }
-  reconnect [$spare findITerm CLK] [nearest_leaf_net [[$best findITerm CLK] getNet] [center $spare]]
+  reconnect [$spare findITerm CLK] [[$best findITerm CLK] getNet]
   set references [lmap name [split [dict get $options REFERENCE] |] {find_inst $name}]
   set reset_net [nearest_net_with_room $references RESET_B [center $spare]]
   if {$reset_net eq ""} {
