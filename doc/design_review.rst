@@ -9,8 +9,8 @@ raised five more cases (S1 to S5), the review of release 1.0's hand-off
 six (H1 to H6), and the clock-power work of release 1.1 one (P1). The
 review of release 1.1 raised four (L1 to L4), the spare cells one more (L5),
 the review of flight revision B's specification and change plan seven
-(B1 to B7), and the full sign-off of revision B's trial layout three
-(B8 to B10). Each row gives the failing case, its severity, the fix that the plan or the specification now carries, and the
+(B1 to B7), and the full sign-off of revision B's trial layouts four
+(B8 to B11). Each row gives the failing case, its severity, the fix that the plan or the specification now carries, and the
 test or run that covers it. A row marked open has no covering result yet.
 The bench runs named below all pass in the bench check of the sign-off
 command on the current RTL.
@@ -277,10 +277,11 @@ Findings
        and size set the lead to 0.4 ns at the tree step and again in each
        routed balance round (Korhogo-ACQ floorplan and clocking, Clock
        trees).
-     - Open: the run of record of release 1.2. Trial run ``spares-1`` ended
-       with every lead between 0.353 and 0.461 ns; ``spares-2`` left one at
-       0.497 ns, which the delay cells in the driver list took to 0.360 ns
-       in a fourth round (run record spares).
+     - Run ``release-5``, own clock report at slow: every lead 0.387 to
+       0.443 ns (base), 0.388 to 0.443 ns (flight) and 0.388 to 0.444 ns
+       (revision B), at least 31 ps from either bound. Before it, trial run
+       ``spares-2`` left one at 0.497 ns, which the delay cells in the
+       driver list took to 0.360 ns in a fourth round (run record spares).
    * - L2
      - Setup at the slow corner fell from +0.614 ns (release-3) to +0.434
        ns (release-4), and the cause was not traced.
@@ -289,15 +290,16 @@ Findings
        that counted antenna diodes (0.297 ns) and a clock pad of round 3
        (0.113 ns). Both ECOs hold such nets from repair_design, and a pad
        for a shortfall under 10 ps must keep the worst launched slack.
-     - Trial run ``spares-2``: +0.653 ns at slow (base), +0.603 ns
-       (flight). Open: the run of record of release 1.2.
+     - Run ``release-5``: +0.592 ns at slow (base), +0.596 ns (flight),
+       +0.596 ns (revision B).
    * - L3
      - The second clone of release-4 was compared up to the flow's GDS only,
        not through the clock rounds and the ECOs.
      - low
      - The second clone of the run of record goes through every revision's
-       final database, and they are compared.
-     - Open: the run of record of release 1.2.
+       final database, and they are compared (``make compare-builds``).
+     - Runs ``release-5`` and ``rebuild-3``: 34 databases, netlists and
+       chain maps the same by sha1, the three GDS the same layout.
    * - L4
      - The hand-off SDC carried the slow corner's clock arrivals, so a parent
        timing the block at typ or fast saw its port paths 1.13 and 1.75 ns
@@ -384,8 +386,9 @@ Findings
      - medium
      - Reset and scan enable come from the nearest register of the same
        function (or chain) whose net has room under the limit, as the
-       clock already did.
-     - Open: the run of record of release 1.2.
+       clock already did, or a spare buffer splits the nearest full net.
+     - Run ``release-5``: sign-off's electrical check passes on revision
+       B (two reset leaves and one scan enable net split).
    * - B9
      - A new net from the register block to the sequencer's new flip-flop,
        hundreds of microns long, ended on a delay cell's small gate: 311
@@ -396,11 +399,23 @@ Findings
        rerouted nets, and each input that breaks the rule gets a spare
        buffer beside it, whose larger gate takes the long wire; the nets are
        routed again.
-     - Open: the run of record of release 1.2.
+     - Run ``release-5``: one input shielded in the first routed round;
+       sign-off's antenna check passes on revision B.
    * - B10
      - The slew repair of new nets worked on placement estimates; routed,
        one new net reached 0.808 ns at slow against the 0.75 ns limit.
      - medium
      - The routed layout is extracted and timed in the stage, and a net
        over 0.6 ns gets a spare buffer at its driver and is routed again.
-     - Open: the run of record of release 1.2.
+     - Run ``release-5``: three routed rounds, worst transition 0.717 ns at
+       slow; the stage's check and sign-off's electrical check pass.
+   * - B11
+     - The new flip-flops take the clock leaf of their nearest reference
+       register, which can stand far from the spare: on ``spares-2``'s
+       flight layout the sequencer's copy, 116 um from its leaf, made a clk
+       skew of 0.204 ns at slow in the own clock report (limit 0.200).
+     - medium
+     - The leaf of the same clock whose driver stands nearest to the new
+       flip-flop (0.158 ns in the same trial). Not in release 1.2, whose
+       run of record started before it.
+     - Open. In run ``release-5`` the released choice gave 0.173 ns.

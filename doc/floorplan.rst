@@ -279,7 +279,8 @@ the choice of that buffer's input net and its size:
   its outputs, and aims at a lead of 0.4 ns, the middle of the window.
 - The buffer's input goes to the nearest tree net of the SRAM's own branch
   (``clk``, or the lane's gated clock) whose arrival gives a lead of 0.36
-  to 0.44 ns with one of the sizes buf_2 to buf_16. Without one, the net
+  to 0.44 ns with one of the sizes buf_2 to buf_16 or the two shortest
+  delay cells (dlygate4sd1 and dlygate4sd2). Without one, the net
   and size nearest 0.4 ns win, with 0.3 ps of penalty for each um. No net
   goes beyond the fanout limit.
 - The size nearest 0.4 ns is then measured and kept. The sizes move a lead
@@ -293,7 +294,11 @@ Before release 1.2 the pins hung on a tree net directly. Net arrivals step
 by a whole buffer, so in run ``release-4`` the leads came out between 0.282
 and 0.483 ns at the tree step, and the accumulator ended at 0.301 ns on the
 routed layout, on the window's bound (run record sram_lead). The report
-``4_cts_sram_clocks.rpt`` gives each lead and buffer.
+``4_cts_sram_clocks.rpt`` gives each lead and buffer. As built in run
+``release-5``, the own clock report on sign-off's extraction gives every
+lead at slow between 0.387 and 0.443 ns on the base layout, 0.388 and
+0.443 ns on the flight layout and 0.388 and 0.444 ns on revision B's,
+at least 31 ps from either bound of the window (run record release_5).
 
 Spare cells
 -----------

@@ -13,16 +13,17 @@ interface description, and the floorplan, grid and clock trees in the
 Korhogo-ACQ floorplan and clocking notes.
 
 These notes give what the parent must provide and how the views that it
-takes are made. The views of run ``release-4`` were built by ``make -j2
-views-base-files views-flight-files`` in the clone of that run once both
-layouts existed, while the flight sign-off ran (8 min 42 s for both
-revisions), and every read-back passed for both revisions. ``make
-views-fault`` in the same clone caught all seven broken copies.
+takes are made. The views of run ``release-5`` were built in the clone of
+that run: ``make -j2 views-base-files views-flight-files`` once the base
+and flight layouts existed, while the sign-offs ran (14 min 40 s for both),
+and ``make -j2 views-flight-b-files`` once revision B's layout existed
+(9 min 44 s), and every read-back passed for all three revisions. ``make
+views-fault`` in the same clone caught all eight broken copies.
 
-Two clean rebuilds of one commit at 8 threads on the build machine gave the
-same database at every stage from placement to the flow's routed layout
-(run record repeatability). The clock balance rounds and the ECOs after it
-were not compared between rebuilds. With another thread count or on
+Two clean rebuilds of one commit at 8 threads on the build machine (runs
+``release-5`` and ``rebuild-3``) gave the same database at every stage of
+the flow, in each clock balance round, after the base and the flight ECO
+and for revision B (run record release_5). With another thread count or on
 another machine the layout may differ, and the views must then be taken
 from that build.
 
@@ -502,12 +503,17 @@ For the parent this means:
 - The hand-off constraints are the flight revision's (60 ps of hold
   uncertainty and a 0.75 ns transition limit).
 - The scan chains that take the new flip-flops grow by two each (chains 6
-  and 7 in the layout of the trial run); the test program takes the chain
+  and 7 in run ``release-5``); the test program takes the chain
   lengths from revision B's chain map.
 
 ``make views-flight-b`` writes revision B's views into
 ``build/views/flight-b`` from ``build/flow-flight-b``, with the same files
-and read-backs as the other two revisions.
+and read-backs as the other two revisions. In run ``release-5`` every
+read-back passed, with 452 and 450 port slacks agreeing with the project's
+constraints within 0.04 ps at each corner, and revision B lets ``aclk`` lag
+``clk`` at the pins by up to 0.157 ns and lead it by up to 0.094 ns (fast
+corner), against 0.155 and 0.095 ns for the flight revision in the same
+run.
 
 Which revision is which
 -----------------------

@@ -38,3 +38,8 @@ spares-2,58aaf50 with scripts of 581c02e 6148766 eb232b0,sign-off,0.653,0.000,0.
 flight-spares-2,flight ECO of spares-2,sign-off,0.603,0.000,0.052,0,0,1013491,"flight revision on spares-2: 29 checks pass, only record fails; 18 cells moved; power 121.6 mW; worst transition 0.622 ns (spares.rst)"
 spares-2r4,06738f1 round script on spares-2's third round,clock round 4,,,,,,,"one more clock round with delay cells in the SRAM driver list: lane 1 SRAM lead 0.485 to 0.360 ns, every lead 0.359 to 0.437 ns in the flow report (spares.rst)"
 flight-b-trial,stage of 90d8f34 before its free-spare test was shared; on flight-spares-2,metal-only ECO,,,0.052,,,,"revision B from spares: 43 gates and 4 flops plus 2 delay cells, no cell added, removed, resized or moved; frozen, equiv and structure pass; check fails at slow with 5 pins over 0.75 ns (worst 0.808 ns)"
+flight-b-trial-2,routed rounds with extraction in the stage's session; on flight-spares-2,metal-only ECO,,,,,,,"routed round 1: 3 new nets over 0.6 ns (worst 0.808), buffered from spares, round 2 clean; extraction reordered the whole layout's wires (flight_b.rst)"
+flight-b-trial-3,reset and scan enable split with spares and antenna round; on flight-spares-2,metal-only ECO,0.603,0.000,0.052,,,,"own check passes, worst transition 0.650 ns; sign-off antenna and electrical pass; 49,205 untouched nets re-encoded without patches by the in-stage extraction; sign-off stopped (flight_b.rst)"
+release-5,d49d152 clean clone,sign-off,0.592,0.000,0.058,0,0,1011033,"release 1.2 run of record, base: SIGNOFF PASS 29 checks, every own check passes; power 121.6 mW; SRAM leads 0.387 to 0.443 ns; clk skew 0.162 ns; worst transition 0.945 ns on a diode-held net (release_5.rst)"
+release-5-flight,flight ECO of release-5,sign-off,0.596,0.000,0.053,0,0,1012624,"release 1.2 run of record, flight: SIGNOFF PASS 30 checks, every own check passes; 17 cells moved; power 121.7 mW; SRAM leads 0.388 to 0.443 ns (release_5.rst)"
+rebuild-3,d49d152 second clean clone beside release-5,revision B layout,,,,,,,"every stage database, the three clock rounds, base ECO, flight ECO and revision B identical to release-5 by sha1 (34 files), GDS by strmcmp (release_5.rst)"

@@ -13,44 +13,61 @@ tone in, and hands the frequency word to the phase loop. It is one flat level,
 ![Routed korhogo_acq](doc/images/routed.png)
 
 The picture is the engineering-model revision's final layout of run
-`release-4`, after the clock balance and the base ECO (SRAM strips with
+`release-5`, after the clock balance and the base ECO (SRAM strips with
 their Metal5 straps; the empty rectangle is the keep-out of the die's
 process and temperature monitor, which carries only Metal4, Metal5 and
 TopMetal1 shapes of the block). It is made by `flow/routed_image.tcl`.
 
-**Release 1.2: in progress, not built in a run of record.** Release 1.1
-(below) is the signed-off state of the design. Release 1.2 adds a third
-revision, flight revision B, a metal-only change of the flight revision that
-widens the DC exclusion (CTRL bits 5:4, DC_WIDTH) and is made from spare
-cells of the base layout alone. What has landed for it:
+**Release 1.2. Status: @@REL_STATUS@@; the 115 mW power target is
+still missed (121.6 mW).** Release 1.2 adds a third revision, flight
+revision B, a metal-only change of the flight revision that widens the DC
+exclusion (CTRL bits 5:4, DC_WIDTH) and is made from spare cells of the
+base layout alone. Run `release-5` (`runs/release_5.rst`) is one `make
+signoff SIGNOFF_ARGS=--record` on a clean checkout of commit d49d152, with
+an empty build folder, an empty HOME and only the tool paths set, not
+restarted, with the three revisions inside it (4 h 5 min, status 0), and
+a second clean clone (`rebuild-3`) built beside it:
 
-- Spare cells in the base layout: 38 groups of one mix (two scan flip-flops,
-  18 gates, two buffers, two delay cells and their tie cells) on a grid and
-  at the control units, tied low, dont_touch, 1.57% of the standard-cell
-  area, counted and placed as the floorplan check and its fault case hold
-  them (Korhogo-ACQ floorplan and clocking, Spare cells).
+- Base revision: SIGNOFF PASS (29 checks), every own check passed.
+- Flight revision: SIGNOFF PASS (30 checks, the frozen table among them),
+  every own check passed.
+- Revision B: SIGNOFF PASS (30 checks, the frozen table and the four
+  metal-only goals among them), every own check passed (scan shift at the
+  new chain lengths, four-state reset simulation of the patched RTL, hold
+  share, TopMetal2, floorplan and spares, clock report), ECO record and
+  picture written, views read back.
+- Second clone: the same file as the run at every stage database of
+  the flow, in each clock round, after the base and the flight ECO and for
+  revision B (34 files by sha1, the three GDS by strmcmp).
+
+In the same clone, `signoff run ... --release` then gave SIGNOFF PASS for
+the base revision (30 checks) and the flight revision (31 checks)@@REL_B@@.
+The commits after d49d152 change only documents, records and pictures.
+What release 1.2 brings:
+
+- Spare cells in the base layout: 38 groups of one mix (two scan
+  flip-flops, 18 gates, two buffers, two delay cells and their tie cells) on
+  a grid and at the control units, tied low, dont_touch, 1.57% of the
+  standard-cell area, counted and placed as the floorplan check and its
+  fault case hold them (Korhogo-ACQ floorplan and clocking, Spare cells).
 - Each SRAM's clock pins on a driver of its own, hung and sized for a lead
-  of 0.4 ns at the tree step and in each routed balance round (release 1.1
-  had the accumulator at 0.301 ns, on the window's bound).
-- The setup drop of release 1.1 traced (`runs/setup_drop.rst`): a fanout
-  repair in the base ECO that counted antenna diodes, and one clock pad of
-  round 3. Both are fixed in the scripts.
+  of 0.4 ns at the tree step and in each routed balance round: every lead
+  at slow is 0.387 to 0.443 ns in `release-5`, against 0.301 ns for the
+  accumulator in release 1.1.
+- The setup drop of release 1.1 traced (`runs/setup_drop.rst`) and taken
+  back: +0.592 ns at slow on the base revision, against +0.434 ns.
 - One hand-off SDC for each mode and corner, each read back at its own
   corner (Korhogo-ACQ integration notes).
 - Revision B's specification, interface description, model, RTL and
   testbench as patches in `eco/`, which `make flight-b-source` applies to a
   copy; its sign-off configuration `signoff/korhogo_acq_flight_b.toml`; its
-  bench passes on the patched RTL (16 of 16 items, mutants 28 of 30), and CI
-  runs its design and bench checks. The review of its specification and
-  change plan is in the design review table (rows B1 to B7).
-
-Trial runs `spares-1` and `spares-2` (`runs/spares.rst`) took the spares and
-the SRAM drivers through the flow. In `spares-2` both revisions passed
-every sign-off check but `record`, whose setup figure moved up (base setup
-+0.653 ns at slow against release 1.1's +0.434, flight +0.603 ns; power
-121.5 and 121.6 mW), and every own check passed. Those are trial figures,
-not release figures. What is open for release 1.2 is listed under Open
-below.
+  metal-only ECO stage (`flow/eco_flight_b.tcl`), own checks, ECO record,
+  picture and views, all inside `make signoff` and `make views`. The review
+  of its specification and change plan is in the design review table (rows
+  B1 to B7), and what its trials found in rows B8 to B10 and
+  `runs/flight_b.rst`.
+- A comparison of two builds through every stage and revision database,
+  `make compare-builds`, with its fault case.
 
 **Release 1.1. Status: signed off; the 115 mW power target is missed (122.6 mW).** Release 1.1 keeps both revisions of
 release 1.0, the engineering model and the flight revision (an ECO on the
@@ -78,44 +95,46 @@ fixed since then at the frozen netlist's die. Release 1.1 changes no RTL.
 
 ## Targets and results
 
-Sign-off figures come from the two `signoff run ... -j 8 --record` runs
-inside `release-4` (commit e9f94f3), own figures from the own scripts of
-the same run, and the release 1.0 column from run `release-3`. The flight
-limits are the base ones with 60 ps of hold uncertainty, a 0.75 ns
-transition limit and at most 1,400 moved cells. Runs are recorded in
+Release 1.2 figures come from run `release-5` (commit d49d152): sign-off's
+from the three `signoff run ... -j 8 --record` runs inside it, own figures
+from the own scripts of the same run (transition from the ECO checks,
+skew, offset, leads and tree transition from the own clock report on
+sign-off's extraction). The release 1.1 column is run `release-4` (commit
+e9f94f3), and release 1.0's figures are in `runs/release_3.rst`. The
+flight limits are the base ones with 60 ps of hold uncertainty, a 0.75 ns
+transition limit and at most 1,400 moved cells; revision B has the flight
+limits and adds, removes, resizes or moves no cell. Runs are recorded in
 `runs/runs.csv` and `runs/*.rst`.
 
-| Target | Limit | Release 1.0, base | Release 1.1, base | Release 1.1, flight |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28) | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) |
-| Power (workload run, typical) | 115.0 mW base, flight within 1% of base | 131.1 mW | 122.6 mW (missed, see Open) | 122.7 mW (0.07% above the base) |
-| Clock-network power (sign-off's clock group) | none | 33.0 mW | 24.7 mW | 24.7 mW |
-| Setup slack, func (slow, typical, fast) | at least 0 | +0.614, +1.977, +2.577 ns | +0.434, +2.043, +2.563 ns | +0.423, +2.053, +2.564 ns |
-| Hold slack, func (slow, typical, fast) | at least 0 | +0.105, +0.134, +0.056 ns | +0.122, +0.133, +0.058 ns | +0.109, +0.113, +0.051 ns |
-| Setup slack, shift (slow, typical, fast) | at least 0 | +13.03, +14.10, +14.71 ns | +13.06, +14.12, +14.72 ns | +13.06, +14.12, +14.72 ns |
-| Hold slack, shift (slow, typical, fast) | at least 0 | +0.217, +0.134, +0.058 ns | +0.259, +0.148, +0.067 ns | +0.252, +0.135, +0.051 ns |
-| Transition (core nets; SRAM pins to their own limit) | 1.0 ns base, 0.75 ns flight | worst 0.477 ns | met; worst 0.457 ns at slow (SRAM limit 0.595 ns) | met; worst 0.457 ns at slow (SRAM limit 0.595 ns), no pin over 0.75 ns |
-| Clock-pin slew, typical corner | 150 ps | 89 ps | 91 ps | 90 ps |
-| Static IR drop per rail | 3% | 0.227% | 0.294% (3.5 mV) | 0.300% (3.6 mV) |
-| Setup slack at placement, after repair | -0.376 ns or better | +0.143 ns | +0.143 ns (flow report) | same placement |
-| Cells, logic cells (synthesis) | 64,000 | 62,391, 59,732 | 62,391, 59,732 | same netlist |
-| Die area | at most 2,900,000 um2 | 2,895,811 um2 | 2,895,811 um2 (2081.76 x 1391.04 um) | same outline |
-| Utilization at floorplan, final | 53% | 52.86%, 61.30% | 52.86%, 60.66% (sign-off) | 60.72% (sign-off) |
-| Standard-cell area, macro area | none | 1,016,363 um2, 667,694 um2 | 998,760 um2, 667,694 um2 | 1,000,266 um2, 667,694 um2 |
-| Keep-out | 8% of the die at 60% width, mid-height | 8.16%, 60.00%, 50.00% | 8.16%, centre at 60.00% and 50.00% | held (own floorplan check) |
-| Moved cells (ECO) | at most 1,400 | 16 | | 16 (0.023% of 70,286) |
-| Global route overflow, router DRC | 0 | 0, 0 | 0, 0 | ECO reroute 0 violations |
-| DRC (KLayout deck), LVS | clean | clean, clean | clean, clean | clean, clean |
-| Antenna, routing, supply grid | clean | clean | clean | clean; frozen ports, logic, clock tree, pins, pin order and outline unchanged |
-| Hold buffers | under 8% of cell area | 1.38% | 1.31% | 1.32% |
-| Scan chains flushed | 8 | 8, 0 mismatches | 8, 0 mismatches | 8, 0 mismatches |
-| record_cycles, fll_latency_cycles | at most 512, at most 8 | 512, 7 | 512, 7 (locked testbench) | same RTL |
-| Line and branch coverage | 90% | 99.4%, 99.4% | 99.4%, 99.4% | same RTL |
-| Mutants caught (all, control) | 85%, 70% | 93.3%, 95.0% | 93.3%, 95.0% | same RTL |
-| clk skew at slow (typical, fast), own clock report | 200 ps | 149 ps (132, 129) | 147 ps (99, 79) | 145 ps (108, 86), same frozen tree |
-| clk/aclk offset at slow | 100 ps | +37 ps | +30 ps | +32 ps |
-| SRAM clock lead at slow | 0.3 to 0.5 ns | 0.358 to 0.465 ns | 0.301 to 0.459 ns | 0.300 to 0.459 ns |
-| Clock-tree transition at slow | 0.75 ns | 0.300 ns | 0.278 ns | 0.278 ns (frozen base tree) |
+| Target | Limit | Release 1.1, base | Release 1.2, base | Release 1.2, flight | Release 1.2, revision B |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed) |
+| Power (workload run, typical) | 115.0 mW base; the spares within 1% of 122.6 mW | 122.6 mW (missed, see Open) | 121.6 mW (-0.8%; 115 mW missed) | 121.7 mW | 121.7 mW |
+| Clock-network power (sign-off's clock group) | none | 24.7 mW | 23.8 mW | 23.8 mW | 23.8 mW |
+| Setup slack, func (slow, typical, fast) | at least 0 | +0.434, +2.043, +2.563 ns | +0.592, +2.030, +2.596 ns | +0.596, +2.039, +2.595 ns | +0.596, +2.044, +2.596 ns |
+| Hold slack, func (slow, typical, fast) | at least 0 | +0.122, +0.133, +0.058 ns | +0.208, +0.139, +0.067 ns | +0.188, +0.118, +0.053 ns | +0.188, +0.113, +0.050 ns |
+| Setup slack, shift (slow, typical, fast) | at least 0 | +13.06, +14.12, +14.72 ns | +13.10, +14.14, +14.73 ns | +13.10, +14.14, +14.73 ns | +13.09, +14.13, +14.73 ns |
+| Hold slack, shift (slow, typical, fast) | at least 0 | +0.259, +0.148, +0.067 ns | +0.222, +0.139, +0.058 ns | +0.207, +0.118, +0.053 ns | +0.207, +0.113, +0.050 ns |
+| Transition at slow (worst pin, own ECO check) | 1.0 ns base, 0.75 ns flight | 0.457 ns | 0.945 ns (a diode-held net, see Open) | 0.630 ns | 0.717 ns |
+| Clock-pin slew, typical corner | 150 ps | 91 ps | 85 ps | 85 ps | 87 ps |
+| Static IR drop per rail | 3% | 0.294% (3.5 mV) | 0.218% (2.6 mV) | 0.218% (2.6 mV) | 0.219% (2.6 mV) |
+| Setup slack at placement, after repair | -0.376 ns or better | +0.143 ns | +0.138 ns (flow report) | same placement | same placement |
+| Cells, logic cells (synthesis) | 64,000 | 62,391, 59,732 | 62,391, 59,732 | same netlist | patched netlist (its own synthesis) |
+| Die area | at most 2,900,000 um2 | 2,895,811 um2 | 2,895,811 um2 | same outline | same outline |
+| Utilization at floorplan, final (sign-off) | 53% | 52.86%, 60.66% | 52.86%, 61.11% | 61.17% | 61.17% |
+| Standard-cell area, spare cells | 1% to 2% spares | 998,760 um2, none | 1,011,033 um2, 1,178 spares (14,962 um2, 1.57%) | 1,012,624 um2 | 1,012,624 um2; 58 spares used, 854 left |
+| Keep-out | 8% of the die at 60% width, mid-height | 8.16%, centre at 60.00% and 50.00% | held (own floorplan check) | held | held |
+| Moved cells (ECO) | at most 1,400 (flight), 0 (revision B) | | | 17 (0.024% of 71,346) | 0 added, removed, resized or moved |
+| Global route overflow, router DRC | 0 | 0, 0 | 0, 0 | ECO reroute 0 violations | ECO reroute 0 violations |
+| DRC (KLayout deck), LVS, antenna | clean | clean | clean | clean | clean |
+| Hold buffers | under 8% of cell area | 1.31% | 1.36% | 1.36% | 1.36% |
+| Scan chains flushed | 8 | 8, 0 mismatches | 8, 0 mismatches | 8, 0 mismatches | 8, 0 mismatches (chains 6 and 7 two longer) |
+| record_cycles, fll_latency_cycles | at most 512, at most 8 | 512, 7 (locked testbench) | 512, 7 | 512, 7 | 512, 7 (patched testbench) |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 95.0% | 93.3%, 95.0% | same RTL | 93.3%, 95.0% (patched RTL and bench) |
+| clk skew at slow (typical, fast), own clock report | 200 ps | 147 ps (99, 79) | 162 ps (137, 117) | 168 ps (141, 119) | 173 ps (141, 119) |
+| clk/aclk offset at slow | 100 ps | +30 ps | +25 ps | +28 ps | +29 ps |
+| SRAM clock lead at slow | 0.3 to 0.5 ns, 25 ps from each bound | 0.301 to 0.459 ns | 0.387 to 0.443 ns | 0.388 to 0.443 ns | 0.388 to 0.444 ns |
+| Clock-tree transition at slow | 0.75 ns | 0.278 ns | 0.270 ns | 0.270 ns | 0.270 ns |
 
 The tree builder now gets a buffer list (buf_4 leaves, buf_16 and buf_8
 branches, a buf_16 root), where release 1.0 gave none and got buf_16 in
@@ -182,6 +201,25 @@ Mutant survivors (three, the same in every run so far):
 
 Closed:
 
+- Release 1.2's changes to the base and flight revisions, in run
+  `release-5`: the spare cells (1,178 cells, 1.57% of the standard-cell
+  area, with the floorplan check's spare items and its keep-out fault
+  case), the SRAM clock drivers (every lead at slow 0.387 to 0.443 ns on
+  both layouts), the setup drop of release 1.1 taken back (+0.592 ns at
+  slow, base), power within 1% of release 1.1 (121.6 mW against 122.6),
+  and one hand-off SDC for each mode and corner (every views check of both
+  revisions at its own corner within 0.05 ps).
+- Flight revision B in run `release-5`: its specification, model, RTL and
+  testbench patches, its synthesis and patch plan (43 gates, 4 flip-flops,
+  3 pin moves), its metal-only ECO on the flight layout (58 spares used,
+  no cell added, removed, resized or moved, 82 nets rerouted and 58 new),
+  SIGNOFF PASS with every own check, its ECO record, picture
+  (`doc/images/release5_flight_b.png`, beside the flight ECO's
+  `doc/images/release5_flight.png`) and views, and the integration notes on
+  the three revisions and the ID field.
+- Repeatability through every revision: the second clean clone
+  `rebuild-3` gave the same file at all 34 databases, netlists and chain
+  maps compared, and the same layout in the three GDS files.
 - Specification, interface description, integration notes, floorplan and
   clocking notes, and the design review table (with the rows H1 to H6 and
   P1 of release 1.1).
@@ -237,27 +275,25 @@ Closed:
 
 Open:
 
-- **Release 1.2 has no run of record yet.** Its changes are built only in
-  the trial runs `spares-1` and `spares-2` (`runs/spares.rst`), not in one
-  `make signoff --record` from a clean checkout with a second clone beside
-  it, and the figures in the table above are release 1.1's. The second
-  clone is to be compared through every revision's final database.
-- **Flight revision B's metal-only ECO stage** (`flow/eco_flight_b.tcl`,
-  `scripts/eco_patch.py`, `make eco-flight-b`) is being written: see the
-  status below the table of commands. Revision B has no routed database,
-  ECO record, views or sign-off yet, and `make signoff` does not build it.
-- The SRAM clock lead: the drivers hold every lead between 0.353 and 0.461
-  ns in `spares-1`; in `spares-2` one lane SRAM ended at 0.485 ns, which the
-  two delay cells added to the driver list took back to 0.360 ns in a
-  fourth round run by hand. The three rounds of `make` have not yet been
-  run with that list.
-- The base ECO now holds nets that break the fanout limit only through
-  antenna diodes, and holds them from slew repair as well: in `spares-2`
-  the worst base transition was 0.912 ns on such a scan net, within the
-  1.0 ns limit but twice release 1.1's 0.457 ns. The flight ECO's repair at
-  the driver kept the flight revision at 0.622 ns.
+- **Revision B's clock leaf choice.** The nearest-leaf clock choice for revision B's new
+  flip-flops (commit 2dfdae4, taken back in 04cafc8 because the run of
+  record had started without it) is not in the release. With the released
+  choice, the sequencer's new flip-flop takes the clock leaf of a
+  reference register up to 116 um away: on the flight layout of trial
+  run `spares-2` that made a clk skew of 0.204 ns at slow, over the 0.200
+  ns limit; on run `release-5`'s layout it gave 0.173 ns, under it. The
+  margin therefore depends on the layout (design review, row B11).
+- The base ECO holds nets that break the fanout limit only through antenna
+  diodes from repair_design, and so from its slew repair as well: in
+  `release-5` the worst base transition is 0.945 ns at slow on such a net,
+  within the 1.0 ns limit but twice release 1.1's 0.457 ns. The flight
+  ECO's repair at the driver keeps the flight revision at 0.630 ns.
+- Revision B's dead-logic tie-off (design review, row B7) has not been
+  exercised: the real patch leaves no old cell without a load.
 - Releases 1.0 (ae37f8f) and 1.1 (4cc6fa8) have not been rebuilt from
-  their commits in this release (see Building and testing).
+  their commits in this release. Their sign-off lock check passes once
+  the current revision B limits file is copied in (checked on both
+  commits, `signoff run ... --only lock`); see Building and testing.
 - A mutant draw with another seed on revision B's bench left two datapath
   survivors that the frozen bench shares (a twiddle-delay bit of lane 1 and
   a bit of the spectrum window read); no test was written for them.
@@ -276,10 +312,13 @@ Open:
 - The mutant survivor of the lane clock gate's test enable has no committed
   test (see above). It differs from the design only in power, and the bench
   may not reach inside the design.
-- `duplicates` lists six pairs in revision B's unfinished stage, left until
-  it passes: its check recipe beside the flight revision's (`eco.mk`,
-  `flight.mk`), its ECO record and picture beside the flight ones, and
-  repeated steps inside `scripts/eco_patch.py` and `eco.mk`.
+- `duplicates` lists pairs that revision B added: its check recipe beside
+  the flight revision's (`eco.mk`, `flight.mk`), its ECO record and
+  picture beside the flight ones, repeated steps inside
+  `scripts/eco_patch.py`, two make invocations of the same shape in
+  `eco.mk`, the load steps of the two ECO stages, and two
+  nearest-candidate searches of the same shape in `flow/eco_flight_b.tcl`.
+  They were left because the run of record had started from those files.
 - `duplicates` lists three older pairs that stay: the two netlist simulations
   (`scripts/power_activity.py` and `scripts/scan_shift_sim.py`, cell model
   collection; `scripts/power_cells.v` and `scripts/scan_shift_sim.v`,
@@ -329,17 +368,18 @@ since it was released.
 Revision B's metal-only ECO (`flow/eco_flight_b.tcl`, `scripts/eco_patch.py`)
 derives the patch from the patched synthesis: registers and ports by name,
 nets matched on random vectors and proved, the smallest change for each
-changed endpoint, mapped onto the spare types. For the real patch it gave
+changed endpoint, mapped onto the spare types. For the real patch it gives
 43 gates and 4 flip-flops. The stage maps them onto the nearest free
-spares, gives the new flip-flops the clock, reset and nearest chain of
-their function, repairs hold and slew with spare cells only, and reroutes
-with no placement or fill change, failing if any cell is added, removed,
-resized or moved. On the flight layout of `spares-2` (run `flight-b-trial`)
-sign-off's frozen, equiv and structure checks passed, but its own check
-found 5 pins over the 0.75 ns transition limit at the slow corner (worst
-0.808 ns): the repair works on placement estimates, and routed wires from
-far spares exceed them. The record and picture scripts exist but were not
-run on that layout, and revision B has no views or full sign-off yet.
+spares, gives the new flip-flops the clock, reset and scan enable of their
+function from nets with room under the fanout limit (a full net is split
+with a spare buffer), joins each to the nearest chain of its domain,
+repairs hold with spare delay cells, and routes only the changed nets
+again with no placement or fill change. It then extracts a copy of the
+routed layout in a session of its own, buffers each rerouted net over
+0.6 ns at slow and each input over the antenna rule with a spare, and
+routes again, for up to three rounds. It fails if any cell is added,
+removed, resized or moved (`make eco-flight-b-fault` shows that). Its
+trials are in `runs/flight_b.rst`.
 
 Own checks, each with a target that shows it failing on a deliberately broken
 input, are in `scripts/`: the floorplan check, the clear-arc check, the scan
