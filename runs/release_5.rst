@@ -24,7 +24,8 @@ All three revisions gave SIGNOFF PASS with every own check passing, and
 the second clone gave the same file at every database. In the same clone,
 ``signoff run ... --release`` then gave SIGNOFF PASS for ``korhogo_acq``
 (30 checks) and ``korhogo_acq_flight`` (31 checks), in 22 minutes side by
-side with revision B's sign-off, the record check among them@@RELB@@.
+side with revision B's sign-off, the record check among them, and for
+``korhogo_acq_flight_b`` (31 checks) in 22 minutes after it.
 
 Flow
 ----

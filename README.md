@@ -18,7 +18,7 @@ their Metal5 straps; the empty rectangle is the keep-out of the die's
 process and temperature monitor, which carries only Metal4, Metal5 and
 TopMetal1 shapes of the block). It is made by `flow/routed_image.tcl`.
 
-**Release 1.2. Status: @@REL_STATUS@@; the 115 mW power target is
+**Release 1.2. Status: signed off; the 115 mW power target is
 still missed (121.6 mW).** Release 1.2 adds a third revision, flight
 revision B, a metal-only change of the flight revision that widens the DC
 exclusion (CTRL bits 5:4, DC_WIDTH) and is made from spare cells of the
@@ -41,8 +41,12 @@ a second clean clone (`rebuild-3`) built beside it:
   revision B (34 files by sha1, the three GDS by strmcmp).
 
 In the same clone, `signoff run ... --release` then gave SIGNOFF PASS for
-the base revision (30 checks) and the flight revision (31 checks)@@REL_B@@.
-The commits after d49d152 change only documents, records and pictures.
+the base revision (30 checks), the flight revision (31 checks) and revision B
+(31 checks), the record check among them.
+The commits after d49d152 leave every build file as it was there (2dfdae4
+and its revert 04cafc8 cancel out) and change only documents, records and
+pictures.
+
 What release 1.2 brings:
 
 - Spare cells in the base layout: 38 groups of one mix (two scan
@@ -52,8 +56,8 @@ What release 1.2 brings:
   fault case hold them (Korhogo-ACQ floorplan and clocking, Spare cells).
 - Each SRAM's clock pins on a driver of its own, hung and sized for a lead
   of 0.4 ns at the tree step and in each routed balance round: every lead
-  at slow is 0.387 to 0.443 ns in `release-5`, against 0.301 ns for the
-  accumulator in release 1.1.
+  at slow is 0.387 to 0.444 ns on the three layouts of `release-5`, against
+  0.301 ns for the accumulator in release 1.1.
 - The setup drop of release 1.1 traced (`runs/setup_drop.rst`) and taken
   back: +0.592 ns at slow on the base revision, against +0.434 ns.
 - One hand-off SDC for each mode and corner, each read back at its own
@@ -64,7 +68,7 @@ What release 1.2 brings:
   metal-only ECO stage (`flow/eco_flight_b.tcl`), own checks, ECO record,
   picture and views, all inside `make signoff` and `make views`. The review
   of its specification and change plan is in the design review table (rows
-  B1 to B7), and what its trials found in rows B8 to B10 and
+  B1 to B7), and what its trials found in rows B8 to B11 and
   `runs/flight_b.rst`.
 - A comparison of two builds through every stage and revision database,
   `make compare-builds`, with its fault case.
@@ -362,8 +366,11 @@ of its revisions and sign them off; their figures are in
 `runs/release_3.rst` and `runs/release_4.rst`. The sign-off lock check of
 those commits fails against today's locked limits, which added revision B's
 limits file: copy `signoff/korhogo_acq_flight_b.limits.toml` from the
-current commit into the older checkout first. Neither has been rebuilt
-since it was released.
+current commit into the older checkout first. With that copy, `signoff
+run signoff/korhogo_acq.toml --only lock` and the same for
+`korhogo_acq_flight.toml` pass on clones of both commits. Neither has been
+rebuilt since it was released. Release 1.2's revisions are built from
+the current commit as above; its run of record is `release-5` at d49d152.
 
 Revision B's metal-only ECO (`flow/eco_flight_b.tcl`, `scripts/eco_patch.py`)
 derives the patch from the patched synthesis: registers and ports by name,
