@@ -14,14 +14,14 @@ ACCUMULATOR_PLACEMENT ?= south
 FLOW_WORK ?= $(BUILD)/$(if $(filter south,$(ACCUMULATOR_PLACEMENT)),flow,flow-$(ACCUMULATOR_PLACEMENT))
 RESULTS = $(FLOW_WORK)/results
 REPORTS = $(FLOW_WORK)/reports
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# orfs_in WORK,RESULTS,REPORTS[,SETTINGS]: the flow's make on the work area
+# WORK, with its results and reports where given, logs and objects inside it,
+# and SETTINGS ahead of the folders.
+orfs_in = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  ACCUMULATOR_PLACEMENT=$(ACCUMULATOR_PLACEMENT) \
-  WORK_HOME=$(FLOW_WORK) \
-  RESULTS_DIR=$(RESULTS) \
-  REPORTS_DIR=$(REPORTS) \
-  LOG_DIR=$(FLOW_WORK)/logs \
-  OBJECTS_DIR=$(FLOW_WORK)/objects
+  ACCUMULATOR_PLACEMENT=$(ACCUMULATOR_PLACEMENT)$(if $(4), $(4)) \
+  WORK_HOME=$(1) RESULTS_DIR=$(2) REPORTS_DIR=$(3) LOG_DIR=$(1)/logs OBJECTS_DIR=$(1)/objects
+ORFS = $(call orfs_in,$(FLOW_WORK),$(RESULTS),$(REPORTS))
 OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 
@@ -82,14 +82,7 @@ ECO_WORK ?= $(BUILD)/flow-eco
 ECO_RESULTS = $(ECO_WORK)/results
 # The layout that sign-off and the own checks read
 FINAL = $(ECO_RESULTS)
-ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  ACCUMULATOR_PLACEMENT=$(ACCUMULATOR_PLACEMENT) \
-  WORK_HOME=$(ECO_WORK) \
-  RESULTS_DIR=$(ECO_RESULTS) \
-  REPORTS_DIR=$(ECO_WORK)/reports \
-  LOG_DIR=$(ECO_WORK)/logs \
-  OBJECTS_DIR=$(ECO_WORK)/objects
+ORFS_ECO = $(call orfs_in,$(ECO_WORK),$(ECO_RESULTS),$(ECO_WORK)/reports)
 ECO_SDC = $(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/shift.sdc
 
 # The repair reads the input's extraction scaled per corner as sign-off
@@ -112,14 +105,7 @@ ECO_CAP_MARGIN = 20
 CLOCK_ECO_ROUNDS = 1 2 3
 CLOCK_ECO_WORK ?= $(BUILD)/flow-clock
 CLOCK_ECO_RESULTS = $(CLOCK_ECO_WORK)-$(lastword $(CLOCK_ECO_ROUNDS))/results
-ORFS_CLOCK_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  ACCUMULATOR_PLACEMENT=$(ACCUMULATOR_PLACEMENT) \
-  WORK_HOME=$$work \
-  RESULTS_DIR=$$work/results \
-  REPORTS_DIR=$$work/reports \
-  LOG_DIR=$$work/logs \
-  OBJECTS_DIR=$$work/objects
+ORFS_CLOCK_ECO = $(call orfs_in,$$work,$$work/results,$$work/reports)
 CLOCK_ECO_SCRIPTS = $(CURDIR)/flow/eco_clock.tcl \
   $(CURDIR)/flow/clock_routed.tcl $(CURDIR)/flow/sram_clocks.tcl $(CURDIR)/flow/clock_leaves.tcl $(CURDIR)/flow/clock_root.tcl $(CURDIR)/flow/pin_direction.tcl \
   $(CURDIR)/flow/eco_route.tcl $(CURDIR)/flow/guards.tcl $(CURDIR)/flow/layer_rc.tcl $(CURDIR)/flow/corner_parasitics.tcl $(ECO_SDC)

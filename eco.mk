@@ -84,14 +84,7 @@ FLIGHT_B_SYNTH = $(BUILD)/flight_b/synth
 FLIGHT_B_SYNTH_WORK = $(BUILD)/flight_b/synth_work
 FLIGHT_B_RTL = $(shell python3 -c 'import json, os, sys; print(" ".join(os.path.join(sys.argv[2], name) for name in json.load(open(sys.argv[1]))["files"]))' \
   $(FLIGHT_B_SOURCE)/design.json $(CURDIR) 2>/dev/null)
-ORFS_FLIGHT_B_SYNTH = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  ACCUMULATOR_PLACEMENT=$(ACCUMULATOR_PLACEMENT) \
-  WORK_HOME=$(FLIGHT_B_SYNTH_WORK) \
-  RESULTS_DIR=$(FLIGHT_B_SYNTH) \
-  REPORTS_DIR=$(FLIGHT_B_SYNTH_WORK)/reports \
-  LOG_DIR=$(FLIGHT_B_SYNTH_WORK)/logs \
-  OBJECTS_DIR=$(FLIGHT_B_SYNTH_WORK)/objects
+ORFS_FLIGHT_B_SYNTH = $(call orfs_in,$(FLIGHT_B_SYNTH_WORK),$(FLIGHT_B_SYNTH),$(FLIGHT_B_SYNTH_WORK)/reports)
 
 # The RTL list is read from the copy's design.json after the copy is brought
 # up to date, so a second make reads it. The netlist is remade only when
@@ -124,15 +117,7 @@ FLIGHT_B_THREADS ?= 4
 FLIGHT_B_WORK ?= $(BUILD)/flow-flight-b
 FLIGHT_B_RESULTS = $(FLIGHT_B_WORK)/results
 FLIGHT_B_REPORTS = $(FLIGHT_B_WORK)/reports
-ORFS_FLIGHT_B = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  ACCUMULATOR_PLACEMENT=$(ACCUMULATOR_PLACEMENT) \
-  NUM_CORES=$(FLIGHT_B_THREADS) \
-  WORK_HOME=$(FLIGHT_B_WORK) \
-  RESULTS_DIR=$(FLIGHT_B_RESULTS) \
-  REPORTS_DIR=$(FLIGHT_B_REPORTS) \
-  LOG_DIR=$(FLIGHT_B_WORK)/logs \
-  OBJECTS_DIR=$(FLIGHT_B_WORK)/objects
+ORFS_FLIGHT_B = $(call orfs_in,$(FLIGHT_B_WORK),$(FLIGHT_B_RESULTS),$(FLIGHT_B_REPORTS),NUM_CORES=$(FLIGHT_B_THREADS))
 
 # The -netlist, -derive and -stage targets take one step alone on the
 # results that are there.
@@ -196,35 +181,7 @@ FLIGHT_B_CHECK_DIR = $(FLIGHT_B_WORK)/check
 FLIGHT_B_CHECK_VERDICT = test -s $(FLIGHT_B_CHECK_DIR)/summary.txt && ! grep -qv ' PASS$$' $(FLIGHT_B_CHECK_DIR)/summary.txt || \
   { echo "Flight revision B ECO check failed, see $(FLIGHT_B_CHECK_DIR)/summary.txt"; exit 1; }
 check-eco-flight-b:
-	mkdir -p $(FLIGHT_B_CHECK_DIR)
-	CORNERS= CORNER_SPEF=$(FLIGHT_B_RESULTS)/6_final.spef CORNER_SPEF_DIR=$(FLIGHT_B_CHECK_DIR) \
-	  openroad -no_init -no_splash -threads 1 -exit flow/corner_parasitics.tcl > $(FLIGHT_B_CHECK_DIR)/corner_parasitics.log 2>&1
-	@rm -f $(FLIGHT_B_CHECK_DIR)/summary.txt $(FLIGHT_B_CHECK_DIR)/summary.tmp; \
-	for sdc in $(FLIGHT_B_SDC); do \
-	  mode=$$(basename $$sdc .sdc); \
-	  for corner in $(FLIGHT_CHECK_CORNERS); do \
-	    variable=$$(echo $$corner | tr a-z A-Z)_LIB_FILES; \
-	    liberty=$$($(ORFS_FLIGHT_B) print-$$variable | sed -n "s/^$$variable: //p"); \
-	    run=$(FLIGHT_B_CHECK_DIR)/$${mode}_$$corner; \
-	    ( ECO_CHECK_MODE=$$mode ECO_CHECK_CORNER=$$corner ECO_CHECK_SDC=$$sdc ECO_CHECK_LIBERTY="$$liberty" \
-	      ECO_CHECK_ODB=$(FLIGHT_B_RESULTS)/6_final.odb ECO_CHECK_SPEF=$(FLIGHT_B_CHECK_DIR)/$$corner.spef \
-	      ECO_CHECK_SETUP_MARGIN=$(FLIGHT_CHECK_SETUP_MARGIN) ECO_CHECK_HOLD_MARGIN=$(FLIGHT_CHECK_HOLD_MARGIN) \
-	      ECO_CHECK_SLEW_LIMIT=$(FLIGHT_SLEW_LIMIT) ECO_CHECK_REPORT=$$run.rpt \
-	      openroad -no_init -no_splash -threads 1 -exit flow/eco_check.tcl > $$run.log 2>&1; \
-	      echo $$? > $$run.status ) & \
-	  done; \
-	  wait; \
-	  for corner in $(FLIGHT_CHECK_CORNERS); do \
-	    run=$(FLIGHT_B_CHECK_DIR)/$${mode}_$$corner; \
-	    status=$$(cat $$run.status); \
-	    line=$$(grep '^ECO CHECK ' $$run.log); \
-	    if [ -z "$$line" ] || { [ "$$status" != 0 ] && [ "$${line##* }" = PASS ]; }; then \
-	      line="ECO CHECK $$mode $$corner gave no figures (exit $$status, see $$run.log) FAIL"; \
-	    fi; \
-	    echo "$$line" | tee -a $(FLIGHT_B_CHECK_DIR)/summary.tmp; \
-	  done; \
-	done; \
-	mv $(FLIGHT_B_CHECK_DIR)/summary.tmp $(FLIGHT_B_CHECK_DIR)/summary.txt
+	$(call eco_layout_check,FLIGHT_B)
 	@$(FLIGHT_B_CHECK_VERDICT)
 
 # REVISION B ECO RECORD

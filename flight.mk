@@ -9,14 +9,7 @@ FLIGHT_REPORTS = $(FLIGHT_WORK)/reports
 FLIGHT_CONFIG = signoff/korhogo_acq_flight.toml
 FLIGHT_LIMITS = signoff/korhogo_acq_flight.limits.toml
 FLIGHT_SIGNOFF_OUT ?= $(BUILD)/signoff_flight
-ORFS_FLIGHT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  ACCUMULATOR_PLACEMENT=$(ACCUMULATOR_PLACEMENT) \
-  WORK_HOME=$(FLIGHT_WORK) \
-  RESULTS_DIR=$(FLIGHT_RESULTS) \
-  REPORTS_DIR=$(FLIGHT_REPORTS) \
-  LOG_DIR=$(FLIGHT_WORK)/logs \
-  OBJECTS_DIR=$(FLIGHT_WORK)/objects
+ORFS_FLIGHT = $(call orfs_in,$(FLIGHT_WORK),$(FLIGHT_RESULTS),$(FLIGHT_REPORTS))
 # The main mode comes first and gets the slew, load and setup repair.
 FLIGHT_SDC = $(CURDIR)/constraints/func_flight.sdc $(CURDIR)/constraints/shift_flight.sdc
 
@@ -84,36 +77,44 @@ FLIGHT_SLEW_LIMIT = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(
   $(CURDIR)/$(FLIGHT_LIMITS))
 FLIGHT_CHECK_VERDICT = test -s $(FLIGHT_CHECK_DIR)/summary.txt && ! grep -qv ' PASS$$' $(FLIGHT_CHECK_DIR)/summary.txt || \
   { echo "Flight ECO check failed, see $(FLIGHT_CHECK_DIR)/summary.txt"; exit 1; }
+# eco_layout_check PREFIX: the recipe of the check above for the layout in
+# $(PREFIX_RESULTS), with the constraints $(PREFIX_SDC), the flow call
+# $(ORFS_PREFIX) and its reports in $(PREFIX_CHECK_DIR). The flight
+# revision and revision B share it.
+define eco_layout_check
+mkdir -p $($(1)_CHECK_DIR)
+CORNERS= CORNER_SPEF=$($(1)_RESULTS)/6_final.spef CORNER_SPEF_DIR=$($(1)_CHECK_DIR) \
+  openroad -no_init -no_splash -threads 1 -exit flow/corner_parasitics.tcl > $($(1)_CHECK_DIR)/corner_parasitics.log 2>&1
+@rm -f $($(1)_CHECK_DIR)/summary.txt $($(1)_CHECK_DIR)/summary.tmp; \
+for sdc in $($(1)_SDC); do \
+  mode=$$(basename $$sdc .sdc); \
+  for corner in $(FLIGHT_CHECK_CORNERS); do \
+    variable=$$(echo $$corner | tr a-z A-Z)_LIB_FILES; \
+    liberty=$$($(ORFS_$(1)) print-$$variable | sed -n "s/^$$variable: //p"); \
+    run=$($(1)_CHECK_DIR)/$${mode}_$$corner; \
+    ( ECO_CHECK_MODE=$$mode ECO_CHECK_CORNER=$$corner ECO_CHECK_SDC=$$sdc ECO_CHECK_LIBERTY="$$liberty" \
+      ECO_CHECK_ODB=$($(1)_RESULTS)/6_final.odb ECO_CHECK_SPEF=$($(1)_CHECK_DIR)/$$corner.spef \
+      ECO_CHECK_SETUP_MARGIN=$(FLIGHT_CHECK_SETUP_MARGIN) ECO_CHECK_HOLD_MARGIN=$(FLIGHT_CHECK_HOLD_MARGIN) \
+      ECO_CHECK_SLEW_LIMIT=$(FLIGHT_SLEW_LIMIT) ECO_CHECK_REPORT=$$run.rpt \
+      openroad -no_init -no_splash -threads 1 -exit flow/eco_check.tcl > $$run.log 2>&1; \
+      echo $$? > $$run.status ) & \
+  done; \
+  wait; \
+  for corner in $(FLIGHT_CHECK_CORNERS); do \
+    run=$($(1)_CHECK_DIR)/$${mode}_$$corner; \
+    status=$$(cat $$run.status); \
+    line=$$(grep '^ECO CHECK ' $$run.log); \
+    if [ -z "$$line" ] || { [ "$$status" != 0 ] && [ "$${line##* }" = PASS ]; }; then \
+      line="ECO CHECK $$mode $$corner gave no figures (exit $$status, see $$run.log) FAIL"; \
+    fi; \
+    echo "$$line" | tee -a $($(1)_CHECK_DIR)/summary.tmp; \
+  done; \
+done; \
+mv $($(1)_CHECK_DIR)/summary.tmp $($(1)_CHECK_DIR)/summary.txt
+endef
+
 check-eco-flight:
-	mkdir -p $(FLIGHT_CHECK_DIR)
-	CORNERS= CORNER_SPEF=$(FLIGHT_RESULTS)/6_final.spef CORNER_SPEF_DIR=$(FLIGHT_CHECK_DIR) \
-	  openroad -no_init -no_splash -threads 1 -exit flow/corner_parasitics.tcl > $(FLIGHT_CHECK_DIR)/corner_parasitics.log 2>&1
-	@rm -f $(FLIGHT_CHECK_DIR)/summary.txt $(FLIGHT_CHECK_DIR)/summary.tmp; \
-	for sdc in $(FLIGHT_SDC); do \
-	  mode=$$(basename $$sdc .sdc); \
-	  for corner in $(FLIGHT_CHECK_CORNERS); do \
-	    variable=$$(echo $$corner | tr a-z A-Z)_LIB_FILES; \
-	    liberty=$$($(ORFS_FLIGHT) print-$$variable | sed -n "s/^$$variable: //p"); \
-	    run=$(FLIGHT_CHECK_DIR)/$${mode}_$$corner; \
-	    ( ECO_CHECK_MODE=$$mode ECO_CHECK_CORNER=$$corner ECO_CHECK_SDC=$$sdc ECO_CHECK_LIBERTY="$$liberty" \
-	      ECO_CHECK_ODB=$(FLIGHT_RESULTS)/6_final.odb ECO_CHECK_SPEF=$(FLIGHT_CHECK_DIR)/$$corner.spef \
-	      ECO_CHECK_SETUP_MARGIN=$(FLIGHT_CHECK_SETUP_MARGIN) ECO_CHECK_HOLD_MARGIN=$(FLIGHT_CHECK_HOLD_MARGIN) \
-	      ECO_CHECK_SLEW_LIMIT=$(FLIGHT_SLEW_LIMIT) ECO_CHECK_REPORT=$$run.rpt \
-	      openroad -no_init -no_splash -threads 1 -exit flow/eco_check.tcl > $$run.log 2>&1; \
-	      echo $$? > $$run.status ) & \
-	  done; \
-	  wait; \
-	  for corner in $(FLIGHT_CHECK_CORNERS); do \
-	    run=$(FLIGHT_CHECK_DIR)/$${mode}_$$corner; \
-	    status=$$(cat $$run.status); \
-	    line=$$(grep '^ECO CHECK ' $$run.log); \
-	    if [ -z "$$line" ] || { [ "$$status" != 0 ] && [ "$${line##* }" = PASS ]; }; then \
-	      line="ECO CHECK $$mode $$corner gave no figures (exit $$status, see $$run.log) FAIL"; \
-	    fi; \
-	    echo "$$line" | tee -a $(FLIGHT_CHECK_DIR)/summary.tmp; \
-	  done; \
-	done; \
-	mv $(FLIGHT_CHECK_DIR)/summary.tmp $(FLIGHT_CHECK_DIR)/summary.txt
+	$(call eco_layout_check,FLIGHT)
 	@$(FLIGHT_CHECK_VERDICT)
 
 # OWN CHECKS ON THE FLIGHT LAYOUT

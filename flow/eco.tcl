@@ -56,18 +56,7 @@ foreach name $names {
 }
 set inserted 0
 dict for {net_name net} $over {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      lassign [$bterm getFirstPinLocation] found x y
-    }
-  }
-  insert_buffer -net [get_nets $net_name] -buffer_cell sg13g2_buf_8 \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+  insert_buffer -net [get_nets $net_name] -buffer_cell sg13g2_buf_8 -location [driver_location $net] \
     -buffer_name eco_slew_buffer -net_name eco_slew_net
   incr inserted
 }

@@ -1,18 +1,13 @@
 # LOAD
 # The routed base layout is repaired on sign-off's parasitics, which are its
 # own extraction with the capacitance scaled for each corner.
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(FLIGHT_INPUT)/6_final.odb
-source $::env(FLOW_DIR)/guards.tcl
+source $::env(FLOW_DIR)/eco_route.tcl
+eco_read_routed $::env(FLIGHT_INPUT)
 source $::env(FLOW_DIR)/stage_report.tcl
-set ::clock_tree_built 1
 source $::env(LAYER_PARASITICS_FILE)
 set ::env(CORNER_SPEF) $::env(FLIGHT_INPUT)/6_final.spef
 set ::env(CORNER_SPEF_DIR) [file join $::env(OBJECTS_DIR) base_parasitics]
 source $::env(FLOW_DIR)/corner_parasitics.tcl
-
-source $::env(FLOW_DIR)/eco_route.tcl
 
 set sdc_files $::env(FLIGHT_SDC)
 set main_sdc [lindex $sdc_files 0]
@@ -138,18 +133,7 @@ foreach name $names {
 }
 dict for {net_name nets} $over {
   lassign $nets net sta_net
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      lassign [$bterm getFirstPinLocation] found x y
-    }
-  }
-  insert_buffer -net $sta_net -buffer_cell sg13g2_buf_8 \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+  insert_buffer -net $sta_net -buffer_cell sg13g2_buf_8 -location [driver_location $net] \
     -buffer_name flight_slew_buffer -net_name flight_slew_net
 }
 utl::report "Flight ECO: [dict size $over] nets left over the slew target, each buffered at its driver"

@@ -2,14 +2,10 @@
 # The flight layout is timed on its own extraction scaled for each corner,
 # read over placement estimates, so that every net that the patch joins or
 # creates is timed on an estimate of its new wire.
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(FLIGHT_B_INPUT)/6_final.odb
-source $::env(FLOW_DIR)/guards.tcl
-source $::env(FLOW_DIR)/stage_report.tcl
-set ::clock_tree_built 1
-source $::env(LAYER_PARASITICS_FILE)
 source $::env(FLOW_DIR)/eco_route.tcl
+eco_read_routed $::env(FLIGHT_B_INPUT)
+source $::env(FLOW_DIR)/stage_report.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -83,28 +79,43 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# The first of the candidates at the least distance from a point, or none.
+# The command prefix locate gives a candidate's place, or nothing to pass
+# it over.
+proc nearest {candidates point locate} {
+  set best ""
+  set best_distance inf
+  foreach candidate $candidates {
+    set place [{*}$locate $candidate]
+    if {$place eq ""} {
+      continue
+    }
+    set gap [distance $place $point]
+    if {$gap < $best_distance} {
+      set best $candidate
+      set best_distance $gap
+    }
+  }
+  return $best
+}
+
 # Of several masters, the one whose nearest free spare lies nearest to a
 # point: a buffer at a driver serves only if it stands near the driver.
 proc nearest_master {masters point} {
   global free
-  set best ""
-  set best_distance inf
+  set pairs {}
   foreach master $masters {
-    if {![dict exists $free $master]} {
-      continue
-    }
-    foreach inst [dict get $free $master] {
-      set gap [distance [center $inst] $point]
-      if {$gap < $best_distance} {
-        set best $master
-        set best_distance $gap
+    if {[dict exists $free $master]} {
+      foreach inst [dict get $free $master] {
+        lappend pairs [list $master $inst]
       }
     }
   }
+  set best [nearest $pairs $point {apply {{pair} {center [lindex $pair 1]}}}]
   if {$best eq ""} {
     error "Flight B ECO: no free spare of [join $masters {, }] left"
   }
-  return $best
+  return [lindex $best 0]
 }
 
 # Takes the free spare of a master nearest to a point out of the pool.
@@ -113,15 +124,7 @@ proc take_spare {master point} {
   if {![dict exists $free $master] || ![llength [dict get $free $master]]} {
     error "Flight B ECO: no free spare $master left"
   }
-  set best ""
-  set best_distance inf
-  foreach inst [dict get $free $master] {
-    set gap [distance [center $inst] $point]
-    if {$gap < $best_distance} {
-      set best $inst
-      set best_distance $gap
-    }
-  }
+  set best [nearest [dict get $free $master] $point center]
   dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
   return $best
 }
@@ -445,21 +448,17 @@ proc closer {point a b} {
 # fanout limit, so that a new load breaks no limit (the reset tree ends in
 # nets of up to eight loads), or none
 proc nearest_net_with_room {insts pin point} {
-  global max_fanout
-  set best ""
-  set best_distance inf
-  foreach inst $insts {
+  set best [nearest $insts $point [list apply {{pin inst} {
     set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [load_count [$iterm getNet]] >= $max_fanout} {
-      continue
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [load_count [$iterm getNet]] >= $::max_fanout} {
+      return ""
     }
-    set gap [distance [center $inst] $point]
-    if {$gap < $best_distance} {
-      set best [$iterm getNet]
-      set best_distance $gap
-    }
+    return [center $inst]
+  }} $pin]]
+  if {$best eq ""} {
+    return ""
   }
-  return $best
+  return [[$best findITerm $pin] getNet]
 }
 
 # When the nets of the function's own registers are all full (a reset tree
@@ -627,22 +626,13 @@ foreach inst [dict values $assigned] {
 # Registers, spares and cells that drive a port are left alone.
 proc nearest_tie_net {point} {
   global block max_fanout
-  set best ""
-  set best_distance inf
+  set ties {}
   foreach net [$block getNets] {
-    if {![string match spare_*_tie_*_net [$net getName]] || [load_count $net] >= $max_fanout} {
-      continue
-    }
-    set place [net_point $net]
-    if {$place eq ""} {
-      continue
-    }
-    set gap [distance $place $point]
-    if {$gap < $best_distance} {
-      set best $net
-      set best_distance $gap
+    if {[string match spare_*_tie_*_net [$net getName]] && [load_count $net] < $max_fanout} {
+      lappend ties $net
     }
   }
+  set best [nearest $ties $point net_point]
   if {$best eq ""} {
     error "Flight B ECO: no spare tie net with room left"
   }

@@ -11,13 +11,17 @@
 # changes or adds is timed on an estimate of its new wire, not on its old
 # wire or on none. The constraints follow the extraction, so that the clock
 # arrival helper measures the routed tree.
-proc eco_load_routed {input sdc} {
+proc eco_read_routed {input} {
   # The flow's scripts set globals, so they are sourced at global level.
   uplevel #0 [list source $::env(SCRIPTS_DIR)/load.tcl]
   uplevel #0 [list source $::env(SCRIPTS_DIR)/read_liberty.tcl]
   read_db $input/6_final.odb
   uplevel #0 [list source $::env(FLOW_DIR)/guards.tcl]
   set ::clock_tree_built 1
+}
+
+proc eco_load_routed {input sdc} {
+  eco_read_routed $input
 
   # The estimator refuses to start on a database that was edited after its
   # estimate, so fill comes out and the router takes over the routes first.
@@ -32,6 +36,21 @@ proc eco_load_routed {input sdc} {
   report_parasitic_annotation
   read_constraints_strict $sdc
   set_propagated_clock [all_clocks]
+}
+
+# The place of a net's driver in um, for a buffer to stand beside it
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lassign [$bterm getFirstPinLocation] found x y
+    }
+  }
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
 # ONE MODE ALONE

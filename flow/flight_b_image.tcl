@@ -3,6 +3,7 @@
 # by side.
 read_db [file join $::env(FLIGHT_B_RESULTS) 6_final.odb]
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] eco_picture.tcl]
 
 # RECORD
 # Every line must be of a known kind, and the spares listed must agree with
@@ -94,32 +95,10 @@ foreach name $nets {
   select -type Net -name $name -highlight 2
 }
 
-# SRAMS AND KEEP-OUT
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  add_label -position [list $x $y] -anchor center -color "#c0c0c0" -size 10 [file dirname [$inst getName]]
-}
-set blockages [$block getBlockages]
-if {[llength $blockages] != 1 || [[lindex $blockages 0] isSoft] || [[lindex $blockages 0] getMaxDensity] != 0} {
-  error "revision B picture: [llength $blockages] placement blockages, expected the hard keep-out alone"
-}
-select -type Blockage -highlight 7
-set box [[lindex $blockages 0] getBBox]
-add_label -position [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-  [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] -anchor center -color "#c0c0c0" -size 10 "keep-out"
+label_macros_and_keepout $block "revision B picture"
 
 # LEGEND
-set die [$block getDieArea]
-lassign [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}] x1 y1 x2 y2
-set margin 20.0
-set strip 130.0
-set legend_x [expr {$x1 + $margin}]
-set legend_y [expr {$y1 - $strip / 2}]
+picture_frame $block
 foreach kind {logic flop delay free} {
   lassign [dict get $styles $kind] color symbol text
   add_label -position [list $legend_x $legend_y] -anchor "left center" -color $color -size 10 \
@@ -129,11 +108,5 @@ foreach kind {logic flop delay free} {
 add_label -position [list $legend_x $legend_y] -anchor "left center" -color "#00ffff" -size 10 \
   "rerouted nets ([llength $nets])"
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/StdCells/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Labels" visible true
-save_image -area [list [expr {$x1 - $margin}] [expr {$y1 - $strip}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] \
-  -width 1000 $::env(FLIGHT_B_IMAGE)
+save_picture $::env(FLIGHT_B_IMAGE)
 utl::report "Revision B picture: [llength $spares] used spares and [llength $nets] nets marked"

@@ -1,6 +1,7 @@
 # FLIGHT PICTURE
 read_db [file join $::env(FLIGHT_RESULTS) 6_final.odb]
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] eco_picture.tcl]
 
 # RECORD
 # Every line must be of a known kind, and the cells listed must agree with
@@ -81,35 +82,11 @@ dict for {kind style} $styles {
   }
 }
 
-# SRAMS AND KEEP-OUT
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  add_label -position [list $x $y] -anchor center -color "#c0c0c0" -size 10 [file dirname [$inst getName]]
-}
-set blockages [$block getBlockages]
-if {[llength $blockages] != 1 || [[lindex $blockages 0] isSoft] || [[lindex $blockages 0] getMaxDensity] != 0} {
-  error "flight picture: [llength $blockages] placement blockages, expected the hard keep-out alone"
-}
-select -type Blockage -highlight 7
-set box [[lindex $blockages 0] getBBox]
-add_label -position [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-  [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] -anchor center -color "#c0c0c0" -size 10 "keep-out"
+label_macros_and_keepout $block "flight picture"
 
 # LEGEND
-# A strip below the die, with each kind and its count from the record. Label
-# text keeps its size in pixels, and at 1000 pixels across the die a
-# character takes about 14 um.
-set die [$block getDieArea]
-lassign [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}] x1 y1 x2 y2
-set margin 20.0
-set strip 130.0
-set legend_x [expr {$x1 + $margin}]
-set legend_y [expr {$y1 - $strip / 2}]
+# Each kind with its count from the record.
+picture_frame $block
 foreach kind {hold buffer resized moved antenna other} {
   set count [llength [dict get $listed $kind]]
   if {$kind ni {hold buffer resized moved} && $count == 0} {
@@ -120,11 +97,5 @@ foreach kind {hold buffer resized moved antenna other} {
   set legend_x [expr {$legend_x + 14.0 * [string length $text] + 150.0}]
 }
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/StdCells/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Labels" visible true
-save_image -area [list [expr {$x1 - $margin}] [expr {$y1 - $strip}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] \
-  -width 1000 $::env(FLIGHT_IMAGE)
+save_picture $::env(FLIGHT_IMAGE)
 utl::report "Flight picture: $marked cells marked, $added of them added"

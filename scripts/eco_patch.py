@@ -327,24 +327,41 @@ def data_pins(register):
                   and pin in register["pins"])
 
 
+def cone_leaves(netlist, bit):
+    """The bits behind a net that no gate of the cone drives, in search order."""
+    found = {}
+    seen = set()
+    stack = [bit]
+    while stack:
+        current = stack.pop()
+        if current in seen or not isinstance(current, int):
+            continue
+        seen.add(current)
+        if current in netlist.combinational:
+            stack.extend(netlist.combinational[current]["bits"])
+        else:
+            found[current] = None
+    return list(found)
+
+
+def gate_fanout(netlist, bit, within=None):
+    """The gate outputs that a net reaches, through gates of a set where given."""
+    found = set()
+    stack = [bit]
+    while stack:
+        current = stack.pop()
+        for cell, pin in netlist.loads.get(current, []):
+            output = netlist.combinational_cells.get(cell)
+            if output is not None and (within is None or output in within) and output not in found:
+                found.add(output)
+                stack.append(output)
+    return found
+
+
 def patterns_agree(new, old, new_bit, old_bit, inverted, new_label, old_label):
     """Both nets on every pattern of their joint support."""
-    def leaves(netlist, bit):
-        found = {}
-        seen = set()
-        stack = [bit]
-        while stack:
-            current = stack.pop()
-            if current in seen or not isinstance(current, int):
-                continue
-            seen.add(current)
-            if current in netlist.combinational:
-                stack.extend(netlist.combinational[current]["bits"])
-            else:
-                found[current] = None
-        return found
-    new_leaves = {bit: new_label(bit) for bit in leaves(new, new_bit)}
-    old_leaves = {bit: old_label(bit) for bit in leaves(old, old_bit)}
+    new_leaves = {bit: new_label(bit) for bit in cone_leaves(new, new_bit)}
+    old_leaves = {bit: old_label(bit) for bit in cone_leaves(old, old_bit)}
     variables = sorted(set(new_leaves.values()) | set(old_leaves.values()))
     if len(variables) > 20:
         return False
@@ -465,22 +482,19 @@ def main():
         shared = {key: partner for key, partner in pairs.items() if key not in open_new and partner not in open_old}
         shared_old = set(shared.values())
 
-        def old_label(bit):
-            if bit in old_ports:
-                return "port:" + old_ports[bit]
-            if bit in old_owners:
-                key, pin = old_owners[bit]
-                return f"reg:{key}:{pin}" if key in shared_old else f"old:{key}:{pin}"
-            return f"old:net:{old.name(bit)}"
-
-        def new_label(bit):
-            if bit in new_ports:
-                return "port:" + new_ports[bit]
-            if bit in new_owners:
-                key, pin = new_owners[bit]
-                return f"reg:{shared[key]}:{pin}" if key in shared else f"new:{key}:{pin}"
-            return f"new:net:{new.name(bit)}"
-        return old_label, new_label
+        # A register of both netlists is labelled by its old name on both sides.
+        def labeller(netlist, side, ports, owners, common):
+            def label(bit):
+                if bit in ports:
+                    return "port:" + ports[bit]
+                if bit in owners:
+                    key, pin = owners[bit]
+                    partner = common(key)
+                    return f"reg:{partner}:{pin}" if partner is not None else f"{side}:{key}:{pin}"
+                return f"{side}:net:{netlist.name(bit)}"
+            return label
+        return (labeller(old, "old", old_ports, old_owners, lambda key: key if key in shared_old else None),
+                labeller(new, "new", new_ports, new_owners, shared.get))
 
     def held(label):
         return label.startswith("port:") and label[5:] in HELD_INPUTS
@@ -507,19 +521,7 @@ def main():
     def raw_support(netlist, bit):
         if bit in netlist.support_cache:
             return netlist.support_cache[bit]
-        found = set()
-        seen = set()
-        stack = [bit]
-        while stack:
-            current = stack.pop()
-            if current in seen or not isinstance(current, int):
-                continue
-            seen.add(current)
-            if current in netlist.combinational:
-                stack.extend(netlist.combinational[current]["bits"])
-            else:
-                found.add(current)
-        netlist.support_cache[bit] = frozenset(found)
+        netlist.support_cache[bit] = frozenset(cone_leaves(netlist, bit))
         return netlist.support_cache[bit]
 
     def support(netlist, bit, label, leave_out=()):
@@ -1123,18 +1125,6 @@ def main():
         for bit in cone:
             sources.setdefault(("new", bit), new_cost(bit))
 
-        def fanout(x_bit):
-            found = set()
-            stack = [x_bit]
-            while stack:
-                current = stack.pop()
-                for cell, pin in old.loads.get(current, []):
-                    output = old.combinational_cells.get(cell)
-                    if output in cone_set and output not in found:
-                        found.add(output)
-                        stack.append(output)
-            return found
-
         def old_nets_used(source):
             if source[0] == "old":
                 return {source[1]}
@@ -1157,7 +1147,7 @@ def main():
             if used_by_source[source] & modified:
                 del sources[source]
         inside = [x_bit for x_bit in inside
-                  if not any(group <= old_fanout(x_bit) for group in relied)]
+                  if not any(group <= gate_fanout(old, x_bit) for group in relied)]
         literals = []
         for source, cost in sources.items():
             value = old_values[source[1]] if source[0] == "old" else new_values[source[1]]
@@ -1196,7 +1186,7 @@ def main():
                 if not observed or (target ^ zeros) & ~observed & mask:
                     continue
                 wanted = ~(target ^ ones) & mask
-                downstream = fanout(x_bit) | {x_bit}
+                downstream = gate_fanout(old, x_bit, cone_set) | {x_bit}
                 usable = [item for item in literals if not used_by_source[item[2][1]] & downstream]
                 for operation, (_, _, _, gates) in OPERATIONS.items():
                     if operation == "not_g":
@@ -1230,7 +1220,7 @@ def main():
                 zeros = substituted_value(old_bit, {**overrides, x_bit: 0})
                 if not ones ^ zeros:
                     continue
-                downstream = fanout(x_bit) | {x_bit}
+                downstream = gate_fanout(old, x_bit, cone_set) | {x_bit}
                 for value, cost, term in literals:
                     if cost > 2 or used_by_source[term[1]] & downstream:
                         continue
@@ -1293,17 +1283,6 @@ def main():
     # relies on the old nets that it reads. No form may read a net that
     # another one changes, so the new registers' forms come first and later
     # substitutions avoid what the earlier forms read.
-    def old_fanout(x_bit):
-        found = set()
-        stack = [x_bit]
-        while stack:
-            current = stack.pop()
-            for cell, pin in old.loads.get(current, []):
-                output = old.combinational_cells.get(cell)
-                if output is not None and output not in found:
-                    found.add(output)
-                    stack.append(output)
-        return found
 
     modified = set()
     relied = []
@@ -1331,7 +1310,7 @@ def main():
             relied.append(group)
         if choice[1][0] == "substitute":
             for x_bit, operation, term in choice[1][2]:
-                modified |= old_fanout(x_bit)
+                modified |= gate_fanout(old, x_bit)
         forms.append(choice[1])
     module, used_inputs = remap("patch", forms)
     port_of_bit = {}

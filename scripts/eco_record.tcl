@@ -4,56 +4,14 @@
 # x y" and each moved cell "MOVED name master x y new_x new_y". Exits non-zero
 # on a database that is missing or holds no design.
 set halo 20.0
-set failures 0
-set lines {}
-proc fail {message} {
-  global failures
-  puts "FAIL: $message"
-  incr failures
-}
-proc emit {line} {
-  global lines
-  puts $line
-  lappend lines $line
-}
-
-# A failed run removes the record file, so that no picture is drawn from a
-# record of an older layout.
-if {![info exists ::env(RECORD_FILE)] || $::env(RECORD_FILE) eq ""} {
-  puts "FAIL: RECORD_FILE is not set"
-  exit 1
-}
-set record_file $::env(RECORD_FILE)
-proc abort {message} {
-  global record_file
-  puts "FAIL: $message"
-  file delete -force $record_file
-  exit 1
-}
+source [file join [file dirname [info script]] record_session.tcl]
 
 # DATABASES
-proc load {variable} {
-  if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
-    abort "$variable is not set or names no file"
-  }
-  set db [odb::dbDatabase_create]
-  odb::read_db $db $::env($variable)
-  set chip [$db getChip]
-  if {$chip eq "NULL" || [$chip getBlock] eq "NULL"} {
-    abort "$::env($variable) holds no design"
-  }
-  emit "database $::env($variable)"
-  return [$chip getBlock]
-}
 set base [load RECORD_BASE_ODB]
 set flight [load RECORD_FLIGHT_ODB]
 set micron [$flight getDbUnitsPerMicron]
 if {[$base getDbUnitsPerMicron] != $micron || [$base getName] ne [$flight getName]} {
   abort "the databases hold different designs ([$base getName], [$flight getName])"
-}
-proc um {value} {
-  global micron
-  return [expr {double($value) / $micron}]
 }
 proc box_um {box} {
   return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
@@ -259,17 +217,4 @@ foreach name [lrange $removed 0 9] {
   emit "REMOVED $name"
 }
 
-# RECORD FILE
-# The record is written under a name of its own and renamed into place. A
-# reader then sees either the whole old record or the whole new one, even
-# while another make runs this script on the same reports folder.
-if {$failures} {
-  file delete -force $record_file
-  exit 1
-}
-set partial "$record_file.[pid]"
-set channel [open $partial w]
-puts $channel [join $lines "\n"]
-close $channel
-file rename -force $partial $record_file
-puts "record written to $record_file"
+write_record

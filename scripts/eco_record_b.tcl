@@ -4,59 +4,14 @@
 # "NET name state layers", each corner of each mode "TIMING mode corner
 # setup_before setup_after hold_before hold_after slew_before slew_after" and
 # each scan chain "CHAIN chain before after". Distances are in um, times in ns.
-set failures 0
-set lines {}
-proc fail {message} {
-  global failures
-  puts "FAIL: $message"
-  incr failures
-}
-proc emit {line} {
-  global lines
-  puts $line
-  lappend lines $line
-}
-
-# A failed run removes the record file, so that no picture is drawn from a
-# record of an older layout.
-if {![info exists ::env(RECORD_FILE)] || $::env(RECORD_FILE) eq ""} {
-  puts "FAIL: RECORD_FILE is not set"
-  exit 1
-}
-set record_file $::env(RECORD_FILE)
-proc abort {message} {
-  global record_file
-  puts "FAIL: $message"
-  file delete -force $record_file
-  exit 1
-}
-proc input {variable} {
-  if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
-    abort "$variable is not set or names no file"
-  }
-  return $::env($variable)
-}
+source [file join [file dirname [info script]] record_session.tcl]
 
 # DATABASES
-proc load {variable} {
-  set db [odb::dbDatabase_create]
-  odb::read_db $db [input $variable]
-  set chip [$db getChip]
-  if {$chip eq "NULL" || [$chip getBlock] eq "NULL"} {
-    abort "$::env($variable) holds no design"
-  }
-  emit "database $::env($variable)"
-  return [$chip getBlock]
-}
 set flight [load RECORD_FLIGHT_ODB]
 set revision [load RECORD_B_ODB]
 set micron [$revision getDbUnitsPerMicron]
 if {[$flight getName] ne [$revision getName]} {
   abort "the databases hold different designs ([$flight getName], [$revision getName])"
-}
-proc um {value} {
-  global micron
-  return [expr {double($value) / $micron}]
 }
 proc center {inst} {
   set box [$inst getBBox]
@@ -322,16 +277,4 @@ dict for {layer count} $layer_nets {
   emit "RECORD nets_on_layer $layer $count"
 }
 
-# RECORD FILE
-# Written under a name of its own and renamed into place, as the flight
-# record is.
-if {$failures} {
-  file delete -force $record_file
-  exit 1
-}
-set partial "$record_file.[pid]"
-set channel [open $partial w]
-puts $channel [join $lines "\n"]
-close $channel
-file rename -force $partial $record_file
-puts "record written to $record_file"
+write_record
