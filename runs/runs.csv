@@ -43,3 +43,5 @@ flight-b-trial-3,reset and scan enable split with spares and antenna round; on f
 release-5,d49d152 clean clone,sign-off,0.592,0.000,0.058,0,0,1011033,"release 1.2 run of record, base: SIGNOFF PASS 29 checks, every own check passes; power 121.6 mW; SRAM leads 0.387 to 0.443 ns; clk skew 0.162 ns; worst transition 0.945 ns on a diode-held net (release_5.rst)"
 release-5-flight,flight ECO of release-5,sign-off,0.596,0.000,0.053,0,0,1012624,"release 1.2 run of record, flight: SIGNOFF PASS 30 checks, every own check passes; 17 cells moved; power 121.7 mW; SRAM leads 0.388 to 0.443 ns (release_5.rst)"
 rebuild-3,d49d152 second clean clone beside release-5,revision B layout,,,,,,,"every stage database, the three clock rounds, base ECO, flight ECO and revision B identical to release-5 by sha1 (34 files), GDS by strmcmp (release_5.rst)"
+mutants-seed2,0f92902 (revision B's patched copy),mutant check,,,,,,,"signoff --only mutants --seed 2 on revision B's configuration: 28 of 30 caught (1 proved equivalent), control 20 of 20 (2 proved equivalent); survivors 9 (lane 1 stage 2 difference, bit 10 that the W128 multiplier never reads) and 19 (window hold register bit 6, right again when the register file takes it), neither visible at a port in specified operation (README, mutant survivors)"
+shared-code,52e9e86 on release-5's inputs,revision B layout,0.596,0.000,0.188,,0,,"factored ECO, record and picture code rerun from release-5's clone: base ECO, flight ECO and revision B databases, netlists, chain map and GDS the same as release-5's, both layout checks' summaries the same, patch plan, both records and both pictures the same (shared_code.rst)"

@@ -201,6 +201,34 @@ Mutant survivors (three, the same in every run so far):
   were identical with and without these mutants, so no reset of the
   specified minimum length can show them.
 
+A draw with `--seed 2` on revision B's patched RTL and bench (run
+`mutants-seed2`, `signoff run signoff/korhogo_acq_flight_b.toml --only
+mutants --seed 2`) caught 28 of 30 mutants and 20 of 20 in control logic.
+Its two survivors lie in logic that revision B shares with the frozen
+design, and neither can reach a port in specified operation:
+
+- Survivor 9 inverts bit 10 of the delayed word in the imaginary
+  difference of lane 1's second FFT stage. A subtraction's low bits depend
+  only on its inputs' low bits, so the mutant changes bits 15:10 of the
+  difference only. That word reaches the W128 twiddle multiplier, which
+  reads 10 bits of each half. Lane 1 with and without the mutant, simulated
+  side by side in a scratch copy for 450,227 cycles of full-scale random
+  and extreme samples, differed in the stored words in 142,732 cycles and
+  at the lane's outputs in none.
+- Survivor 19 inverts bit 6 at the output of the spectrum window's hold
+  register in the `aclk` domain, so the bit is wrong on the edge that loads
+  it and toggles on each later edge. The register file takes the word
+  exactly two `clk` edges after the load, because the request changes only
+  on `aclk` edges and a read starts only with the handshake idle, so the
+  bit is right again when it is taken. A probe in a scratch copy saw every
+  window read of all 12 bench runs (over 13,000) taken two edges after the
+  load, with and without the mutant, and both gave BENCH PASS. A read taken
+  an odd number of edges later would need `aclk` out of its specified phase
+  with `clk`.
+
+Neither has a test, since no specified input shows them. The probes were
+not committed.
+
 ## What is closed and what is open
 
 Closed:
@@ -298,9 +326,9 @@ Open:
   their commits in this release. Their sign-off lock check passes once
   the current revision B limits file is copied in (checked on both
   commits, `signoff run ... --only lock`); see Building and testing.
-- A mutant draw with another seed on revision B's bench left two datapath
-  survivors that the frozen bench shares (a twiddle-delay bit of lane 1 and
-  a bit of the spectrum window read); no test was written for them.
+- The two survivors of the `--seed 2` mutant draw (run `mutants-seed2`)
+  have no test: each changes nothing at a port in specified operation (see
+  the mutant survivors above).
 - **Power target of 115.0 mW: missed.** The best figure is 122.6 mW for the
   base revision (run `release-4`). Four attempts at a lighter tree were
   made at the tree step (`runs/clock_power.rst`). buf_2 leaves under buf_8
@@ -316,13 +344,14 @@ Open:
 - The mutant survivor of the lane clock gate's test enable has no committed
   test (see above). It differs from the design only in power, and the bench
   may not reach inside the design.
-- `duplicates` lists pairs that revision B added: its check recipe beside
-  the flight revision's (`eco.mk`, `flight.mk`), its ECO record and
-  picture beside the flight ones, repeated steps inside
-  `scripts/eco_patch.py`, two make invocations of the same shape in
-  `eco.mk`, the load steps of the two ECO stages, and two
-  nearest-candidate searches of the same shape in `flow/eco_flight_b.tcl`.
-  They were left because the run of record had started from those files.
+- `duplicates` lists 85 pairs at 52e9e86. Revision B's pairs with the
+  flight revision's code were factored in that commit, and its stages,
+  records and pictures gave release-5's files again
+  (`runs/shared_code.rst`). Pairs stay in the frozen RTL and the locked
+  testbench, which do not change, and in base flow scripts (the clock
+  leaves, the reset tree, the floorplan check beside the ECO record's pin
+  edge test) that were not taken up, because each would need the flow run
+  again to show that nothing changed.
 - `duplicates` lists three older pairs that stay: the two netlist simulations
   (`scripts/power_activity.py` and `scripts/scan_shift_sim.py`, cell model
   collection; `scripts/power_cells.v` and `scripts/scan_shift_sim.v`,
