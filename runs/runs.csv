@@ -45,3 +45,5 @@ release-5-flight,flight ECO of release-5,sign-off,0.596,0.000,0.053,0,0,1012624,
 rebuild-3,d49d152 second clean clone beside release-5,revision B layout,,,,,,,"every stage database, the three clock rounds, base ECO, flight ECO and revision B identical to release-5 by sha1 (34 files), GDS by strmcmp (release_5.rst)"
 mutants-seed2,0f92902 (revision B's patched copy),mutant check,,,,,,,"signoff --only mutants --seed 2 on revision B's configuration: 28 of 30 caught (1 proved equivalent), control 20 of 20 (2 proved equivalent); survivors 9 (lane 1 stage 2 difference, bit 10 that the W128 multiplier never reads) and 19 (window hold register bit 6, right again when the register file takes it), neither visible at a port in specified operation (README, mutant survivors)"
 shared-code,52e9e86 on release-5's inputs,revision B layout,0.596,0.000,0.188,,0,,"factored ECO, record and picture code rerun from release-5's clone: base ECO, flight ECO and revision B databases, netlists, chain map and GDS the same as release-5's, both layout checks' summaries the same, patch plan, both records and both pictures the same (shared_code.rst)"
+rebuild-1.1,4cc6fa8 (clean clone; revision B limits file copied in for the lock),sign-off,0.434,0.000,0.058,0,0,998760,"release 1.1 rebuilt with signoff 1.6d: SIGNOFF PASS base (30 checks) and flight (31 checks); all 31 databases, netlists and chain maps the same as release-4's by sha1, both GDS the same by strmcmp; 3 h 3 min at 8 threads (old_releases.rst)"
+rebuild-1.0,ae37f8f (clean clone; revision B limits file copied in for the lock),sign-off,0.499,0.000,0.058,0,0,1016126,"release 1.0 rebuilt with signoff 1.6d: base SIGNOFF PASS (30 checks), another layout than release-3's (its flow does not repeat); flight SIGNOFF FAIL, 29 checks pass, slack -0.016 ns at slow on ho_release to u_seq/ho_freq[19] and record (old_releases.rst)"

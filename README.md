@@ -99,8 +99,11 @@ fixed since then at the frozen netlist's die. Release 1.1 changes no RTL.
 
 ## Targets and results
 
-Release 1.2 figures come from run `release-5` (commit d49d152): sign-off's
-from the three `signoff run ... -j 8 --record` runs inside it, own figures
+Release 1.2 figures come from run `release-5` (commit d49d152). The later
+commits factored build scripts. The base ECO, the flight ECO and revision
+B's stage, rerun with them on that run's inputs, gave its files again, and
+the flow's make calls expand to the same commands (run `shared-code`).
+Sign-off's figures come from the three `signoff run ... -j 8 --record` runs inside it, own figures
 from the own scripts of the same run (transition from the ECO checks,
 skew, offset, leads and tree transition from the own clock report on
 sign-off's extraction). The release 1.1 column is run `release-4` (commit
@@ -249,6 +252,11 @@ Closed:
   (`doc/images/release5_flight_b.png`, beside the flight ECO's
   `doc/images/release5_flight.png`) and views, and the integration notes on
   the three revisions and the ID field.
+- Release 1.1 rebuilt from commit 4cc6fa8 with sign-off 1.6d (run
+  `rebuild-1.1`): all 31 databases, netlists and chain maps the same as
+  `release-4`'s by sha1, both GDS the same layout, SIGNOFF PASS on the
+  base (30 checks) and flight (31 checks) revisions
+  (`runs/old_releases.rst`).
 - Repeatability through every revision: the second clean clone
   `rebuild-3` gave the same file at all 34 databases, netlists and chain
   maps compared, and the same layout in the three GDS files.
@@ -322,10 +330,12 @@ Open:
   ECO's repair at the driver keeps the flight revision at 0.630 ns.
 - Revision B's dead-logic tie-off (design review, row B7) has not been
   exercised: the real patch leaves no old cell without a load.
-- Releases 1.0 (ae37f8f) and 1.1 (4cc6fa8) have not been rebuilt from
-  their commits in this release. Their sign-off lock check passes once
-  the current revision B limits file is copied in (checked on both
-  commits, `signoff run ... --only lock`); see Building and testing.
+- Release 1.0 (ae37f8f) rebuilt from its commit (run `rebuild-1.0`) signs
+  off its base revision but not its flight revision: the flight ECO on the
+  rebuilt layout left setup at -0.016 ns at slow on the `ho_release` input
+  to `u_seq/ho_freq[19]`. Release 1.0's flow gives another layout on every
+  clean build (`runs/repeatability.rst`), and its commit can't change.
+  Release 1.1 and later build the same layout every time.
 - The two survivors of the `--seed 2` mutant draw (run `mutants-seed2`)
   have no test: each changes nothing at a port in specified operation (see
   the mutant survivors above).
@@ -389,17 +399,21 @@ read_slang, Verilator, Icarus Verilog and KLayout, with the IHP SG13G2 PDK in
 | `make compare-builds OTHER_BUILD=...` | every stage database, clock round and revision's final database of this build against a second clone's, by sha1, and each GDS by strmcmp (`make compare-builds-fault` shows it failing) |
 | `make check-floorplan-spare-fault`, `make scan-sim-spare-fault` | the floorplan check failing on a spare group in the keep-out, and the scan simulation failing on a spare flop off its tie-off |
 
-Release 1.0 is commit ae37f8f and release 1.1 commit 4cc6fa8. `git
-checkout` of either and `make signoff` in an empty build folder rebuild both
-of its revisions and sign them off; their figures are in
-`runs/release_3.rst` and `runs/release_4.rst`. The sign-off lock check of
-those commits fails against today's locked limits, which added revision B's
-limits file: copy `signoff/korhogo_acq_flight_b.limits.toml` from the
-current commit into the older checkout first. With that copy, `signoff
-run signoff/korhogo_acq.toml --only lock` and the same for
-`korhogo_acq_flight.toml` pass on clones of both commits. Neither has been
-rebuilt since it was released. Release 1.2's revisions are built from
-the current commit as above; its run of record is `release-5` at d49d152.
+Release 1.0 is commit ae37f8f and release 1.1 commit 4cc6fa8. To rebuild
+one, check out its commit in a fresh clone, copy
+`signoff/korhogo_acq_flight_b.limits.toml` from the current commit into
+the clone's `signoff/` (the lock now holds revision B's limits file, and the
+lock check of the older commits fails without it), and run `make signoff`
+in an empty build folder. Their figures are in `runs/release_3.rst` and
+`runs/release_4.rst`. Rebuilt so on this machine with sign-off 1.6d
+(`runs/old_releases.rst`), release 1.1 gave every database and GDS of run
+`release-4` again and SIGNOFF PASS on both revisions. Release 1.0, whose
+flow does not repeat its layout, gave SIGNOFF PASS on the base revision
+and SIGNOFF FAIL on the flight revision (setup -0.016 ns at slow on the
+`ho_release` input). Release 1.2's revisions are built from the current
+commit as above. Its run of record is `release-5` at d49d152, and the
+later commits change the build scripts only in ways that gave release-5's
+files again (`runs/shared_code.rst`).
 
 Revision B's metal-only ECO (`flow/eco_flight_b.tcl`, `scripts/eco_patch.py`)
 derives the patch from the patched synthesis: registers and ports by name,
