@@ -30,9 +30,9 @@ Release 1.0 (run ``rebuild-1.0``)
 ---------------------------------
 
 Commit ae37f8f builds with the flow of release 1.0, before the reset tree
-destroyed its old nets in name order (``runs/repeatability.rst``). A clean
-rebuild therefore gives another layout from global route on, and this
-one did too:
+destroyed its old nets in name order (run record "Repeatability of a clean
+rebuild"). A clean rebuild therefore gives another layout from global route
+on, and this one did too:
 
 ================================ ================= =================
 Figure, base revision            ``release-3``     ``rebuild-1.0``
@@ -57,11 +57,12 @@ The make took 3 h 25 min and ended with status 2:
 
       ECO CHECK func_flight slow setup_wns -0.016 hold_wns 0.095 ... FAIL
 
-The path is the ``ho_release`` input to the sequencer's hold-off
-registers, which carries a delay cell for hold in shift mode. On
-``release-2``'s layout the flight ECO's reroute had taken the same path
-from +0.518 to +0.072 ns (``runs/flight_eco.rst``). On this rebuild's
-layout the flight ECO's repair left 16 ps too little for the reroute. The
-commit can't be changed, so release 1.0 rebuilds to a base revision that
-signs off and a flight revision that misses setup by 16 ps. Release 1.1
-and later build the same layout every time.
+The path is the ``ho_release`` input to the sequencer's hold-off registers,
+which carries a delay cell for hold in shift mode. On ``release-2``'s layout
+the flight ECO's reroute had taken the same path from +0.518 to +0.072 ns
+(run record "Flight revision ECO"). On this rebuild's layout the flight
+ECO's repair left 16 ps too little for the reroute. The commit can't be
+changed, so release 1.0 rebuilds to a base revision that signs off and a
+flight revision that misses setup by 16 ps. The flows of releases 1.1 and
+1.2 gave the same layout in every clean rebuild made so far (``rebuild-2``,
+``rebuild-3`` and ``rebuild-1.1``).

@@ -335,7 +335,8 @@ Open:
   rebuilt layout left setup at -0.016 ns at slow on the `ho_release` input
   to `u_seq/ho_freq[19]`. Release 1.0's flow gives another layout on every
   clean build (`runs/repeatability.rst`), and its commit can't change.
-  Release 1.1 and later build the same layout every time.
+  The flows of releases 1.1 and 1.2 gave the same layout in every clean
+  rebuild made so far (`rebuild-2`, `rebuild-3`, `rebuild-1.1`).
 - The two survivors of the `--seed 2` mutant draw (run `mutants-seed2`)
   have no test: each changes nothing at a port in specified operation (see
   the mutant survivors above).
