@@ -291,7 +291,7 @@ check-guards: place
 	  echo "guard stopped on the broken input $$fault, as it must"; \
 	done
 
-early: place
+early: place base-source
 	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb --out $(BUILD)/signoff_early
 
 # TRIAL ROUTE AND PICTURES
@@ -371,7 +371,7 @@ clock-report:
 signoff: gds
 	@$(MAKE) --no-print-directory signoff-revisions
 
-signoff-revisions: eco-layout
+signoff-revisions: eco-layout base-source
 	status=0; \
 	( $(MAKE) --no-print-directory eco-flight-build > $(BUILD)/eco_flight.log 2>&1; echo $$? > $(BUILD)/eco_flight.status; \
 	  $(MAKE) --no-print-directory eco-flight-stage >> $(BUILD)/eco_flight.log 2>&1; \
@@ -401,7 +401,7 @@ signoff-revisions: eco-layout
 # CI
 # Every step runs even when one before it fails, and the last line counts them.
 CI_STEPS = ci-function ci-function-flight-b place check-floorplan early four-state-sim
-ci-function:
+ci-function: base-source
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_function
 
 # Revision B's patched RTL and testbench, so that the patches stay applied

@@ -1,18 +1,22 @@
-# FLIGHT REVISION B SOURCE
-# Revision B's RTL, model, testbench and documents are the frozen design's
-# with the patches in eco/ applied, in name order, to a copy. The frozen
-# sources stay as they are, so make still rebuilds the base and flight
-# revisions from them.
+# PATCHED SOURCES
+# The testbench is frozen, so the tests of the base and flight revisions
+# come as patches in eco/ (eco/base_*.patch). Revision B's RTL, model,
+# testbench and documents add its own patches (eco/flight_b_*.patch) on top.
+# Each is applied, in name order, to a copy. The frozen sources stay as they
+# are, so make still rebuilds the layouts from them.
+BASE_SOURCE = $(BUILD)/base/src
+BASE_PATCH_KINDS = tb
+BASE_PATCHES = $(sort $(wildcard eco/base_*.patch))
 FLIGHT_B_SOURCE = $(BUILD)/flight_b/src
-FLIGHT_B_COPIED = rtl model tb doc tests design.json
 FLIGHT_B_PATCH_KINDS = doc model rtl tb
-FLIGHT_B_PATCHES = $(sort $(wildcard eco/flight_b_*.patch))
+FLIGHT_B_PATCHES = $(BASE_PATCHES) $(sort $(wildcard eco/flight_b_*.patch))
+SOURCE_COPIED = rtl model tb doc tests design.json
 
 # Sign-off reads design.json's paths from the project's root, so every path
 # that points into the copy gets the copy's folder in front of it. Paths
 # outside the copied folders (the flow configuration and its constraints)
 # stay on the project's own files.
-define FLIGHT_B_DESIGN_JSON
+define SOURCE_DESIGN_JSON
 import json, os, sys
 
 source, prefix, copied = sys.argv[1], sys.argv[2], sys.argv[3].split()
@@ -40,41 +44,49 @@ with open(path, "w") as output:
     json.dump(design, output, indent=2)
     output.write("\n")
 endef
-export FLIGHT_B_DESIGN_JSON
+export SOURCE_DESIGN_JSON
 
+# patched_source(copy, name, required patches, patches)
 # The copy is built afresh in a folder beside it and replaces the old one
 # only where its content differs, so later stages see new dates only after a
 # real change. Every patch must apply exactly, without fuzz or reject. On a
 # failure the old copy is removed too, since it no longer matches the
 # sources, and the failed one is left for inspection.
-.PHONY: flight-b-source
-flight-b-source:
+define patched_source
 	@set -e; \
-	fresh=$(FLIGHT_B_SOURCE).new; \
-	trap 'if [ -d $$fresh ]; then rm -rf $(FLIGHT_B_SOURCE); echo "flight revision B source failed, see $$fresh"; fi' EXIT; \
+	fresh=$(1).new; \
+	trap 'if [ -d $$fresh ]; then rm -rf $(1); echo "$(2) source failed, see $$fresh"; fi' EXIT; \
 	rm -rf $$fresh; \
 	mkdir -p $$fresh; \
-	for kind in $(FLIGHT_B_PATCH_KINDS); do \
-	  test -f eco/flight_b_$$kind.patch || { echo "missing eco/flight_b_$$kind.patch"; exit 1; }; \
+	for patch in $(3); do \
+	  test -f $$patch || { echo "missing $$patch"; exit 1; }; \
 	done; \
-	cp -R $(FLIGHT_B_COPIED) $$fresh/; \
-	for patch in $(FLIGHT_B_PATCHES); do \
+	cp -R $(SOURCE_COPIED) $$fresh/; \
+	for patch in $(4); do \
 	  echo "applying $$patch"; \
 	  patch -d $$fresh -p1 --no-backup-if-mismatch --fuzz=0 --forward --batch --quiet -i $(CURDIR)/$$patch || \
-	    { echo "$$patch does not apply to the frozen sources"; exit 1; }; \
+	    { echo "$$patch does not apply"; exit 1; }; \
 	done; \
 	if find $$fresh -name '*.rej' -o -name '*.orig' | grep -q .; then \
 	  echo "patches left rejects in $$fresh"; exit 1; \
 	fi; \
-	python3 -c "$$FLIGHT_B_DESIGN_JSON" $$fresh $(FLIGHT_B_SOURCE:$(CURDIR)/%=%)/ "$(FLIGHT_B_COPIED)"; \
-	if diff -r -q $$fresh $(FLIGHT_B_SOURCE) > /dev/null 2>&1; then \
+	python3 -c "$$SOURCE_DESIGN_JSON" $$fresh $(1:$(CURDIR)/%=%)/ "$(SOURCE_COPIED)"; \
+	if diff -r -q $$fresh $(1) > /dev/null 2>&1; then \
 	  rm -rf $$fresh; \
-	  echo "flight revision B source: $(FLIGHT_B_SOURCE) is up to date"; \
+	  echo "$(2) source: $(1) is up to date"; \
 	else \
-	  rm -rf $(FLIGHT_B_SOURCE); \
-	  mv $$fresh $(FLIGHT_B_SOURCE); \
-	  echo "flight revision B source: $(FLIGHT_B_SOURCE) rebuilt"; \
+	  rm -rf $(1); \
+	  mv $$fresh $(1); \
+	  echo "$(2) source: $(1) rebuilt"; \
 	fi
+endef
+
+.PHONY: base-source flight-b-source
+base-source:
+	$(call patched_source,$(BASE_SOURCE),Base and flight revision,$(BASE_PATCH_KINDS:%=eco/base_%.patch),$(BASE_PATCHES))
+
+flight-b-source:
+	$(call patched_source,$(FLIGHT_B_SOURCE),Flight revision B,$(BASE_PATCH_KINDS:%=eco/base_%.patch) $(FLIGHT_B_PATCH_KINDS:%=eco/flight_b_%.patch),$(FLIGHT_B_PATCHES))
 
 # FLIGHT REVISION B SYNTHESIS
 # The flow's own synthesis (flow/config.mk, flow/synth.tcl) on the patched

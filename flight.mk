@@ -189,7 +189,7 @@ clock-report-flight:
 
 # Every own check runs even when one before it fails, and the target fails
 # if any did.
-signoff-flight: eco-flight-layout
+signoff-flight: eco-flight-layout base-source
 	status=0; \
 	$(MAKE) --no-print-directory eco-flight || status=1; \
 	$(MAKE) --no-print-directory check-gds-flight || status=1; \

@@ -10,7 +10,8 @@ six (H1 to H6), and the clock-power work of release 1.1 one (P1). The
 review of release 1.1 raised four (L1 to L4), the spare cells one more (L5),
 the review of flight revision B's specification and change plan seven
 (B1 to B7), and the full sign-off of revision B's trial layouts four
-(B8 to B11). Each row gives the failing case, its severity, the fix that the plan or the specification now carries, and the
+(B8 to B11). Three faults of pull-in and STOP found after release 1.2 are
+rows F1 to F3. Each row gives the failing case, its severity, the fix that the plan or the specification now carries, and the
 test or run that covers it. A row marked open has no covering result yet.
 The bench runs named below all pass in the bench check of the sign-off
 command on the current RTL.
@@ -162,8 +163,10 @@ Findings
      - high
      - The pull-in base word is the step word plus the peak bin's signed
        offset times BIN_WORD, limited to the window, and the laser settles
-       there before the FLL starts.
-     - Bench run ``fll`` (band-edge tone).
+       there before the FLL starts. Bin 64 takes the side of its larger
+       neighbour (row F3).
+     - Bench runs ``fll`` (band-edge tone below the LO) and
+       ``detect,upperbin`` (above it).
    * - S2
      - OpenSTA leaves clear-to-Q arcs out by default, so a reset tree slower
        than the port budget could change lo_word bits inside the receiver's
@@ -419,3 +422,35 @@ Findings
        flip-flop (0.158 ns in the same trial). Not in release 1.2, whose
        run of record started before it.
      - Open. In run ``release-5`` the released choice gave 0.173 ns.
+   * - F1
+     - The FLL started at the edge that ends the pull-in settle time with the
+       rows already in its error pipeline. With SETTLE 20 and zero rows up to
+       the end of the settle time, a tone 20 bins off locked with LOCK_COUNT
+       1 to 4, and the first FLL words carried Kp * e of settle-time rows.
+     - high
+     - The valid bit enters the error pipeline gated by the FLL's run flag
+       one edge late, so the first error counted is that of the first row
+       taken after the settle time. The seven register stages stay.
+     - Bench run ``fll,fllstart``.
+   * - F2
+     - Capture restarts a record at row 0 after every invalid row, so with
+       ``adc_valid`` low, or low once in 200 rows, no record completes. STOP
+       and an AXI reset waited for the dwell's decision and left the block
+       in dwell until ``rst_n``.
+     - high
+     - STOP and an AXI reset end at once a dwell with a record still to
+       capture, with no decision, keeping the spectrum bank, the peak
+       registers and DETECTED. A dwell whose capture is complete finishes,
+       so the block is idle at most 1,100 cycles after the STOP (1,093
+       derived and simulated).
+     - Bench run ``resets,dwellstop``.
+   * - F3
+     - Bin 64 counted as -64 in the mask and the base word. A tone 63.82
+       bins above the LO in an upward sweep was handed off 127.8 bins from
+       it, where the receiver filter removes it and the FLL locks on zero
+       error.
+     - high
+     - Bin 64 takes ks = +64 when the final sum of bin 63 is at least that
+       of bin 65, and -64 otherwise, in the mask and the base word alike. It
+       enters the search after the last bin, one cycle later.
+     - Bench run ``detect,upperbin``.

@@ -45,9 +45,9 @@ Keep-out
 --------
 
 The keep-out takes 8% of the die with the die's aspect ratio, so each side is
-sqrt(0.08) = 0.283 of the die's (597.0 x 398.8). It is centred at 60% of the
-width and half the height (1266.3, 705.0). Its edges are moved outward onto
-the site and row grid, which makes it 8.12% of the die with its centre
+sqrt(0.08) = 0.283 of the die's (588.9 x 393.5). It is centred at 60% of the
+width and half the height (1249.06, 695.52). Its edges are moved outward onto
+the site and row grid, which makes it 8.16% of the die with its centre
 within 0.2 um of the target.
 
 - It is a hard placement blockage, and a routing obstruction on Metal1,

@@ -75,7 +75,7 @@ A word is taken at a rising ``clk`` edge with ``lo_valid`` and ``lo_ready``
 both high. In a sweep ``lo_valid`` stays high with a constant word until the
 word is taken, and then falls. The pull-in base word is offered in the same
 way, and no word is offered during the settle time that follows it. From the
-start of the FLL, through pull-in and handoff, ``lo_valid`` stays high and the
+edge after the FLL start, through pull-in and handoff, ``lo_valid`` stays high and the
 word may change in every cycle, so the driver always takes the newest one. In
 idle, settle, dwell, held and tracking no new word is offered.
 
@@ -84,7 +84,7 @@ Handoff port
 
 ``ho_valid`` rises when the FLL locks and stays high through tracking.
 In tracking ``ho_lock`` and ``ho_freq`` keep their last values, and after a
-release ``ho_freq`` keeps its last word.
+release or a STOP ``ho_freq`` keeps its last word.
 ``ho_pll_lock`` and ``ho_release`` are levels sampled at ``clk`` edges, and
 are ignored unless ``ho_valid`` is high. ``ho_release`` wins over
 ``ho_pll_lock`` when both are high.
@@ -114,8 +114,8 @@ Offset  Name            Access Reset        Fields
 0x000   ID              RO     0x4B41_0002  block identifier and NUM_LANES in bits 3:0
 0x004   CTRL            RW     0            0 START (write 1, reads 0), 1 STOP (write 1,
                                             reads 0), 2 HOLD, 3 DC_EXCL
-0x008   STATUS          RO                  3:0 state, 4 CORE_RESET, 5 LOCKED,
-                                            6 DETECTED, 7 WINDOW_OPEN
+0x008   STATUS          RO                  3:0 state, 4 CORE_RESET, 5 LOCKED
+                                            (ho_lock), 6 DETECTED, 7 WINDOW_OPEN
 0x00C   IRQ_STATUS      W1C    0            0 DETECT, 1 SWEEP_DONE, 2 LOCK, 3 TIMEOUT,
                                             4 RELEASE, 5 HELD
 0x010   IRQ_ENABLE      RW     0            the same bits
@@ -141,12 +141,15 @@ Offset  Name            Access Reset        Fields
 ======= =============== ====== ============ =================================================
 
 STATUS.state codes are 0 idle, 1 step (LO word offered), 2 settle, 3 dwell,
-4 held, 5 pull-in, 6 handoff and 7 tracking. DETECTED is set by a detecting
-dwell and cleared by START and by a core reset. WINDOW_OPEN is 1 exactly when
-a spectrum window read would return OKAY. PEAK_BIN, PEAK_VALUE and the sums
-are updated at the end of every dwell, DETECT_WORD only at a detecting one.
-They are read from the core, so they are consistent while the sweep is
-stopped.
+4 held, 5 pull-in (from the end of the detecting dwell, through the base
+word offer and its settle time, to lock or timeout), 6 handoff and 7
+tracking. DETECTED is set by a detecting dwell and cleared by START and
+by a core reset. WINDOW_OPEN is 1 exactly when a spectrum window read would
+return OKAY. PEAK_BIN, PEAK_VALUE and the sums are updated at the end of
+every dwell that makes a peak decision, DETECT_WORD only at a detecting one. They are read from the core, so they
+are consistent while the sweep is stopped. Bits outside the listed fields
+read 0 and ignore writes. LO_WORD, DETECT_WORD and the peak registers are
+cleared by ``rst_n`` and kept through an AXI reset.
 
 Interrupts
 ~~~~~~~~~~
@@ -199,8 +202,19 @@ Software write of HOLD while a dwell ends     The value of HOLD at the edge that
 ``lo_ready`` low during pull-in               The LO register keeps loading the newest FLL
                                               word, and the integrator holds for that cycle.
 ``ho_release`` and ``ho_pll_lock`` together   Release wins.
-STOP during a dwell that detects              The dwell completes and raises DETECT with its
-                                              results, and the block goes idle without
+STOP during a dwell that detects, its records The dwell completes and raises DETECT with its
+all captured                                  results, and the block goes idle without
                                               pull-in. STOP raises no event of its own.
+STOP or an AXI reset during a dwell with a    The dwell ends at once with no peak decision
+record still to capture                       and no event. The spectrum bank, the peak
+                                              registers and DETECTED keep their values.
+START, STOP, HOLD or an AXI reset at the edge The state at the ``clk`` edge that takes the
+where a word is taken, a settle time or a     command decides. A STOP at the edge that ends
+dwell ends, a dwell's last row is captured,   a settle time leaves the block idle without
+or pull-in locks or times out                 the dwell, and one at the edge that captures
+                                              the last row ends the dwell at once.
+Lock and timeout at one edge                  Lock wins.
+STOP at the edge of a lock or a timeout       STOP wins, and neither LOCK nor TIMEOUT is
+                                              raised.
 Pull-in timeout at the last step              TIMEOUT and SWEEP_DONE are raised together.
 ============================================= ==============================================

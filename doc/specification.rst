@@ -185,7 +185,10 @@ A bin k is compared when both hold:
 
 - DC exclusion is off, or k is not 0;
 - its frequency lies inside the window: with ``ks`` the signed bin (k for k
-  below 64, k - 128 otherwise), ``W_lo <= step_word + ks * BIN_WORD <= W_hi``.
+  below 64, k - 128 above 64), ``W_lo <= step_word + ks * BIN_WORD <= W_hi``.
+  Bin 64 lies at both band edges. It takes the side of its larger
+  neighbour: ks is +64 when the final sum of bin 63 is at least that of bin
+  65, and -64 otherwise.
 
 One mask serves the maximum, the sum and the count. With n the number of
 compared bins, ``max`` their largest value and ``sum`` the sum of their
@@ -211,7 +214,11 @@ cycle whose own word is not valid gives no error at all. The error is 19-bit
 two's complement and is positive when the beat tone lies above the LO.
 
 A cycle without an error contributes nothing: its proportional term is 0 and
-the integrator holds.
+the integrator holds. The first error counted is that of the first row that
+the ADC input register takes after the settle time, so no row of the settle
+time reaches the lock count, the integrator or the proportional term. That
+first error includes the pair across the cycle boundary, whose sample m = -1
+is the last sample of a settle-time row.
 
 The PI filter works on the LO word:
 
@@ -251,7 +258,8 @@ its newest ADC word, is therefore 7 cycles, within the bound of 8.
 
 The lock detector counts consecutive errors with ``|e| < LOCK_THRESHOLD``. It
 declares lock after LOCK_COUNT of them, and any larger error restarts the
-count. Cycles without an error leave the count as it is.
+count and ends the lock until LOCK_COUNT small errors follow. Cycles without
+an error leave the count as it is.
 
 Sequencer
 ---------
@@ -282,18 +290,28 @@ Sequencer
 6. In pull-in ``lo_valid`` stays high and the LO output register loads the
    FLL word every cycle. On lock the block raises LOCK and enters handoff.
    If no lock comes within TIMEOUT cycles of the FLL start, TIMEOUT is raised
-   and the sweep resumes at the step after the detecting one.
+   and the sweep resumes at the step after the detecting one. The FLL starts
+   at the edge that ends the settle time. The LO register takes its words
+   from the next edge on, and a timeout takes effect TIMEOUT edges after the
+   start, so pull-in offers TIMEOUT - 1 FLL words before a timeout (none for
+   0 or 1).
 7. In handoff the FLL keeps running, ``ho_valid`` is high, ``ho_freq``
-   follows the LO word and ``ho_lock`` shows the lock detector. When
+   equals ``lo_word`` in every cycle and ``ho_lock`` shows the lock detector. When
    ``ho_pll_lock`` is seen high the block enters tracking: the FLL stops,
    ``lo_valid`` falls, the LO word holds and ``ho_freq`` holds it.
 8. ``ho_release`` high in handoff or tracking returns the block to idle,
    drops ``ho_valid`` and ``ho_lock`` and raises RELEASE.
 
-STOP ends any activity: a dwell in progress completes first (with its peak
-decision and spectrum, but without pull-in), then the block is idle with
-``lo_valid`` and ``ho_valid`` low. An AXI reset alone acts like STOP on a
-sweep (settle, dwell, held), and leaves pull-in, handoff and tracking running.
+STOP ends any activity, then the block is idle with ``lo_valid``,
+``ho_valid`` and ``ho_lock`` low. A dwell whose records are all captured
+completes first, with its peak decision and spectrum but without pull-in. A
+dwell with a record still to capture ends at once, without a peak decision,
+and leaves the spectrum bank, the peak registers and DETECTED as they were.
+The block is therefore idle at most 1,100 ``clk`` cycles after the edge that
+takes the STOP, whatever ``adc_valid`` does. An AXI reset alone acts like
+STOP on a sweep (step, settle, dwell, held), and leaves pull-in, handoff and
+tracking running. A pull-in timeout resumes the sweep unless the AXI reset is
+still asserted, which ends it in idle.
 
 Clocks
 ------
@@ -342,12 +360,14 @@ Reset           What it clears, asserted alone                        Minimum le
 ``s_axi_``      The register file to its reset values, the interrupt  4 ``aclk`` cycles (60 ns)
 ``aresetn``     status and enable, and the AXI channel state. No
                 AXI channel accepts a transfer and ``irq`` is low.
-                A sweep stops after its current dwell, and pull-in,
-                handoff and tracking go on.
+                A sweep stops as on a STOP, and pull-in, handoff and
+                tracking go on.
 =============== ===================================================== ==========================
 
-The lengths cover the two synchroniser cycles, one cycle in which the reset
-acts, and for ``rst_n`` one full ``aclk`` period so that the AXI side sees it.
+A synchroniser delays both edges of a pulse alike, so the internal reset is
+at most one cycle shorter than the pulse. The lengths leave three cycles, in
+which the reset acts and, for ``rst_n``, the AXI side samples the core reset
+at an ``aclk`` edge.
 With both asserted together the whole block is cleared.
 
 Modes and scan
@@ -398,8 +418,10 @@ bands.
 RTL freeze
 ----------
 
-The RTL is frozen at commit c86a799, whose FLL error sum is the last RTL
-change. Its synthesised and final netlists pass all 12 bench runs at
-sign-off, and line and branch coverage are 99.4% (the limit is 90%). CI runs
-the coverage check from this commit on. A later RTL change needs a reason
-from a report, a review or a failing test, named in its commit message.
+The RTL was frozen at commit c86a799. Since then it has changed only where
+a test failed on it: the FLL's first counted row, the end of a dwell on
+STOP, and the side of bin 64 (design review, rows F1 to F3). The frozen
+testbench stays as it was, and those tests are in the base testbench patch
+that make applies to a copy of it. CI runs the coverage check, and a later
+RTL change needs a reason from a report, a review or a failing test, named
+in its commit message.

@@ -1,19 +1,20 @@
 diff -ruN a/model/korhogo_model.sv b/model/korhogo_model.sv
 --- a/model/korhogo_model.sv
 +++ b/model/korhogo_model.sv
-@@ -254,18 +254,21 @@
+@@ -258,18 +258,22 @@
      return (bin < 64) ? bin : bin - 128;
    endfunction
  
 +  // DC_WIDTH exists in revision B only. Its default of 0 leaves out bin 0
 +  // alone, as DC exclusion does in the earlier revisions.
    function automatic bit bin_compared(int bin, bit dc_exclude, longint win_lo, longint win_hi,
--                                      longint step_word, longint bin_word);
-+                                      longint step_word, longint bin_word, int dc_width = 0);
+-                                      longint step_word, longint bin_word, bit upper = 1'b0);
++                                      longint step_word, longint bin_word, bit upper = 1'b0,
++                                      int dc_width = 0);
      /*verilator no_inline_task*/
--    longint frequency = step_word + longint'(signed_bin(bin)) * bin_word;
+-    longint frequency = step_word + longint'(signed_bin(bin, upper)) * bin_word;
 -    if (dc_exclude && bin == 0)
-+    int     offset    = signed_bin(bin);
++    int     offset    = signed_bin(bin, upper);
 +    longint frequency = step_word + longint'(offset) * bin_word;
 +    if (dc_exclude && offset <= dc_width && offset >= -dc_width)
        return 1'b0;
@@ -27,19 +28,19 @@ diff -ruN a/model/korhogo_model.sv b/model/korhogo_model.sv
      /*verilator no_inline_task*/
      peak_t result;
      result.detect = 1'b0;
-@@ -274,7 +277,7 @@
+@@ -279,7 +283,7 @@
      result.value  = 0;
      result.sum    = 0;
      for (int k = 0; k < 128; k++) begin
--      if (bin_compared(k, dc_exclude, win_lo, win_hi, step_word, bin_word)) begin
-+      if (bin_compared(k, dc_exclude, win_lo, win_hi, step_word, bin_word, dc_width)) begin
+-      if (bin_compared(k, dc_exclude, win_lo, win_hi, step_word, bin_word, result.upper)) begin
++      if (bin_compared(k, dc_exclude, win_lo, win_hi, step_word, bin_word, result.upper, dc_width)) begin
          if (result.count == 0 || total[k] > result.value) begin
            result.value = total[k];
            result.bin   = k;
 diff -ruN a/model/korhogo_model_test.sv b/model/korhogo_model_test.sv
 --- a/model/korhogo_model_test.sv
 +++ b/model/korhogo_model_test.sv
-@@ -152,6 +152,89 @@
+@@ -236,6 +236,89 @@
        end
      end
  
@@ -55,13 +56,13 @@ diff -ruN a/model/korhogo_model_test.sv b/model/korhogo_model_test.sv
 +      for (int width = 0; width < 4; width++) begin
 +        masked_count = 0;
 +        for (int k = 0; k < 128; k++) begin
-+          masked = !bin_compared(k, 1'b1, 0, 100000, 50000, 4, width);
++          masked = !bin_compared(k, 1'b1, 0, 100000, 50000, 4, 1'b0, width);
 +          masked_count += masked;
 +          if (masked != (k <= width || k >= 128 - width)) begin
 +            $display("FAIL DC width %0d: bin %0d masked %0d", width, k, masked);
 +            failures++;
 +          end
-+          if (!bin_compared(k, 1'b0, 0, 100000, 50000, 4, width)) begin
++          if (!bin_compared(k, 1'b0, 0, 100000, 50000, 4, 1'b0, width)) begin
 +            $display("FAIL DC width %0d masks bin %0d with DC exclusion off", width, k);
 +            failures++;
 +          end
@@ -71,8 +72,8 @@ diff -ruN a/model/korhogo_model_test.sv b/model/korhogo_model_test.sv
 +          failures++;
 +        end
 +      end
-+      if (bin_compared(3, 1'b1, 0, 100000, 50000, 4, 3) || bin_compared(125, 1'b1, 0, 100000, 50000, 4, 3) ||
-+          !bin_compared(4, 1'b1, 0, 100000, 50000, 4, 3) || !bin_compared(124, 1'b1, 0, 100000, 50000, 4, 3)) begin
++      if (bin_compared(3, 1'b1, 0, 100000, 50000, 4, 1'b0, 3) || bin_compared(125, 1'b1, 0, 100000, 50000, 4, 1'b0, 3) ||
++          !bin_compared(4, 1'b1, 0, 100000, 50000, 4, 1'b0, 3) || !bin_compared(124, 1'b1, 0, 100000, 50000, 4, 1'b0, 3)) begin
 +        $display("FAIL DC width 3 edges");
 +        failures++;
 +      end

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/korhogo_peak.sv b/rtl/korhogo_peak.sv
 --- a/rtl/korhogo_peak.sv
 +++ b/rtl/korhogo_peak.sv
-@@ -58,6 +58,7 @@
+@@ -70,6 +70,7 @@
    logic signed [25:0] above_low;
    logic signed [25:0] below_high;
    logic               in_window;
@@ -9,7 +9,7 @@ diff -ruN a/rtl/korhogo_peak.sv b/rtl/korhogo_peak.sv
    logic               dc_allowed;
    logic               stage2_last;
    logic               stage2_compared;
-@@ -68,7 +69,12 @@
+@@ -84,7 +85,12 @@
    assign above_low  = bin_offset - 26'(low_offset);
    assign below_high = 26'(high_offset) - bin_offset;
    assign in_window  = !above_low[25] && !below_high[25];

@@ -33,7 +33,7 @@ diff -ruN a/tb/korhogo_tb.sv b/tb/korhogo_tb.sv
  
    localparam int IRQ_DETECT     = 1;
    localparam int IRQ_SWEEP_DONE = 2;
-@@ -788,8 +789,8 @@
+@@ -834,8 +835,8 @@
    endtask
  
    // Reads the window while the sweep is stopped and checks it and the peak registers against the model
@@ -44,7 +44,7 @@ diff -ruN a/tb/korhogo_tb.sv b/tb/korhogo_tb.sv
      spectrum_t window;
      spectrum_t model;
      int        refused;
-@@ -799,7 +800,7 @@
+@@ -845,7 +846,7 @@
        fail($sformatf("%s: %0d window reads refused while stopped", what, refused));
      check_burst_dwell(take_edge, window, model, found, what);
      peak = peak_decision(model, dc_exclude, config_now.win_lo, config_now.win_hi, step_word,
@@ -53,84 +53,20 @@ diff -ruN a/tb/korhogo_tb.sv b/tb/korhogo_tb.sv
      check_peak_registers(peak, step_word, peak.detect, what);
    endtask
  
-@@ -1081,16 +1082,8 @@
- 
- `include "korhogo_tb_tests.svh"
- 
--  initial begin
--    int seed;
--    initialise();
--    if ($value$plusargs("seed=%d", seed))
--      lfsr = 32'(seed) ^ 32'h1234_5679;
--    verbose = $test$plusargs("verbose");
--    if (!$value$plusargs("test=%s", test_name))
--      test_name = "workload";
--    $display("test %s, clk period %f ns", test_name, period_ns);
--    case (test_name)
-+  task automatic run_test(string name);
-+    case (name)
-       "workload":  test_workload();
-       "detect":    test_detect();
-       "fll":       test_fll();
-@@ -1103,8 +1096,53 @@
-       "adcgap":    test_adcgap();
-       "registers": test_registers();
-       "rounding":  test_rounding();
--      default:     fail($sformatf("unknown test %s", test_name));
+@@ -1184,6 +1185,9 @@
+       "fllstart":  test_fllstart();
+       "dwellstop": test_dwellstop();
+       "upperbin":  test_upperbin();
 +      "dcwidth":   test_dcwidth();
 +      "dcctrl":    test_dcctrl();
 +      "dcreset":   test_dcreset();
-+      default:     fail($sformatf("unknown test %s", name));
+       default:     fail($sformatf("unknown test %s", name));
      endcase
-+  endtask
-+
-+  // A test after the first in one run starts from a fresh bench. Its mismatches add to the
-+  // earlier ones, and the noise source runs on.
-+  task automatic next_test(string name);
-+    int          kept_failures;
-+    logic [31:0] kept_lfsr;
-+    kept_failures = failures;
-+    kept_lfsr     = lfsr;
-+    takes.delete();
-+    offers.delete();
-+    burst_starts.delete();
-+    adc_gap.delete();
-+    initialise();
-+    failures = kept_failures;
-+    lfsr     = kept_lfsr;
-+    $display("test %s", name);
-+  endtask
-+
-+  // +test takes one name or a comma-separated list, run in turn
-+  initial begin
-+    int    seed;
-+    int    first;
-+    string names [$];
-+    initialise();
-+    if ($value$plusargs("seed=%d", seed))
-+      lfsr = 32'(seed) ^ 32'h1234_5679;
-+    verbose = $test$plusargs("verbose");
-+    if (!$value$plusargs("test=%s", test_name))
-+      test_name = "workload";
-+    $display("test %s, clk period %f ns", test_name, period_ns);
-+    first = 0;
-+    for (int position = 0; position <= test_name.len(); position++)
-+      if (position == test_name.len() || test_name[position] == ",") begin
-+        names.push_back(test_name.substr(first, position - 1));
-+        first = position + 1;
-+      end
-+    foreach (names[index]) begin
-+      if (index > 0)
-+        next_test(names[index]);
-+      run_test(names[index]);
-+    end
-     finish_test();
-   end
- 
+   endtask
 diff -ruN a/tb/korhogo_tb_tests.svh b/tb/korhogo_tb_tests.svh
 --- a/tb/korhogo_tb_tests.svh
 +++ b/tb/korhogo_tb_tests.svh
-@@ -1038,7 +1038,7 @@
+@@ -1040,7 +1040,7 @@
      address = '{ADDR_IRQ_ENABLE, ADDR_WIN_LO, ADDR_WIN_HI, ADDR_STEP, ADDR_SETTLE, ADDR_RECORDS,
                  ADDR_THRESHOLD, ADDR_BIN_WORD, ADDR_FLL_GAIN, ADDR_LOCK_CTRL, ADDR_TIMEOUT, ADDR_CTRL};
      mask    = '{32'h3F, 32'hFF_FFFF, 32'hFF_FFFF, 32'hFF_FFFF, 32'hFFFF, 32'hF,
@@ -139,7 +75,7 @@ diff -ruN a/tb/korhogo_tb_tests.svh b/tb/korhogo_tb_tests.svh
      for (int pattern = 0; pattern < 3; pattern++)
        for (int index = 0; index < 12; index++) begin
          value = (pattern == 0) ? 32'hFFFF_FFFF : (pattern == 1) ? 32'h5A5A_A5A5 : lfsr_next();
-@@ -1192,3 +1192,273 @@
+@@ -1592,3 +1592,299 @@
      if (overflow_count != 0)
        fail($sformatf("model: %0d FFT words left 16 bits", overflow_count));
    endtask
@@ -337,6 +273,29 @@ diff -ruN a/tb/korhogo_tb_tests.svh b/tb/korhogo_tb_tests.svh
 +  endtask
 +
 +  // AXI reset alone in the second dwell, while a CTRL write of another width is on the bus
++  // Waits until the dwell after the take at take_edge has captured its one record, which is the
++  // first ADC burst that starts after the settle time.
++  task automatic wait_captured(longint take_edge, string what);
++    longint first_row;
++    longint deadline;
++    first_row = -1;
++    deadline  = cycle + 2000;
++    while (first_row < 0) begin
++      foreach (burst_starts[index])
++        if (first_row < 0 && burst_starts[index] > take_edge + config_now.settle)
++          first_row = burst_starts[index];
++      if (first_row < 0) begin
++        if (cycle > deadline) begin
++          fail($sformatf("%s: no ADC burst after the settle time", what));
++          return;
++        end
++        clk_cycles(1);
++      end
++    end
++    while (cycle <= first_row + 256)
++      clk_cycles(1);
++  endtask
++
 +  task automatic test_dcreset();
 +    sweep_config_t setting;
 +    take_t         entry;
@@ -363,6 +322,9 @@ diff -ruN a/tb/korhogo_tb_tests.svh b/tb/korhogo_tb_tests.svh
 +      take_step(0, {what, " step 0"}, entry);
 +      take_step(1, {what, " step 1"}, entry);
 +      wait_state(STATE_DWELL, 2000, {what, " dwell 1"});
++
++      // An AXI reset before the record is captured would end the dwell at once, so it comes after.
++      wait_captured(entry.edge_number, {what, " dwell 1"});
 +      clk_cycles(lfsr_range(1, 200));
 +      fork
 +        axi_write(ADDR_CTRL, CTRL_DC_EXCL | 1 * CTRL_DC_WIDTH, response);

@@ -7,6 +7,7 @@ package korhogo_model;
 
   typedef struct {
     bit     detect;
+    bit     upper;          // bin 64 is taken as +64
     int     bin;
     int     count;
     longint value;
@@ -249,15 +250,18 @@ package korhogo_model;
   endfunction
 
   // PEAK DECISION
-  function automatic int signed_bin(int bin);
+  // Bin 64 lies at both band edges, and upper gives its side.
+  function automatic int signed_bin(int bin, bit upper = 1'b0);
     /*verilator no_inline_task*/
+    if (bin == 64)
+      return upper ? 64 : -64;
     return (bin < 64) ? bin : bin - 128;
   endfunction
 
   function automatic bit bin_compared(int bin, bit dc_exclude, longint win_lo, longint win_hi,
-                                      longint step_word, longint bin_word);
+                                      longint step_word, longint bin_word, bit upper = 1'b0);
     /*verilator no_inline_task*/
-    longint frequency = step_word + longint'(signed_bin(bin)) * bin_word;
+    longint frequency = step_word + longint'(signed_bin(bin, upper)) * bin_word;
     if (dc_exclude && bin == 0)
       return 1'b0;
     return (frequency >= win_lo) && (frequency <= win_hi);
@@ -269,12 +273,13 @@ package korhogo_model;
     /*verilator no_inline_task*/
     peak_t result;
     result.detect = 1'b0;
+    result.upper  = total[63] >= total[65];
     result.bin    = 0;
     result.count  = 0;
     result.value  = 0;
     result.sum    = 0;
     for (int k = 0; k < 128; k++) begin
-      if (bin_compared(k, dc_exclude, win_lo, win_hi, step_word, bin_word)) begin
+      if (bin_compared(k, dc_exclude, win_lo, win_hi, step_word, bin_word, result.upper)) begin
         if (result.count == 0 || total[k] > result.value) begin
           result.value = total[k];
           result.bin   = k;
@@ -295,9 +300,9 @@ package korhogo_model;
   endfunction
 
   function automatic longint pullin_base(longint step_word, int bin, longint bin_word,
-                                         longint win_lo, longint win_hi);
+                                         longint win_lo, longint win_hi, bit upper = 1'b0);
     /*verilator no_inline_task*/
-    longint base = step_word + longint'(signed_bin(bin)) * bin_word;
+    longint base = step_word + longint'(signed_bin(bin, upper)) * bin_word;
     if (base < win_lo)
       base = win_lo;
     if (base > win_hi)

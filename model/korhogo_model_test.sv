@@ -131,12 +131,14 @@ module korhogo_model_test;
       total[9]  = 1000;
       total[0]  = 5000;
       peak = peak_decision(total, 1'b1, 1000, 2000, 1000, 4, 16 * 9);
-      // window keeps bins 0..63 at the low edge, DC excluded
-      if (peak.count != 63 || peak.bin != 5 || peak.value != 1000 || peak.sum != 61 * 100 + 2000) begin
-        $display("FAIL peak count %0d bin %0d value %0d sum %0d", peak.count, peak.bin, peak.value, peak.sum);
+      // window keeps bins 0..64 at the low edge, DC excluded; bins 63 and 65 are equal,
+      // so bin 64 takes +64
+      if (peak.count != 64 || peak.bin != 5 || peak.value != 1000 || peak.sum != 62 * 100 + 2000 || !peak.upper) begin
+        $display("FAIL peak count %0d bin %0d value %0d sum %0d upper %0d", peak.count, peak.bin, peak.value,
+                 peak.sum, peak.upper);
         failures++;
       end
-      // 1000 * 63 * 16 = 1008000 against 144 * 8100 = 1166400
+      // 1000 * 64 * 16 = 1024000 against 144 * 8200 = 1180800
       if (peak.detect) begin
         $display("FAIL detection below threshold");
         failures++;
@@ -148,6 +150,88 @@ module korhogo_model_test;
       end
       if (pullin_base(1000, 64, 4, 900, 2000) != 900 || pullin_base(1000, 63, 4, 900, 2000) != 1252) begin
         $display("FAIL pull-in base");
+        failures++;
+      end
+    end
+
+    // bin 64 takes the side of its larger neighbour
+    begin
+      spectrum_t total;
+      peak_t peak;
+      for (int k = 0; k < 128; k++)
+        total[k] = 100;
+      total[64] = 900;
+
+      if (signed_bin(64) != -64 || signed_bin(64, 1'b1) != 64 || signed_bin(63, 1'b1) != 63 ||
+          signed_bin(65, 1'b1) != -63 || signed_bin(0, 1'b1) != 0) begin
+        $display("FAIL signed bins");
+        failures++;
+      end
+
+      // bin 63 above bin 65: +64, compared at the lower window edge, where -64 is outside
+      total[63] = 300;
+      total[65] = 200;
+      peak = peak_decision(total, 1'b0, 1000, 2000, 1000, 4, 16 * 9);
+      if (!peak.upper || peak.bin != 64 || peak.count != 65 || peak.value != 900 ||
+          peak.sum != 62 * 100 + 300 + 900 + 100) begin
+        $display("FAIL bin 64 upper side: upper %0d bin %0d count %0d value %0d sum %0d", peak.upper,
+                 peak.bin, peak.count, peak.value, peak.sum);
+        failures++;
+      end
+      // at the upper window edge its +64 side is outside
+      peak = peak_decision(total, 1'b0, 1000, 2000, 2000, 4, 16 * 9);
+      if (!peak.upper || peak.bin == 64 || peak.count != 64) begin
+        $display("FAIL bin 64 upper side at the upper edge: upper %0d bin %0d count %0d", peak.upper, peak.bin,
+                 peak.count);
+        failures++;
+      end
+
+      // bin 65 above bin 63: -64, compared at the upper window edge only
+      total[63] = 200;
+      total[65] = 300;
+      peak = peak_decision(total, 1'b0, 1000, 2000, 2000, 4, 16 * 9);
+      if (peak.upper || peak.bin != 64 || peak.count != 65) begin
+        $display("FAIL bin 64 lower side: upper %0d bin %0d count %0d", peak.upper, peak.bin, peak.count);
+        failures++;
+      end
+      peak = peak_decision(total, 1'b0, 1000, 2000, 1000, 4, 16 * 9);
+      if (peak.upper || peak.bin == 64 || peak.count != 64) begin
+        $display("FAIL bin 64 lower side at the lower edge: upper %0d bin %0d count %0d", peak.upper, peak.bin,
+                 peak.count);
+        failures++;
+      end
+
+      // equal neighbours give +64
+      total[65] = 200;
+      peak = peak_decision(total, 1'b0, 1000, 2000, 1000, 4, 16 * 9);
+      if (!peak.upper || peak.bin != 64) begin
+        $display("FAIL bin 64 with equal neighbours: upper %0d bin %0d", peak.upper, peak.bin);
+        failures++;
+      end
+
+      // among equal values the lowest bin number wins, bin 64 included
+      total[100] = 900;
+      peak = peak_decision(total, 1'b0, 0, 100000, 50000, 4, 16 * 9);
+      if (peak.bin != 64) begin
+        $display("FAIL tie of bins 64 and 100 gives bin %0d", peak.bin);
+        failures++;
+      end
+      total[10] = 900;
+      peak = peak_decision(total, 1'b0, 0, 100000, 50000, 4, 16 * 9);
+      if (peak.bin != 10) begin
+        $display("FAIL tie of bins 10, 64 and 100 gives bin %0d", peak.bin);
+        failures++;
+      end
+
+      // a tone met at the upper band edge: step 0x214000, BIN_WORD 0x400, window 0x200000 to 0x232000
+      if (pullin_base(24'h21_4000, 64, 24'h400, 24'h20_0000, 24'h23_2000, 1'b1) != 24'h22_4000 ||
+          pullin_base(24'h21_4000, 64, 24'h400, 24'h20_0000, 24'h23_2000) != 24'h20_4000) begin
+        $display("FAIL pull-in base of bin 64");
+        failures++;
+      end
+      if (pullin_base(24'h22_4000, 64, 24'h400, 24'h20_0000, 24'h23_2000, 1'b1) != 24'h23_2000 ||
+          pullin_base(24'h21_4000, 100, 24'h400, 24'h20_0000, 24'h23_2000, 1'b1) != 24'h20_D000) begin
+        $display("FAIL pull-in base limits or side of other bins");
         failures++;
       end
     end

@@ -69,7 +69,9 @@ module korhogo_acq #(
   // SEQUENCER CONTROL
   korhogo_pkg::config_t core_config;    // copied at START
   logic        dwell_start;             // one cycle
+  logic        dwell_abort;             // one cycle, dwell stopped before its capture was complete
   logic        dwell_done;              // one cycle, peak decision valid
+  logic        capture_done;            // every record of the dwell written
   logic        fll_run;
   logic [23:0] fll_base;
   logic [23:0] fll_word;
@@ -169,7 +171,9 @@ module korhogo_acq #(
       .ho_release     (ho_release),
       .step_word      (step_word),
       .dwell_start    (dwell_start),
+      .dwell_abort    (dwell_abort),
       .dwell_done     (dwell_done),
+      .capture_done   (capture_done),
       .peak_result    (peak_result),
       .fll_run        (fll_run),
       .fll_base       (fll_base),
@@ -190,7 +194,9 @@ module korhogo_acq #(
       .adc_word_valid (adc_word_valid),
       .dwell_start    (dwell_start),
       .dwell_done     (dwell_done),
+      .dwell_abort    (dwell_abort),
       .records_m1     (core_config.records_m1),
+      .capture_done   (capture_done),
       .lane_run       (lane_run),
       .feed_valid     (feed_valid),
       .feed_first     (feed_first),
@@ -255,6 +261,7 @@ module korhogo_acq #(
       .clk                (clk),
       .rst_n              (core_rst_n),
       .scan_mode          (scan_mode),
+      .lane_run           (lane_run),
       .lane_valid         (lane_valid),
       .lane_first         (lane_first[0]),
       .lane_power         (lane_power),

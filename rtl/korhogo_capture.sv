@@ -14,7 +14,9 @@ module korhogo_capture #(
     output logic                       adc_word_valid,
     input  logic                       dwell_start,
     input  logic                       dwell_done,
+    input  logic                       dwell_abort,
     input  logic [3:0]                 records_m1,
+    output logic                       capture_done,
     output logic                       lane_run,
     output logic [NUM_LANES-1:0]       feed_valid,
     output logic                       feed_first,
@@ -41,10 +43,12 @@ module korhogo_capture #(
   end
 
   // DWELL AND READ TIMELINE
+  logic       dwell_end;                // decision made, or dwell aborted
   logic       read_run;
   logic [6:0] read_count;
   logic       frame_end;
 
+  assign dwell_end = dwell_done || dwell_abort;
   assign frame_end = read_run && (read_count == 7'd127);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -54,7 +58,7 @@ module korhogo_capture #(
     end else if (dwell_start) begin
       read_run   <= 1'b1;
       read_count <= '0;
-    end else if (dwell_done) begin
+    end else if (dwell_end) begin
       read_run   <= 1'b0;
     end else if (read_run) begin
       read_count <= read_count + 7'd1;
@@ -93,6 +97,20 @@ module korhogo_capture #(
       end else if (write && (write_row == 8'd255)) begin
         write_record <= write_record + 5'd1;
       end
+    end
+  end
+
+  // CAPTURE COMPLETE
+  // Set by the last row of the last record and cleared when the dwell ends.
+  // write_record still holds the last dwell's count in the first cycle of
+  // the next one, so it cannot serve as this flag.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_done <= 1'b0;
+    end else if (dwell_end) begin
+      capture_done <= 1'b0;
+    end else if (write && (write_row == 8'd255) && (write_record == {1'b0, records_m1})) begin
+      capture_done <= 1'b1;
     end
   end
 
@@ -230,7 +248,7 @@ module korhogo_capture #(
   // FEED FRAME
   logic feed_start;
 
-  assign feed_start = read_run && !dwell_done && (read_count == 7'(FEED_DELAY - 1));
+  assign feed_start = read_run && !dwell_end && (read_count == 7'(FEED_DELAY - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -239,7 +257,7 @@ module korhogo_capture #(
       feed_valid <= '0;
       feed_tag   <= '0;
     end else begin
-      lane_run   <= !dwell_done && (lane_run || feed_start);
+      lane_run   <= !dwell_end && (lane_run || feed_start);
       feed_first <= feed_start;
       if (feed_start) begin
         for (int lane = 0; lane < NUM_LANES; lane++) begin

@@ -43,9 +43,14 @@ module korhogo_fll (
   end
 
   // EDGE 2: PRODUCTS
+  // A row counts only if the ADC input register took it after the edge that
+  // raised run. Gating the valid bit here, with run one edge late, keeps every
+  // row of the settle time out of the lock count, the integrator and the
+  // proportional term without a stage more.
   logic signed [15:0] product_iq [4];
   logic signed [15:0] product_qi [4];
   logic               product_valid;
+  logic               run_delayed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -54,12 +59,14 @@ module korhogo_fll (
         product_qi[m] <= '0;
       end
       product_valid <= 1'b0;
+      run_delayed   <= 1'b0;
     end else begin
       for (int m = 0; m < 4; m++) begin
         product_iq[m] <= previous_i[m] * sample_q[m];
         product_qi[m] <= previous_q[m] * sample_i[m];
       end
-      product_valid <= adc_word_valid;
+      product_valid <= adc_word_valid && run_delayed;
+      run_delayed   <= run;
     end
   end
 
@@ -156,7 +163,6 @@ module korhogo_fll (
   logic signed [25:0] integrator_sum;
   logic signed [25:0] integrator_over;
   logic signed [25:0] integrator_under;
-  logic               port_fll;         // the LO port shows an FLL word
   logic               saturated_high;
   logic               saturated_low;
   logic               integrator_hold;
@@ -175,13 +181,11 @@ module korhogo_fll (
     if (!rst_n) begin
       integrator           <= '0;
       aligned_proportional <= '0;
-      port_fll             <= 1'b0;
     end else begin
       aligned_proportional <= proportional;
-      port_fll             <= run;
       if (!run) begin
         integrator <= '0;
-      end else if (port_fll && step_valid && !integrator_hold) begin
+      end else if (step_valid && !integrator_hold) begin
         if (integrator_over[25]) begin
           integrator <= high_bound;
         end else if (integrator_under[25]) begin

@@ -54,6 +54,18 @@ module korhogo_peak (
   end
 
   // MASK
+  // The products give bin 64 the side -64. Its +64 side has a window test of
+  // its own, which depends only on the configuration and the step word.
+  logic signed [25:0] edge_offset;      // +64 * BIN_WORD
+  logic               edge_in_window;
+  logic               stage1_edge;      // bin 64 in stage 1
+  logic        [31:0] edge_value;
+  logic               edge_upper_compared;
+  logic               edge_lower_compared;
+  logic        [31:0] neighbour_value;  // bin 65
+  logic               edge_upper;       // bin 64 takes +64
+  logic               edge_compared;
+  logic               edge_slot;        // bin 64 enters the search
   logic signed [25:0] bin_offset;
   logic signed [25:0] above_low;
   logic signed [25:0] below_high;
@@ -63,6 +75,10 @@ module korhogo_peak (
   logic               stage2_compared;
   logic        [6:0]  stage2_bin;
   logic        [31:0] stage2_value;
+
+  assign edge_offset     = $signed({4'd0, core_config.bin_word, 6'd0});
+  assign edge_in_window  = (edge_offset >= 26'(low_offset)) && (edge_offset <= 26'(high_offset));
+  assign stage1_edge     = stage1_bin == 7'd64;
 
   assign bin_offset = 26'(product_high) * 26'sd16 + $signed({6'd0, product_low});
   assign above_low  = bin_offset - 26'(low_offset);
@@ -77,10 +93,47 @@ module korhogo_peak (
       stage2_bin      <= '0;
       stage2_value    <= '0;
     end else begin
-      stage2_last     <= stage1_valid && !final_valid;
-      stage2_compared <= stage1_valid && in_window && dc_allowed;
-      stage2_bin      <= stage1_bin;
-      stage2_value    <= stage1_value;
+      stage2_last <= edge_slot;
+      if (edge_slot) begin
+        stage2_compared <= edge_compared;
+        stage2_bin      <= 7'd64;
+        stage2_value    <= edge_value;
+      end else begin
+        stage2_compared <= stage1_valid && in_window && dc_allowed && !stage1_edge;
+        stage2_bin      <= stage1_bin;
+        stage2_value    <= stage1_value;
+      end
+    end
+  end
+
+  // BIN 64
+  // Bin 64 passes at position 1, before both neighbours (bin 65 at position
+  // 65, bin 63 at 126). Its value and the masks of both sides are held, and it
+  // enters the search in a slot of its own after the last bin, with the mask
+  // of the side of its larger neighbour.
+  assign edge_compared = edge_upper ? edge_upper_compared : edge_lower_compared;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_value          <= '0;
+      edge_upper_compared <= 1'b0;
+      edge_lower_compared <= 1'b0;
+      neighbour_value     <= '0;
+      edge_upper          <= 1'b0;
+      edge_slot           <= 1'b0;
+    end else begin
+      if (stage1_valid && stage1_edge) begin
+        edge_value          <= stage1_value;
+        edge_upper_compared <= edge_in_window && dc_allowed;
+        edge_lower_compared <= in_window && dc_allowed;
+      end
+      if (stage1_valid && (stage1_bin == 7'd65)) begin
+        neighbour_value <= stage1_value;
+      end
+      if (stage1_valid && (stage1_bin == 7'd63)) begin
+        edge_upper <= stage1_value >= neighbour_value;
+      end
+      edge_slot <= stage1_valid && !final_valid;
     end
   end
 
@@ -189,6 +242,7 @@ module korhogo_peak (
       peak_done <= decide;
       if (decide) begin
         peak_result.detect <= (left_high > right_high) || ((left_high == right_high) && low_greater);
+        peak_result.upper  <= edge_upper;
         peak_result.bin    <= peak_bin;
         peak_result.count  <= compared_count;
         peak_result.value  <= peak_value;

@@ -21,6 +21,7 @@ package korhogo_pkg;
   // PEAK DECISION
   typedef struct packed {
     logic        detect;
+    logic        upper;          // bin 64 is taken as +64
     logic [6:0]  bin;
     logic [7:0]  count;          // bins compared
     logic [31:0] value;

@@ -5,6 +5,7 @@ module korhogo_power #(
     input  logic                       clk,
     input  logic                       rst_n,
     input  logic                       scan_mode,
+    input  logic                       lane_run,
     input  logic [NUM_LANES-1:0]       lane_valid,
     input  logic                       lane_first,
     input  logic [NUM_LANES-1:0][26:0] lane_power,
@@ -46,7 +47,9 @@ module korhogo_power #(
       bank           <= 1'b0;
     end else begin
       power_in <= lane_power;
-      if (lane_first) begin
+      if (!lane_run) begin
+        frame_mask <= '0;
+      end else if (lane_first) begin
         frame_mask     <= lane_valid;
         frame_tag      <= lane_tag;
         frame_position <= '0;

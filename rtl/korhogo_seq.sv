@@ -26,7 +26,9 @@ module korhogo_seq (
 
     output logic [23:0] step_word,
     output logic        dwell_start,
+    output logic        dwell_abort,
     input  logic        dwell_done,
+    input  logic        capture_done,
     input  korhogo_pkg::peak_t peak_result,
 
     output logic        fll_run,
@@ -97,6 +99,8 @@ module korhogo_seq (
   logic        settle_stay;
   logic        settle_end;
   logic        dwell_end;
+  logic        dwell_stop;
+  logic        dwell_stay;
   logic        dwell_go;
   logic        dwell_detect;
   logic        dwell_hold;
@@ -125,6 +129,7 @@ module korhogo_seq (
 
   logic [24:0]        next_step_sum;
   logic               next_beyond;   // next step word lies above W_hi
+  logic signed [7:0]  peak_offset;   // ks of the peak bin
   logic signed [23:0] bin_offset;    // ks * BIN_WORD
   logic signed [25:0] base_sum;
   logic               base_below;
@@ -159,6 +164,9 @@ module korhogo_seq (
   // PULL-IN BASE WORD
   // The inputs hold still from the detecting dwell_done to the end of
   // pull-in, so the limit flags and the sum they came from always agree.
+  // Bin 64 is +64 or -64 as the peak detector chose its side.
+  assign peak_offset = {peak_copy.bin[6] && !(peak_copy.upper && (peak_copy.bin[5:0] == 6'd0)), peak_copy.bin};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bin_offset    <= '0;
@@ -167,7 +175,7 @@ module korhogo_seq (
       base_above    <= 1'b0;
       fll_base      <= '0;
     end else begin
-      bin_offset    <= $signed(peak_copy.bin) * $signed({1'b0, core_config.bin_word});
+      bin_offset    <= peak_offset * $signed({1'b0, core_config.bin_word});
       base_sum      <= $signed({2'b00, step_word}) + 26'(bin_offset);
       base_below    <= base_sum < $signed({2'b00, core_config.win_lo});
       base_above    <= base_sum > $signed({2'b00, core_config.win_hi});
@@ -194,7 +202,11 @@ module korhogo_seq (
   assign settle_stay = at_settle && !sweep_stop && !count_expired;
   assign settle_end  = at_settle && !sweep_stop && count_expired;
 
+  // A dwell with a record still to capture ends at once on a stop. One whose
+  // capture is complete runs to its decision, so its time to idle is bounded.
   assign dwell_end    = at_dwell && dwell_done;
+  assign dwell_stop   = at_dwell && sweep_stop && !capture_done;
+  assign dwell_stay   = at_dwell && !dwell_done && !dwell_stop;
   assign dwell_go     = dwell_end && !stop_pending && !sweep_stop;
   assign dwell_detect = dwell_go && peak_result.detect;
   assign dwell_hold   = dwell_go && !peak_result.detect && axi_hold;
@@ -232,7 +244,7 @@ module korhogo_seq (
   // NEXT STATE
   assign step_next        = step_enter || step_stay;
   assign settle_next      = (step_taken && !settle_zero) || settle_stay;
-  assign dwell_next       = (step_taken && settle_zero) || settle_end || (at_dwell && !dwell_done);
+  assign dwell_next       = (step_taken && settle_zero) || settle_end || dwell_stay;
   assign held_next        = dwell_hold || (at_held && !sweep_stop && axi_hold);
   assign base_next        = dwell_detect || base_stay;
   assign offer_next       = base_end || offer_stay;
@@ -249,7 +261,7 @@ module korhogo_seq (
   assign sweep_busy_next = step_enter
                         || (at_step && !sweep_stop)
                         || (at_settle && !sweep_stop)
-                        || (at_dwell && !dwell_done);
+                        || dwell_stay;
 
   // STATE CODE
   assign state_code_next[0] = step_next || dwell_next || pullin_next || tracking_next;
@@ -313,19 +325,21 @@ module korhogo_seq (
       stop_pending    <= 1'b0;
       step_word       <= '0;
       dwell_start     <= 1'b0;
+      dwell_abort     <= 1'b0;
       dwell_completed <= 1'b0;
       fll_run         <= 1'b0;
       event_first     <= '0;
     end else begin
       count           <= count_next;
       dwell_start     <= (step_taken && settle_zero) || settle_end;
+      dwell_abort     <= dwell_stop;
       dwell_completed <= dwell_completed || dwell_end;
       fll_run         <= fll_run_next;
       event_first     <= event_set;
 
       if (sweep_start) begin
         stop_pending <= 1'b0;
-      end else if (at_dwell && !dwell_done && sweep_stop) begin
+      end else if (dwell_stay && sweep_stop) begin
         stop_pending <= 1'b1;
       end
 

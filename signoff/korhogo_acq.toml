@@ -1,5 +1,5 @@
 include = ["signoff/korhogo_acq.limits.toml", "signoff/power_sources.toml"]
-design = "design.json"
+design = "build/base/src/design.json"
 related_clocks = [["clk", "aclk"]]
 
 [files]
