@@ -83,6 +83,12 @@ foreach pin [dict values [flop_clock_pins aclk]] {
 set sram_drivers [plan_sram_drivers 0.4 $changes]
 
 # EDITS, ROUTE AND FILL
+# The SRAM drivers move first. A pad taken out destroys its output net and
+# hands its loads to its input net, so a driver planned onto that net must
+# already hang there, and the plan's arrival change of the pad then holds.
+# Moved after the pads, a driver took a destroyed net's handle on run
+# release-6 and left a net that no write_verilog could name.
+apply_sram_drivers $sram_drivers
 apply_routed_balance $plan $pad_master
 foreach inst $chain_removed {
   remove_pad $inst
@@ -92,6 +98,5 @@ for {set index 0} {$index < $chain_added} {incr index} {
   insert_pad $head [$head getMaster] $name
   utl::report "Clock balance: $name ahead of [$head getName]"
 }
-apply_sram_drivers $sram_drivers
 eco_legalise_and_route clock ECO
 eco_fill_and_write $::env(CLOCK_ECO_INPUT)
