@@ -14,7 +14,7 @@ the review of flight revision B's specification and change plan seven
 rows F1 to F3. Each row gives the failing case, its severity, the fix that the plan or the specification now carries, and the
 test or run that covers it. A row marked open has no covering result yet.
 The bench runs named below all pass in the bench check of the sign-off
-command on the current RTL.
+command on the current RTL with its testbench patches.
 
 Findings
 --------

@@ -18,89 +18,86 @@ their Metal5 straps; the empty rectangle is the keep-out of the die's
 process and temperature monitor, which carries only Metal4, Metal5 and
 TopMetal1 shapes of the block). It is made by `flow/routed_image.tcl`.
 
-**Release 1.2. Status: signed off; the 115 mW power target is
-still missed (121.6 mW).** Release 1.2 adds a third revision, flight
-revision B, a metal-only change of the flight revision that widens the DC
-exclusion (CTRL bits 5:4, DC_WIDTH) and is made from spare cells of the
-base layout alone. Run `release-5` (`runs/release_5.rst`) is one `make
-signoff SIGNOFF_ARGS=--record` on a clean checkout of commit d49d152, with
-an empty build folder, an empty HOME and only the tool paths set, not
-restarted, with the three revisions inside it (4 h 5 min, status 0), and
-a second clean clone (`rebuild-3`) built beside it:
+**Release 1.3. Status: not signed off.** Release 1.3 mends three faults of
+pull-in and STOP that all three revisions shared. The RTL changes in the
+FLL, the sequencer, the capture, the power and the peak units, so all three
+layouts are built again from synthesis. No clean `make signoff` has yet run
+through at a commit of release 1.3. Run `release-6`, started clean at
+commit c4155ed, stopped in the first clock balance round on a fault of the
+round's script, which commit 752471e mends. The same make, started again
+in that clone at 752471e (run `release-6r`), took up at the clock rounds
+and built the base and flight layouts before this commit landed. The base
+revision gives SIGNOFF FAIL on setup (-0.826 ns at slow) and on slew and
+capacitance. The flight revision's ECO check passes at every corner and
+its sign-off passes setup and hold, but one read data pin of the capture
+buffer carries 65.08 fF against its 64 fF limit (`runs/release_6.rst`). Until a clean run of
+record of all three revisions passes, release 1.2 is the signed-off
+release.
 
-- Base revision: SIGNOFF PASS (29 checks), every own check passed.
-- Flight revision: SIGNOFF PASS (30 checks, the frozen table among them),
-  every own check passed.
-- Revision B: SIGNOFF PASS (30 checks, the frozen table and the four
-  metal-only goals among them), every own check passed (scan shift at the
-  new chain lengths, four-state reset simulation of the patched RTL, hold
-  share, TopMetal2, floorplan and spares, clock report), ECO record and
-  picture written, views read back.
-- Second clone: the same file as the run at every stage database of
-  the flow, in each clock round, after the base and the flight ECO and for
-  revision B (34 files by sha1, the three GDS by strmcmp).
+What release 1.3 brings (design review, rows F1 to F3):
 
-In the same clone, `signoff run ... --release` then gave SIGNOFF PASS for
-the base revision (30 checks), the flight revision (31 checks) and revision B
-(31 checks), the record check among them.
-The commits after d49d152 leave every build file as it was there (2dfdae4
-and its revert 04cafc8 cancel out) and change only documents, records and
-pictures.
+- The FLL counts no row of the pull-in settle time. Its first error is
+  that of the first row taken after the settle time, so a tone that
+  settle-time rows hid can no longer lock the loop, and the first FLL words
+  carry no proportional term of those rows. The ADC-to-LO path keeps its
+  seven register stages.
+- STOP and an AXI reset end at once a dwell with a record still to capture,
+  with no peak decision and no event, and leave the spectrum bank, the peak
+  registers and DETECTED as they were. An ADC that has stopped, or that
+  loses a row in every record, can no longer hold the block in dwell. A
+  dwell whose records are all captured still completes, so the block is
+  idle at most 1,100 `clk` cycles after the STOP.
+- Bin 64 takes the side of its larger neighbour (+64 when bin 63 holds at
+  least as much as bin 65) in the window mask and in the pull-in base word,
+  so a tone that enters the band at its upper edge is handed off near its
+  own frequency instead of 128 bins from it.
+- The tests of the three faults are in the base testbench patch
+  (`eco/base_tb.patch`), which `make base-source` applies to a copy of the
+  locked testbench. The base and flight sign-off configurations read that
+  copy, and revision B's patches apply on top of it.
+- The specification, the interface description, the floorplan notes and
+  the design review say what the design now does (the outcomes where
+  requests meet a change of state, register bits and resets, the FLL start
+  and timeout edges, the reset lengths, the keep-out on the built die).
 
-What release 1.2 brings:
-
-- Spare cells in the base layout: 38 groups of one mix (two scan
-  flip-flops, 18 gates, two buffers, two delay cells and their tie cells) on
-  a grid and at the control units, tied low, dont_touch, 1.57% of the
-  standard-cell area, counted and placed as the floorplan check and its
-  fault case hold them (Korhogo-ACQ floorplan and clocking, Spare cells).
-- Each SRAM's clock pins on a driver of its own, hung and sized for a lead
-  of 0.4 ns at the tree step and in each routed balance round: every lead
-  at slow is 0.387 to 0.444 ns on the three layouts of `release-5`, against
-  0.301 ns for the accumulator in release 1.1.
-- The setup drop of release 1.1 traced (`runs/setup_drop.rst`) and taken
-  back: +0.592 ns at slow on the base revision, against +0.434 ns.
-- One hand-off SDC for each mode and corner, each read back at its own
-  corner (Korhogo-ACQ integration notes).
-- Revision B's specification, interface description, model, RTL and
-  testbench as patches in `eco/`, which `make flight-b-source` applies to a
-  copy; its sign-off configuration `signoff/korhogo_acq_flight_b.toml`; its
-  metal-only ECO stage (`flow/eco_flight_b.tcl`), own checks, ECO record,
-  picture and views, all inside `make signoff` and `make views`. The review
-  of its specification and change plan is in the design review table (rows
-  B1 to B7), and what its trials found in rows B8 to B11 and
-  `runs/flight_b.rst`.
-- A comparison of two builds through every stage and revision database,
-  `make compare-builds`, with its fault case.
-
-**Release 1.1. Status: signed off; the 115 mW power target is missed (122.6 mW).** Release 1.1 keeps both revisions of
-release 1.0, the engineering model and the flight revision (an ECO on the
-engineering model's routed database with the flight-parts review's 60 ps
-hold uncertainty and 0.75 ns transition limit). It fixes the findings of
-the release 1.0 review of the hand-off and takes 8.2 mW out of the clock
-network (8.5 mW off the block). Run `release-4` is one `make signoff SIGNOFF_ARGS=--record` on a
-clean checkout of commit e9f94f3 with an empty build folder, an empty HOME
-and only the tool paths set, not restarted, with both revisions inside it.
-It gave SIGNOFF PASS for `korhogo_acq` (29 checks) and SIGNOFF PASS (30 checks)
-for `korhogo_acq_flight`, and every own check passed on both revisions.
-In the same clone, `signoff run ... --release` then gave SIGNOFF PASS for
-both configurations (30 and 31 checks, record included). The run is described in `runs/release_4.rst`, the
-clock power work in `runs/clock_power.rst`, the power estimate in
-`runs/power_estimate.rst`, the repeatability of a rebuild in
-`runs/repeatability.rst` and the flight ECO in `runs/flight_eco.rst`.
-`signoff/pending` is empty.
-
-Release 1.0 is commit ae37f8f (run `release-3`, `runs/release_3.rst`).
-
-**RTL freeze** is declared at commit c86a799 (the last RTL change, the FLL
-error sum). CI runs the coverage check from then on, and a later RTL change
-needs a reason from a report, a review or a failing test. The outline is
-fixed since then at the frozen netlist's die. Release 1.1 changes no RTL.
+Release 1.2 (commit d49d152, run `release-5`, `runs/release_5.rst`) added
+flight revision B, a metal-only change of the flight revision that widens
+the DC exclusion (CTRL bits 5:4, DC_WIDTH) from spare cells of the base
+layout, and gave SIGNOFF PASS on all three revisions, with 121.6 mW on the
+base revision. Commit 52e9e86 then changed build files of that release
+(the Makefile, `eco.mk`, `flight.mk`, the ECO flow scripts and the ECO
+record scripts). The base ECO, the flight ECO and revision B's stage, run
+again with them on `release-5`'s inputs, gave its files again (run
+`shared-code`), but no clean `make signoff` ran at 0aaacf9, the last commit
+of release 1.2. Release 1.1 (commit 4cc6fa8, run `release-4`) took 8.5 mW
+out of the clock network, and release 1.0 is commit ae37f8f (run
+`release-3`). The RTL of all three was the one frozen at commit c86a799.
 
 ## Targets and results
 
-Release 1.2 figures come from run `release-5` (commit d49d152). The later
-commits factored build scripts. The base ECO, the flight ECO and revision
+Release 1.3's layouts have been built once, in run `release-6r` at commit
+752471e (`runs/release_6.rst`), and no run has signed them off. The base
+revision misses setup in lane 1's W32 twiddle multiplier, whose cells the
+placer spread on both sides of the capture buffer `u_capture/u_buffer_0`,
+so that two of its nets detour round the macro. The flight ECO, which
+buffers every net over its lower slew target at the driver, closes it.
+Both revisions leave one read data pin of that buffer over its
+capacitance limit.
+
+| Figure | Limit | Release 1.3, base | Release 1.3, flight |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (slack, electrical) | electrical failed (capacitance), slack and the 20 other checks done by then passed, DRC unfinished at this commit |
+| Setup slack, func (slow, typical, fast), own ECO check | at least 0 | -0.826, +1.989, +2.576 ns | +0.056, +1.992, +2.580 ns |
+| Hold slack, func (slow, typical, fast), own ECO check | at least 0 | +0.106, +0.134, +0.041 ns | +0.135, +0.122, +0.049 ns |
+| Transition at slow (worst pin, own ECO check) | 1.0 ns base, 0.75 ns flight | 1.040 ns (3 pins over, lane 1's W32 multiplier) | 0.493 ns |
+| Capacitance (sign-off's electrical check) | Liberty limit | 65.09 fF on `u_capture/u_buffer_0` A_DOUT[49] (64 fF) | 65.08 fF on the same pin |
+| Setup slack at placement, after repair | -0.376 ns or better | +0.132 ns | same placement |
+| Cells, logic cells (synthesis) | 64,000 | 63,023, 60,314 | same netlist |
+| Utilization at floorplan | 53% | 53.12% | same outline |
+| Moved cells (ECO) | at most 1,400 (flight) | | 24 of 72,375 |
+
+The table below is release 1.2's. Its figures come from run `release-5` (commit d49d152). Commit 52e9e86
+then factored build scripts. The base ECO, the flight ECO and revision
 B's stage, rerun with them on that run's inputs, gave its files again, and
 the flow's make calls expand to the same commands (run `shared-code`).
 Sign-off's figures come from the three `signoff run ... -j 8 --record` runs inside it, own figures
@@ -236,6 +233,25 @@ not committed.
 
 Closed:
 
+- The three faults of release 1.3 (design review, rows F1 to F3), in the
+  RTL and the reference model, with their tests in the base testbench
+  patch (`fllstart` in run `fll`, `dwellstop` in run `resets`, `upperbin`
+  in run `detect`). Each test failed on release 1.2's RTL and passes on
+  c4155ed. At c4155ed the base revision's lock, design, bench (16 of 16
+  items), coverage and mutant checks passed (93.3% and 95.0% caught, the
+  three survivors of release 1.2), revision B's lock, design and bench
+  passed with its patches rebased, and `.ci/run` on a clean clone passed
+  (6 of 6 steps, 18 min).
+- The documents brought in line with the design: the specification
+  (peak mask, first FLL error, FLL start and timeout edges, lock detector,
+  `ho_freq`, STOP and the AXI reset with the 1,100-cycle bound, reset
+  lengths), the interface description (STATUS, state codes, bits outside
+  fields and register resets, LO and handoff ports, requests that meet a
+  change of state), the floorplan notes (the keep-out on the built die) and
+  the design review.
+- The clock balance rounds no longer hang an SRAM clock driver on the
+  output net of a pad that the same round takes out (commit 752471e, run
+  record release_6).
 - Release 1.2's changes to the base and flight revisions, in run
   `release-5`: the spare cells (1,178 cells, 1.57% of the standard-cell
   area, with the floorplan check's spare items and its keep-out fault
@@ -264,8 +280,9 @@ Closed:
   clocking notes, and the design review table (with the rows H1 to H6 and
   P1 of release 1.1).
 - Full RTL at two lanes with its reference model and self-checking testbench
-  (12 runs), coverage and mutants passing. RTL freeze at c86a799. The
-  testbench is the one of release 1.0.
+  (12 runs), coverage and mutants passing. The RTL was frozen at c86a799
+  and changed since only for the three faults of release 1.3. The testbench
+  is the locked one of release 1.0 with the base testbench patch.
 - Constraints for the functional and shift modes, synthesis, floorplan, power
   grid, placement (timing-driven), scan stitching, the reset tree, clock
   trees with the clk/aclk balance and the padding of early subtrees, the
@@ -315,6 +332,21 @@ Closed:
 
 Open:
 
+- **Release 1.3 is not signed off.** A clean `make signoff` of the three
+  revisions at the current commit, with `--release`, has not run. In run
+  `release-6r` the base revision misses setup by 0.826 ns at slow and the
+  slew limit by 0.04 ns on lane 1's W32 twiddle multiplier, whose cells lie
+  on both sides of `u_capture/u_buffer_0` (784 um wide), and one read data
+  pin of that buffer drives 65.09 fF against its 64 fF limit. The base ECO
+  repairs the paths on estimates of the nets it changes, which the reroute
+  then detours round the macro (+0.102 ns estimated, -0.826 ns routed). Its
+  load of the routed extraction warns on 744 pins that the extraction
+  places on other nets, 156 of them in that multiplier, which was not
+  traced. Run a second time on its own routed result (trial
+  `eco-twice-6`), the base ECO reached -0.074 ns, and the flight ECO's
+  buffering at the driver gave +0.056 ns. Neither ECO treats an SRAM output
+  pin over its capacitance limit. Revision B's stage had not run when this
+  commit landed.
 - **Revision B's clock leaf choice.** The nearest-leaf clock choice for revision B's new
   flip-flops (commit 2dfdae4, taken back in 04cafc8 because the run of
   record had started without it) is not in the release. With the released
@@ -355,14 +387,14 @@ Open:
 - The mutant survivor of the lane clock gate's test enable has no committed
   test (see above). It differs from the design only in power, and the bench
   may not reach inside the design.
-- `duplicates` lists 85 pairs at 52e9e86. Revision B's pairs with the
-  flight revision's code were factored in that commit, and its stages,
-  records and pictures gave release-5's files again
-  (`runs/shared_code.rst`). Pairs stay in the frozen RTL and the locked
-  testbench, which do not change, and in base flow scripts (the clock
-  leaves, the reset tree, the floorplan check beside the ECO record's pin
-  edge test) that were not taken up, because each would need the flow run
-  again to show that nothing changed.
+- `duplicates` lists 87 pairs at 752471e: the 85 of 52e9e86 and two of
+  shape alone that the mends added (the peak unit's new reset block, shaped
+  like a lane's, and two neighbouring checks of the model test). Revision
+  B's pairs with the flight revision's code were factored in 52e9e86, and
+  its stages, records and pictures gave release-5's files again
+  (`runs/shared_code.rst`). Pairs stay in the RTL and the locked testbench
+  and in base flow scripts (the clock leaves, the reset tree, the floorplan
+  check beside the ECO record's pin edge test), which were not taken up.
 - `duplicates` lists three older pairs that stay: the two netlist simulations
   (`scripts/power_activity.py` and `scripts/scan_shift_sim.py`, cell model
   collection; `scripts/power_cells.v` and `scripts/scan_shift_sim.v`,
@@ -392,7 +424,8 @@ read_slang, Verilator, Icarus Verilog and KLayout, with the IHP SG13G2 PDK in
 | `make early` | `signoff run --early` on the placed database |
 | `make power-estimate POWER_STAGE=cts` (or `grt`, `final`) | the flow's power estimate of the workload run on the stage's database (`runs/power_estimate.rst`); `make power-compare POWER_STAGE=final` sets it against sign-off's per-instance power of the same layout |
 | `make flight-image` | the picture of the flight ECO's changes from its record |
-| `make flight-b-source` | flight revision B's sources: the frozen RTL, model, testbench and documents with the patches in `eco/` applied, in `build/flight_b/src` |
+| `make base-source` | the base and flight revisions' sources for sign-off: the RTL, model, documents and the locked testbench with `eco/base_tb.patch` applied, in `build/base/src` |
+| `make flight-b-source` | flight revision B's sources: the same copy with revision B's patches in `eco/` applied on top, in `build/flight_b/src` |
 | `make flight-b-synth`, `make flight-b-plan` | revision B's synthesis (its `files.synth`) and the patch that its metal-only ECO maps onto spare cells |
 | `make eco-flight-b` | revision B's metal-only ECO on the flight layout, with the check of every mode at every corner |
 | `make signoff-flight-b` | revision B's own checks (GDS vias, floorplan and spares, scan shift at the new chain lengths, hold share, TopMetal2, four-state reset simulation of the patched RTL, ECO record) and its `signoff` run, then its clock report |
@@ -400,21 +433,19 @@ read_slang, Verilator, Icarus Verilog and KLayout, with the IHP SG13G2 PDK in
 | `make compare-builds OTHER_BUILD=...` | every stage database, clock round and revision's final database of this build against a second clone's, by sha1, and each GDS by strmcmp (`make compare-builds-fault` shows it failing) |
 | `make check-floorplan-spare-fault`, `make scan-sim-spare-fault` | the floorplan check failing on a spare group in the keep-out, and the scan simulation failing on a spare flop off its tie-off |
 
-Release 1.0 is commit ae37f8f and release 1.1 commit 4cc6fa8. To rebuild
-one, check out its commit in a fresh clone, copy
-`signoff/korhogo_acq_flight_b.limits.toml` from the current commit into
-the clone's `signoff/` (the lock now holds revision B's limits file, and the
-lock check of the older commits fails without it), and run `make signoff`
-in an empty build folder. Their figures are in `runs/release_3.rst` and
-`runs/release_4.rst`. Rebuilt so on this machine with sign-off 1.6d
-(`runs/old_releases.rst`), release 1.1 gave every database and GDS of run
-`release-4` again and SIGNOFF PASS on both revisions. Release 1.0, whose
-flow does not repeat its layout, gave SIGNOFF PASS on the base revision
-and SIGNOFF FAIL on the flight revision (setup -0.016 ns at slow on the
-`ho_release` input). Release 1.2's revisions are built from the current
-commit as above. Its run of record is `release-5` at d49d152, and the
-later commits change the build scripts only in ways that gave release-5's
-files again (`runs/shared_code.rst`).
+Release 1.0 is commit ae37f8f, release 1.1 commit 4cc6fa8 and release 1.2
+commit d49d152. To rebuild one, check out its commit in a fresh clone and
+run `make signoff` in an empty build folder. For releases 1.0 and 1.1, first
+copy `signoff/korhogo_acq_flight_b.limits.toml` from a later commit into the
+clone's `signoff/`, because the lock now holds revision B's limits file and
+the lock check of those commits fails without it. Their figures are in
+`runs/release_3.rst`, `runs/release_4.rst` and `runs/release_5.rst`.
+Rebuilt so on this machine with sign-off 1.6d (`runs/old_releases.rst`),
+release 1.1 gave every database and GDS of run `release-4` again and
+SIGNOFF PASS on both revisions. Release 1.0, whose flow does not repeat its
+layout, gave SIGNOFF PASS on the base revision and SIGNOFF FAIL on the
+flight revision (setup -0.016 ns at slow on the `ho_release` input).
+Release 1.2 was not rebuilt after its run of record.
 
 Revision B's metal-only ECO (`flow/eco_flight_b.tcl`, `scripts/eco_patch.py`)
 derives the patch from the patched synthesis: registers and ports by name,
