@@ -202,7 +202,8 @@ structure, equivalence, placement, the frozen table, grid, antenna,
 parasitics, bench, corners, crossings, macros, constraints, exceptions,
 clocks, SDC and LVS by 02:36, and failed electrical on the capture
 buffer's read data pin (65.08 fF, limit 64 fF), which neither ECO treats.
-Its DRC had not finished when the work was committed.
+Its DRC passed at 02:57, and the verdict was SIGNOFF FAIL, 29 passed,
+failed electrical.
 
 Trials beside the run
 ---------------------

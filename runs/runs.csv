@@ -51,5 +51,5 @@ place-trial-6,c4155ed working tree before commit (scratch copy),placement,0.151,
 release-6,c4155ed clean clone,clock round 1,-0.730,-5.622,0.076,0,,,"release 1.3 run, first start: flow to GDS in 1 h 8 min (placement +0.132 ns, global route -0.777 ns in lane 1's W32 multiplier); stopped in clock round 1's final report, write_verilog on two SRAM clock driver pins hung on a net that the round had destroyed; fixed in 752471e (release_6.rst)"
 eco-trial-6,base ECO script on release-6's flow final (scratch copy),ECO before reroute,0.117,0.000,0.065,,,,"base ECO by hand at 4 threads: -0.730 ns before, +0.117 ns on estimates; routed, then stopped for a file missing from the copy (release_6.rst)"
 release-6r,752471e in release-6's clone (make started again),base sign-off,-0.826,-4.991,0.041,0,0,,"release 1.3 run resumed at the clock rounds: clk spread 0.366/0.300/0.188 ns before rounds 1-3; base ECO -0.767 to +0.102 ns on estimates, -0.826 ns routed; base SIGNOFF FAIL on setup (lane 1 W32 multiplier across u_capture/u_buffer_0), slew 1.04 ns and capacitance 65.09 fF (release_6.rst)"
-release-6r-flight,flight ECO of release-6r,flight ECO check,0.056,0.000,0.049,0,,,"flight ECO on release-6r's base layout: 13 nets buffered at the driver, 24 of 72375 instances moved; check passes at every corner of both modes, worst slew 0.493 ns; sign-off passed slack (42 of 42) and failed electrical on u_capture/u_buffer_0 A_DOUT[49] 65.08 fF (limit 64), DRC unfinished when committed (release_6.rst)"
+release-6r-flight,flight ECO of release-6r,flight ECO check,0.056,0.000,0.049,0,,,"flight ECO on release-6r's base layout: 13 nets buffered at the driver, 24 of 72375 instances moved; check passes at every corner of both modes, worst slew 0.493 ns; sign-off passed slack (42 of 42) and failed electrical on u_capture/u_buffer_0 A_DOUT[49] 65.08 fF (limit 64), DRC clean, SIGNOFF FAIL with 29 checks passed (release_6.rst)"
 eco-twice-6,base ECO script on release-6r's base ECO result (scratch copy),ECO routed,-0.074,-0.159,0.057,,,,"a second base ECO pass on the routed extraction: -0.826 to +0.096 ns on estimates, -0.074 ns routed (release_6.rst)"

@@ -29,8 +29,9 @@ in that clone at 752471e (run `release-6r`), took up at the clock rounds
 and built the base and flight layouts before this commit landed. The base
 revision gives SIGNOFF FAIL on setup (-0.826 ns at slow) and on slew and
 capacitance. The flight revision's ECO check passes at every corner and
-its sign-off passes setup and hold, but one read data pin of the capture
-buffer carries 65.08 fF against its 64 fF limit (`runs/release_6.rst`). Until a clean run of
+its sign-off passes setup and hold, but gives SIGNOFF FAIL because one
+read data pin of the capture buffer carries 65.08 fF against its 64 fF
+limit (`runs/release_6.rst`). Until a clean run of
 record of all three revisions passes, release 1.2 is the signed-off
 release.
 
@@ -86,7 +87,7 @@ capacitance limit.
 
 | Figure | Limit | Release 1.3, base | Release 1.3, flight |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (slack, electrical) | electrical failed (capacitance), slack and the 20 other checks done by then passed, DRC unfinished at this commit |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (slack, electrical) | SIGNOFF FAIL (29 passed, failed electrical on capacitance) |
 | Setup slack, func (slow, typical, fast), own ECO check | at least 0 | -0.826, +1.989, +2.576 ns | +0.056, +1.992, +2.580 ns |
 | Hold slack, func (slow, typical, fast), own ECO check | at least 0 | +0.106, +0.134, +0.041 ns | +0.135, +0.122, +0.049 ns |
 | Transition at slow (worst pin, own ECO check) | 1.0 ns base, 0.75 ns flight | 1.040 ns (3 pins over, lane 1's W32 multiplier) | 0.493 ns |
