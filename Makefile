@@ -131,11 +131,23 @@ clock-eco-build:
 	  input=$$work/results; \
 	done
 
-# The ECO runs again when the routed database of the main flow or one of its
-# own inputs is newer than its GDS. The main GDS is left out, because the
-# stock flow merges it again on every call. 'make eco-stage' runs the ECO on
-# the main flow's results as they stand, without asking ORFS about their dates.
-ECO_INPUTS = $(CLOCK_ECO_RESULTS)/6_final.odb $(CLOCK_ECO_RESULTS)/6_final.spef $(CURDIR)/flow/eco.tcl \
+# ECO ROUNDS
+# A round repairs on the input's extraction, but times each net that it
+# changes or adds on a Steiner estimate, which does not see the macros that
+# the reroute then goes round. On run release-6r lane 1's W32 multiplier,
+# whose cells lie on both sides of u_capture/u_buffer_0, read +0.102 ns
+# estimated and -0.826 ns routed after one round, and a second round on that
+# routed layout's own extraction reached -0.074 ns. So a round whose check
+# fails is followed by another on its own routed layout and extraction, up
+# to the last of ECO_ROUNDS. Round N works in $(ECO_WORK)-N, and
+# $(ECO_WORK) is a link to the round that passed its check, or to the last.
+# A round runs again when its input layout or one of its scripts is newer
+# than its extraction, and its check when the extraction or a check script
+# is newer than the check's summary. 'make eco-stage' runs the rounds on the
+# clock rounds' results as they stand, without asking ORFS about their dates.
+ECO_ROUNDS = 1 2 3
+ORFS_ECO_ROUND = $(call orfs_in,$$work,$$work/results,$$work/reports)
+ECO_SCRIPTS = $(CURDIR)/flow/eco.tcl \
   $(CURDIR)/flow/eco_route.tcl $(CURDIR)/flow/guards.tcl $(CURDIR)/flow/layer_rc.tcl $(CURDIR)/flow/corner_parasitics.tcl \
   $(CURDIR)/flow/stage_report.tcl $(ECO_SDC)
 # 'make eco-layout' builds the layout without judging it, for the own checks,
@@ -149,22 +161,52 @@ eco-layout: gds
 
 eco-stage: eco-build
 	@if [ ! -f $(ECO_CHECK_DIR)/summary.txt ] || \
-	  [ -n "$$(find $(ECO_RESULTS)/6_final.gds $(ECO_CHECK_INPUTS) -newer $(ECO_CHECK_DIR)/summary.txt 2>&1)" ]; then \
+	  [ -n "$$(find $(ECO_RESULTS)/6_final.spef $(ECO_CHECK_INPUTS) -newer $(ECO_CHECK_DIR)/summary.txt 2>&1)" ]; then \
 	  $(MAKE) --no-print-directory eco-check || true; \
 	fi
 	@$(ECO_CHECK_VERDICT)
 
 eco-build: clock-eco-build
-	@if [ -f $(ECO_RESULTS)/6_final.gds ] && [ -z "$$(find $(ECO_INPUTS) -newer $(ECO_RESULTS)/6_final.gds 2>&1)" ]; then \
-	  echo "ECO: $(ECO_RESULTS)/6_final.gds is up to date"; \
+	@set -e; input=$(CLOCK_ECO_RESULTS); final=; \
+	for round in $(ECO_ROUNDS); do \
+	  work=$(ECO_WORK)-$$round; \
+	  if [ -n "$$final" ]; then \
+	    rm -rf $$work; continue; \
+	  fi; \
+	  if [ -f $$work/results/6_final.spef ] && \
+	    [ -z "$$(find $$input/6_final.odb $$input/6_final.spef $(ECO_SCRIPTS) -newer $$work/results/6_final.spef 2>&1)" ]; then \
+	    echo "ECO round $$round: $$work/results/6_final.spef is up to date"; \
+	  else \
+	    rm -rf $$work; \
+	    ECO_INPUT=$$input ECO_SDC="$(ECO_SDC)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	      ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SLEW_LIMIT=$(ECO_CHECK_SLEW_LIMIT) \
+	      $(ORFS_ECO_ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco; \
+	    test -f $$work/results/6_1_fill.odb; \
+	    $(ORFS_ECO_ROUND) do-6_report; \
+	    test -f $$work/results/6_final.spef; \
+	  fi; \
+	  if [ ! -f $$work/check/summary.txt ] || \
+	    [ -n "$$(find $$work/results/6_final.spef $(ECO_CHECK_INPUTS) -newer $$work/check/summary.txt 2>&1)" ]; then \
+	    $(MAKE) --no-print-directory eco-check ECO_CHECK_DIR=$$work/check \
+	      ECO_CHECK_ODB=$$work/results/6_final.odb ECO_CHECK_SPEF=$$work/results/6_final.spef || true; \
+	  fi; \
+	  if [ -s $$work/check/summary.txt ] && ! grep -qv ' PASS$$' $$work/check/summary.txt; then \
+	    final=$$work; echo "ECO round $$round passes its check"; \
+	  elif [ $$round = $(lastword $(ECO_ROUNDS)) ]; then \
+	    final=$$work; echo "ECO round $$round, the last, fails its check"; \
+	  else \
+	    echo "ECO round $$round fails its check, so round $$((round + 1)) repairs its routed layout"; \
+	  fi; \
+	  input=$$work/results; \
+	done; \
+	rm -rf $(ECO_WORK); ln -s $$(basename $$final) $(ECO_WORK); \
+	work=$$final; \
+	if [ -f $$work/results/6_final.gds ] && [ -z "$$(find $$work/results/6_final.odb -newer $$work/results/6_final.gds 2>&1)" ]; then \
+	  echo "ECO: $$work/results/6_final.gds is up to date"; \
 	else \
-	  set -e; rm -rf $(ECO_WORK); \
-	  ECO_INPUT=$(CLOCK_ECO_RESULTS) ECO_SDC="$(ECO_SDC)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SLEW_LIMIT=$(ECO_CHECK_SLEW_LIMIT) \
-	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco; \
-	  test -f $(ECO_RESULTS)/6_1_fill.odb; \
-	  $(ORFS_ECO) do-6_report do-gds; \
-	fi
+	  $(ORFS_ECO_ROUND) do-gds; \
+	fi; \
+	echo "ECO: $(ECO_WORK) is $$(basename $$final)"
 
 # CHECK OF THE ECO RESULT
 # Each mode alone at each corner, in a session of its own, on the new

@@ -35,9 +35,11 @@ release_nets $held
 # A net that it left as it was still carries its extraction, so a slew over
 # the limit there is real, and the net gets a buf_8 beside its driver. SRAM
 # inputs, whose own limit lies below the design's, are held to the repair's
-# margin under it.
+# margin under it, and SRAM outputs to the load margin under their own load
+# limit.
 set names [slew_violators $::env(ECO_SLEW_LIMIT)]
-foreach name [macro_slew_pins [expr {1 - $::env(ECO_SLEW_MARGIN) / 100.0}] $::env(ECO_SLEW_LIMIT)] {
+foreach name [concat [macro_slew_pins [expr {1 - $::env(ECO_SLEW_MARGIN) / 100.0}] $::env(ECO_SLEW_LIMIT)] \
+  [macro_load_pins [expr {1 - $::env(ECO_CAP_MARGIN) / 100.0}]]] {
   if {[lsearch -exact $names $name] < 0} {
     lappend names $name
   }
@@ -60,7 +62,7 @@ dict for {net_name net} $over {
     -buffer_name eco_slew_buffer -net_name eco_slew_net
   incr inserted
 }
-utl::report "ECO: $inserted unchanged nets over the slew limit, each buffered at its driver"
+utl::report "ECO: $inserted unchanged nets over the slew or load limit, each buffered at its driver"
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap,clone,split -verbose
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}

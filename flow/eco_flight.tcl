@@ -104,12 +104,12 @@ release_nets $held
 # a net still carries its extraction, so its slew is real, and it gets a buf_8
 # beside its driver. The target is found by tightening the transition limit
 # for one report. SRAM inputs get the same margin against their own, lower
-# limit.
+# limit, and SRAM outputs the load margin against their own load limit.
 set slew_limit $::env(FLIGHT_SLEW_LIMIT)
 set slew_keep [expr {1 - $::env(FLIGHT_SLEW_MARGIN) / 100.0}]
 set names [slew_violators [expr {$slew_limit * $slew_keep}]]
 set_max_transition $slew_limit [current_design]
-foreach name [macro_slew_pins $slew_keep $slew_limit] {
+foreach name [concat [macro_slew_pins $slew_keep $slew_limit] [macro_load_pins [expr {1 - $::env(FLIGHT_CAP_MARGIN) / 100.0}]]] {
   if {[lsearch -exact $names $name] < 0} {
     lappend names $name
   }
@@ -136,7 +136,7 @@ dict for {net_name nets} $over {
   insert_buffer -net $sta_net -buffer_cell sg13g2_buf_8 -location [driver_location $net] \
     -buffer_name flight_slew_buffer -net_name flight_slew_net
 }
-utl::report "Flight ECO: [dict size $over] nets left over the slew target, each buffered at its driver"
+utl::report "Flight ECO: [dict size $over] nets left over the slew or load target, each buffered at its driver"
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $::env(FLIGHT_SETUP_MARGIN) -sequence sizeup,swap,clone,split -verbose
 unset_dont_use $delay_cells

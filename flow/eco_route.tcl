@@ -239,13 +239,18 @@ proc release_nets {nets} {
   }
 }
 
-# SLEW TARGETS
-# Pins over a transition limit, found by setting the design's limit to it for
-# one report. The caller sets the design's own limit again.
+# SLEW AND LOAD TARGETS
+# Pins over a limit, found by setting the design's limit to it for one
+# report: the timer takes the tighter of the design's limit and a pin's own.
+# The caller sets the design's own limit again.
 proc slew_violators {limit} {
   set_max_transition $limit [current_design]
+  return [limit_violators -max_slew]
+}
+
+proc limit_violators {check} {
   sta::redirect_string_begin
-  report_check_types -max_slew -violators -no_line_splits -digits 3
+  report_check_types $check -violators -no_line_splits -digits 4
   set text [sta::redirect_string_end]
   set names {}
   foreach line [split $text "\n"] {
@@ -256,13 +261,10 @@ proc slew_violators {limit} {
   return $names
 }
 
-# The SRAM inputs' own limit in the slow Liberty (0.5952 ns) lies below the
-# design's, so a target taken from the design's limit leaves them no margin:
-# on release-2 two A_DIN pins at 0.582 ns of the base layout rose to 0.601 ns
-# once the flight ECO rerouted their neighbours. Macro input pins over the
-# given share of their own limit are returned.
-proc macro_slew_pins {keep design_limit} {
-  set macro_limit ""
+# The smallest value of a Liberty attribute over the SRAM views of the slow
+# corner
+proc macro_liberty_limit {attribute} {
+  set limit ""
   foreach file $::env(SLOW_LIB_FILES) {
     if {![string match *RM_IHPSG13_* [file tail $file]]} {
       continue
@@ -270,15 +272,25 @@ proc macro_slew_pins {keep design_limit} {
     set channel [open $file]
     set text [read $channel]
     close $channel
-    foreach {match value} [regexp -all -inline {\smax_transition\s*:\s*"?([0-9.]+)"?\s*;} $text] {
-      if {$macro_limit eq "" || $value < $macro_limit} {
-        set macro_limit $value
+    foreach {match value} [regexp -all -inline "\\s${attribute}\\s*:\\s*\"?(\[0-9.\]+)\"?\\s*;" $text] {
+      if {$limit eq "" || $value < $limit} {
+        set limit $value
       }
     }
   }
-  if {$macro_limit eq ""} {
-    error "ECO: no max_transition found in the SRAM views of the slow corner"
+  if {$limit eq ""} {
+    error "ECO: no $attribute found in the SRAM views of the slow corner"
   }
+  return $limit
+}
+
+# The SRAM inputs' own limit in the slow Liberty (0.5952 ns) lies below the
+# design's, so a target taken from the design's limit leaves them no margin:
+# on release-2 two A_DIN pins at 0.582 ns of the base layout rose to 0.601 ns
+# once the flight ECO rerouted their neighbours. Macro input pins over the
+# given share of their own limit are returned.
+proc macro_slew_pins {keep design_limit} {
+  set macro_limit [macro_liberty_limit max_transition]
   set target [expr {min($design_limit, $macro_limit) * $keep}]
   set pins {}
   foreach name [slew_violators $target] {
@@ -289,6 +301,30 @@ proc macro_slew_pins {keep design_limit} {
   }
   set_max_transition $design_limit [current_design]
   utl::report [format "ECO: %d macro pins over %.3f ns, %.0f%% of their own limit of %.4f ns" \
+    [llength $pins] $target [expr {100 * $keep}] $macro_limit]
+  return $pins
+}
+
+# The SRAM outputs' load limit in the slow Liberty (0.064 pF) is their own.
+# repair_design left the routed read data nets of the release-6r layout as
+# they were: sign-off read 65.09 fF on u_capture/u_buffer_0 A_DOUT[49].
+# Macro output pins whose load is over the given share of their limit are
+# returned. The constraints set no load limit of their own, so the design's
+# limit is then set far above every cell's, under which each pin's own
+# governs again.
+proc macro_load_pins {keep} {
+  set macro_limit [macro_liberty_limit max_capacitance]
+  set target [expr {$macro_limit * $keep}]
+  set_max_capacitance $target [current_design]
+  set pins {}
+  foreach name [limit_violators -max_capacitance] {
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend pins $name
+    }
+  }
+  set_max_capacitance 1000 [current_design]
+  utl::report [format "ECO: %d macro pins over %.4f pF, %.0f%% of their own load limit of %.4f pF" \
     [llength $pins] $target [expr {100 * $keep}] $macro_limit]
   return $pins
 }
