@@ -90,6 +90,12 @@ ECO_SDC = $(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/shift.sdc
 # the margins cover only those estimates and the reroute.
 # Only changed nets are estimated. On estimates alone, release-1's routed database read 0.16 ns more setup slack.
 ECO_SETUP_MARGIN = 0.1
+# A later round (ECO ROUNDS below) changes few nets, but on release-6r the
+# reroute still took 0.092 ns of round 2's repair at 0.1 ns (+0.091 ns
+# estimated, -0.001 ns routed), and round 3, with 1 ps to repair, ended at
+# -0.010 ns (run eco-rounds-6). Repaired to 0.2 ns, round 2 gave +0.012 ns
+# routed (trial eco-margin-6), so later rounds repair to that.
+ECO_LATER_SETUP_MARGIN = 0.2
 # Rerouted nets beside new hold buffers can come out shorter, and so faster, than their estimates.
 ECO_HOLD_MARGIN = 0.05
 # Repeaters are spaced by Steiner estimates, which fall short of the extraction on detoured nets.
@@ -138,9 +144,10 @@ clock-eco-build:
 # whose cells lie on both sides of u_capture/u_buffer_0, read +0.102 ns
 # estimated and -0.826 ns routed after one round, and a second round on that
 # routed layout's own extraction reached -0.074 ns. So a round whose check
-# fails is followed by another on its own routed layout and extraction, up
-# to the last of ECO_ROUNDS. Round N works in $(ECO_WORK)-N, and
-# $(ECO_WORK) is a link to the round that passed its check, or to the last.
+# fails is followed by another on its own routed layout and extraction, with
+# the later rounds' setup margin, up to the last of ECO_ROUNDS. Round N
+# works in $(ECO_WORK)-N, and $(ECO_WORK) is a link to the round that passed
+# its check, or to the last.
 # A round runs again when its input layout or one of its scripts is newer
 # than its extraction, and its check when the extraction or a check script
 # is newer than the check's summary. 'make eco-stage' runs the rounds on the
@@ -178,7 +185,9 @@ eco-build: clock-eco-build
 	    echo "ECO round $$round: $$work/results/6_final.spef is up to date"; \
 	  else \
 	    rm -rf $$work; \
-	    ECO_INPUT=$$input ECO_SDC="$(ECO_SDC)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	    setup_margin=$(ECO_LATER_SETUP_MARGIN); \
+	    if [ $$round = $(firstword $(ECO_ROUNDS)) ]; then setup_margin=$(ECO_SETUP_MARGIN); fi; \
+	    ECO_INPUT=$$input ECO_SDC="$(ECO_SDC)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$$setup_margin \
 	      ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SLEW_LIMIT=$(ECO_CHECK_SLEW_LIMIT) \
 	      $(ORFS_ECO_ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco; \
 	    test -f $$work/results/6_1_fill.odb; \
