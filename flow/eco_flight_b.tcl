@@ -180,13 +180,11 @@ proc net_point {net} {
   return ""
 }
 
-# The database keeps the brackets of a name below the top level escaped
-# (u_peak/stage1_bin\[1\]), the netlist that the plan was made from does not.
+# The database keeps the brackets of a cell's or net's own name escaped, at
+# the top level too (u_peak/stage1_bin\[1\], core_config\[0\]); the netlist
+# that the plan was made from does not. Port nets keep the port's name.
 proc db_name {name} {
   set split_at [string last / $name]
-  if {$split_at < 0} {
-    return $name
-  }
   return [string range $name 0 $split_at][string map {[ \\[ ] \\]} [string range $name [expr {$split_at + 1}] end]]
 }
 
