@@ -295,10 +295,13 @@ by a whole buffer, so in run ``release-4`` the leads came out between 0.282
 and 0.483 ns at the tree step, and the accumulator ended at 0.301 ns on the
 routed layout, on the window's bound (run record sram_lead). The report
 ``4_cts_sram_clocks.rpt`` gives each lead and buffer. As built in run
-``release-5``, the own clock report on sign-off's extraction gives every
-lead at slow between 0.387 and 0.443 ns on the base layout, 0.388 and
-0.443 ns on the flight layout and 0.388 and 0.444 ns on revision B's,
-at least 31 ps from either bound of the window (run record release_5).
+``release-7r`` (release 1.3), the own clock report on sign-off's
+extraction gives every lead at slow between 0.377 and 0.492 ns on the
+base layout but the accumulator's port A, at 0.530 ns outside the window,
+and the same on the flight layout (run record release_7). The balance
+rounds judge the accumulator on both ports' registers pooled, where the
+report judges each port. In run ``release-5`` every lead lay between
+0.387 and 0.444 ns on all three layouts (run record release_5).
 
 Spare cells
 -----------

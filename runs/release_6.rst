@@ -229,3 +229,12 @@ What was not run
 - A second clean clone for repeatability.
 - The base revision's own checks after the ECO check (the make runs them
   in turn and had not reached all of them when the work was committed).
+
+Read later
+----------
+
+The clock reports that the run wrote after the base and flight sign-offs
+were not read when this record was written. Both missed two targets at
+slow: aclk skew 0.214 ns (limit 0.200 ns) and the accumulator's port A
+clock lead 0.531 ns (base) and 0.532 ns (flight) against the 0.3 to 0.5 ns
+window. Run record release_7 gives their causes and the follow-up.

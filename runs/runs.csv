@@ -53,3 +53,9 @@ eco-trial-6,base ECO script on release-6's flow final (scratch copy),ECO before 
 release-6r,752471e in release-6's clone (make started again),base sign-off,-0.826,-4.991,0.041,0,0,,"release 1.3 run resumed at the clock rounds: clk spread 0.366/0.300/0.188 ns before rounds 1-3; base ECO -0.767 to +0.102 ns on estimates, -0.826 ns routed; base SIGNOFF FAIL on setup (lane 1 W32 multiplier across u_capture/u_buffer_0), slew 1.04 ns and capacitance 65.09 fF (release_6.rst)"
 release-6r-flight,flight ECO of release-6r,flight ECO check,0.056,0.000,0.049,0,,,"flight ECO on release-6r's base layout: 13 nets buffered at the driver, 24 of 72375 instances moved; check passes at every corner of both modes, worst slew 0.493 ns; sign-off passed slack (42 of 42) and failed electrical on u_capture/u_buffer_0 A_DOUT[49] 65.08 fF (limit 64), DRC clean, SIGNOFF FAIL with 29 checks passed (release_6.rst)"
 eco-twice-6,base ECO script on release-6r's base ECO result (scratch copy),ECO routed,-0.074,-0.159,0.057,,,,"a second base ECO pass on the routed extraction: -0.826 to +0.096 ns on estimates, -0.074 ns routed (release_6.rst)"
+eco-rounds-6,1aeba9a in release-6r's clone (clock rounds kept),base ECO round 3,-0.010,-0.010,0.057,,,,"base ECO in rounds on release-6r's clock round 3: round 1 +0.102 ns estimated and -0.816 ns routed (5 SRAM outputs over 51.2 fF buffered at the driver), round 2 +0.091 and -0.001 ns, round 3 -0.143 and -0.010 ns; every round's check failed on setup at slow (release_7.rst)"
+eco-margin-6,round 2 at a 0.2 ns setup margin on eco-rounds-6's round 1 (scratch),base ECO check,0.012,0.000,0.057,,,,"+0.159 ns estimated, +0.012 ns routed, check passes at every corner of both modes; the flight ECO on it +0.068 ns, check passes; revision B's stage stopped on the top-level net core_config[0], and with 786b703 its check passed (release_7.rst)"
+release-7,1aeba9a clean clone,clock round 2,,,,0,,,"release 1.3 run of record, first start: the flow repeated release-6 (placement +0.132 ns, global route -0.777 ns); stopped by hand at 05:18 in clock round 2 once eco-rounds-6 showed round 3 at -0.010 ns (release_7.rst)"
+release-7r,7650f61 in release-7's clone (786b703 before revision B's stage),sign-off,0.012,0.000,0.057,0,0,1032005,"release 1.3 run of record, base: ECO round 2 passed its check; SIGNOFF PASS 29 checks; power 125.9 mW (clock network 28.1 mW); worst SRAM output load 51.45 fF; own checks pass but the clock report (aclk skew 0.215 ns, accumulator port A lead 0.530 ns) (release_7.rst)"
+release-7r-flight,flight ECO of release-7r,sign-off,0.068,0.000,0.049,0,0,1033892,"release 1.3 run of record, flight: 19 of 72388 instances moved; SIGNOFF PASS 30 checks; power 126.0 mW; own checks pass but the clock report (aclk skew 0.214 ns, accumulator port A lead 0.530 ns) (release_7.rst)"
+release-7r-flight-b,revision B stage of release-7r (786b703),sign-off,0.068,0.000,0.049,0,0,,"release 1.3 run of record, revision B: 42 gates, 4 flops, 3 pin moves; 53 spares used, no cell added, removed, resized or moved; ECO check passes; SIGNOFF PASS 30 checks; own checks pass; clock report not run at the stop (release_7.rst)"

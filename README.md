@@ -13,27 +13,29 @@ tone in, and hands the frequency word to the phase loop. It is one flat level,
 ![Routed korhogo_acq](doc/images/routed.png)
 
 The picture is the engineering-model revision's final layout of run
-`release-5`, after the clock balance and the base ECO (SRAM strips with
+`release-7r`, after the clock balance and the base ECO's two rounds (SRAM strips with
 their Metal5 straps; the empty rectangle is the keep-out of the die's
 process and temperature monitor, which carries only Metal4, Metal5 and
 TopMetal1 shapes of the block). It is made by `flow/routed_image.tcl`.
 
-**Release 1.3. Status: not signed off.** Release 1.3 mends three faults of
+**Release 1.3. Status: SIGNOFF PASS on all three revisions; two own clock targets missed.** Release 1.3 mends three faults of
 pull-in and STOP that all three revisions shared. The RTL changes in the
 FLL, the sequencer, the capture, the power and the peak units, so all three
-layouts are built again from synthesis. No clean `make signoff` has yet run
-through at a commit of release 1.3. Run `release-6`, started clean at
-commit c4155ed, stopped in the first clock balance round on a fault of the
-round's script, which commit 752471e mends. The same make, started again
-in that clone at 752471e (run `release-6r`), took up at the clock rounds
-and built the base and flight layouts before this commit landed. The base
-revision gives SIGNOFF FAIL on setup (-0.826 ns at slow) and on slew and
-capacitance. The flight revision's ECO check passes at every corner and
-its sign-off passes setup and hold, but gives SIGNOFF FAIL because one
-read data pin of the capture buffer carries 65.08 fF against its 64 fF
-limit (`runs/release_6.rst`). Until a clean run of
-record of all three revisions passes, release 1.2 is the signed-off
-release.
+layouts are built again from synthesis. Its run of record is `release-7`
+(`runs/release_7.rst`): `make signoff SIGNOFF_ARGS=--record` on a clean
+clone of commit 1aeba9a, stopped by hand in the second clock balance round
+and started again in the same clone at 7650f61 (run `release-7r`), whose
+only change is the base ECO's setup margin in its later rounds. The clone
+was moved to 786b703, whose only change is revision B's stage, before that
+stage began. So the flow and the first clock round come from 1aeba9a, and
+every later stage read the same files as at 786b703. The base,
+flight and revision B layouts give SIGNOFF PASS (29, 30 and 30 checks), and
+`signoff run ... --release` in the run's clone gives SIGNOFF PASS on the
+base (30 checks) and flight (31 checks) revisions; revision B's release
+run was not made. Every own check passes on the three layouts but the own
+clock report, which on the base and flight layouts misses the aclk skew target (0.215 ns against 0.200
+ns) and the accumulator's port A clock lead (0.530 ns against 0.3 to 0.5
+ns) on each of them (see Open).
 
 What release 1.3 brings (design review, rows F1 to F3):
 
@@ -76,26 +78,39 @@ out of the clock network, and release 1.0 is commit ae37f8f (run
 
 ## Targets and results
 
-Release 1.3's layouts have been built once, in run `release-6r` at commit
-752471e (`runs/release_6.rst`), and no run has signed them off. The base
-revision misses setup in lane 1's W32 twiddle multiplier, whose cells the
-placer spread on both sides of the capture buffer `u_capture/u_buffer_0`,
-so that two of its nets detour round the macro. The flight ECO, which
-buffers every net over its lower slew target at the driver, closes it.
-Both revisions leave one read data pin of that buffer over its
-capacitance limit.
+Release 1.3's figures come from run `release-7r` (commit 786b703, run
+record release_7): sign-off's from the three `signoff run ... -j 8
+--record` runs inside it, own figures from the own scripts of the same run
+(transition and slack from the ECO checks, skew and leads from the own
+clock report on sign-off's extraction). The base ECO now repairs in rounds
+until its check passes: in this run round 1 ended at -0.816 ns at slow and
+round 2, repairing on round 1's routed extraction to 0.2 ns, at +0.012 ns.
 
-| Figure | Limit | Release 1.3, base | Release 1.3, flight |
-|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (slack, electrical) | SIGNOFF FAIL (29 passed, failed electrical on capacitance) |
-| Setup slack, func (slow, typical, fast), own ECO check | at least 0 | -0.826, +1.989, +2.576 ns | +0.056, +1.992, +2.580 ns |
-| Hold slack, func (slow, typical, fast), own ECO check | at least 0 | +0.106, +0.134, +0.041 ns | +0.135, +0.122, +0.049 ns |
-| Transition at slow (worst pin, own ECO check) | 1.0 ns base, 0.75 ns flight | 1.040 ns (3 pins over, lane 1's W32 multiplier) | 0.493 ns |
-| Capacitance (sign-off's electrical check) | Liberty limit | 65.09 fF on `u_capture/u_buffer_0` A_DOUT[49] (64 fF) | 65.08 fF on the same pin |
-| Setup slack at placement, after repair | -0.376 ns or better | +0.132 ns | same placement |
-| Cells, logic cells (synthesis) | 64,000 | 63,023, 60,314 | same netlist |
-| Utilization at floorplan | 53% | 53.12% | same outline |
-| Moved cells (ECO) | at most 1,400 (flight) | | 24 of 72,375 |
+| Figure | Limit | Release 1.3, base | Release 1.3, flight | Release 1.3, revision B |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed) |
+| Own checks | all pass | all pass but the clock report (2 targets missed, see Open) | all pass but the clock report (the same 2 targets) | all pass but the clock report (its clock report had not run) |
+| Power (workload run, typical) | 115.0 mW base | 125.9 mW (missed, see Open) | 126.0 mW | see clock-network row |
+| Clock-network power (sign-off's clock group) | none | 28.1 mW | 28.1 mW | power passed (sign-off), figures not read |
+| Setup slack, func (slow, typical, fast) | at least 0 | +0.012, +1.990, +2.588 ns | +0.068, +1.992, +2.587 ns | +0.068, +1.992, +2.588 ns (ECO check) |
+| Hold slack, func (slow, typical, fast) | at least 0 | +0.106, +0.144, +0.057 ns | +0.136, +0.122, +0.049 ns | +0.136, +0.122, +0.049 ns (ECO check) |
+| Setup slack, shift (slow, typical, fast) | at least 0 | +13.59, +14.45, +14.93 ns | +13.59, +14.45, +14.93 ns | +13.53, +14.41, +14.91 ns (ECO check) |
+| Hold slack, shift (slow, typical, fast) | at least 0 | +0.249, +0.144, +0.073 ns | +0.226, +0.122, +0.052 ns | +0.226, +0.122, +0.052 ns (ECO check) |
+| Transition at slow (worst pin, own ECO check) | 1.0 ns base, 0.75 ns flight | 0.882 ns | 0.455 ns | 0.455 ns |
+| SRAM output load at slow (sign-off) | 64 fF | 51.45 fF | 51.46 fF | electrical passed (sign-off) |
+| Static IR drop per rail | 3% | 0.237% (2.84 mV) | 0.237% (2.85 mV) | ir passed (sign-off) |
+| Setup slack at placement, after repair | -0.376 ns or better | +0.132 ns | same placement | same placement |
+| Cells, logic cells (synthesis) | 64,000 | 62,976, 60,267 | same netlist | patched netlist (its own synthesis) |
+| Utilization at floorplan, final (sign-off) | 53% | 53.12%, 61.87% | 61.94% | same outline |
+| Moved cells (ECO) | at most 1,400 (flight), 0 (revision B) | | 19 (0.026% of 72,388) | 0 added, removed, resized or moved; 53 spares used, 859 left |
+| DRC (KLayout deck), LVS, antenna | clean | clean | clean | clean |
+| Hold buffers | under 8% of cell area | 1.10% | 1.11% | 1.11% |
+| Scan chains flushed | 8 | 8, 0 mismatches | 8, 0 mismatches | 8, 0 mismatches |
+| record_cycles, fll_latency_cycles | at most 512, at most 8 | 512, 7 (patched testbench) | 512, 7 | bench passed (sign-off) |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 95.0% | same RTL | checks passed (sign-off), figures not read |
+| clk skew at slow (typical, fast), own clock report | 200 ps | 180 ps (140, 116) | 178 ps (139, 116) | not run at the stop |
+| aclk skew at slow (typical, fast), own clock report | 200 ps | 215 ps (133, 88), missed | 214 ps (133, 88), missed | not run at the stop |
+| SRAM clock lead at slow, own clock report | 0.3 to 0.5 ns | 0.377 to 0.530 ns (accumulator port A over) | 0.379 to 0.530 ns (accumulator port A over) | not run at the stop |
 
 The table below is release 1.2's. Its figures come from run `release-5` (commit d49d152). Commit 52e9e86
 then factored build scripts. The base ECO, the flight ECO and revision
@@ -253,6 +268,26 @@ Closed:
 - The clock balance rounds no longer hang an SRAM clock driver on the
   output net of a pad that the same round takes out (commit 752471e, run
   record release_6).
+- Run `release-6r`'s base setup miss (-0.826 ns at slow in lane 1's W32
+  multiplier): the base ECO repairs in rounds, each on the routed
+  extraction of the one before, until its check passes, and rounds after
+  the first repair setup to 0.2 ns (commits 1aeba9a and 7650f61). In run
+  `release-7r` round 2 passed at +0.012 ns, and sign-off read +0.0117 ns
+  (run record release_7).
+- Run `release-6r`'s SRAM read data pin over its 64 fF load limit: both ECOs
+  buffer each SRAM output over 80% of that limit at its driver. The worst
+  SRAM output load in release-7r's base layout is 51.45 fF.
+- The STA-1651 warnings of the ECO logs were traced: they all come where
+  the second mode reads the input extraction again after the first mode's
+  repair, on the nets that the repair changed (run record release_7).
+- Release 1.3's three layouts in run `release-7r`: SIGNOFF PASS on the
+  base (29 checks), flight (30) and revision B (30) layouts, `--release`
+  PASS on the base (30) and flight (31) revisions, every own check passing
+  but the clock report (run record release_7). `.ci/run` on clean clones
+  passed at 1aeba9a (1,301 s) and 786b703 (1,545 s).
+- Revision B's stage found no top-level bus net of its plan
+  (`core_config[0]`, named for the first time on release 1.3's layout),
+  since it escaped brackets only below the top level (commit 786b703).
 - Release 1.2's changes to the base and flight revisions, in run
   `release-5`: the spare cells (1,178 cells, 1.57% of the standard-cell
   area, with the floorplan check's spare items and its keep-out fault
@@ -333,21 +368,19 @@ Closed:
 
 Open:
 
-- **Release 1.3 is not signed off.** A clean `make signoff` of the three
-  revisions at the current commit, with `--release`, has not run. In run
-  `release-6r` the base revision misses setup by 0.826 ns at slow and the
-  slew limit by 0.04 ns on lane 1's W32 twiddle multiplier, whose cells lie
-  on both sides of `u_capture/u_buffer_0` (784 um wide), and one read data
-  pin of that buffer drives 65.09 fF against its 64 fF limit. The base ECO
-  repairs the paths on estimates of the nets it changes, which the reroute
-  then detours round the macro (+0.102 ns estimated, -0.826 ns routed). Its
-  load of the routed extraction warns on 744 pins that the extraction
-  places on other nets, 156 of them in that multiplier, which was not
-  traced. Run a second time on its own routed result (trial
-  `eco-twice-6`), the base ECO reached -0.074 ns, and the flight ECO's
-  buffering at the driver gave +0.056 ns. Neither ECO treats an SRAM output
-  pin over its capacitance limit. Revision B's stage had not run when this
-  commit landed.
+- **Own clock report: two targets missed at slow on release 1.3's
+  layouts.** On the base, flight and revision B layouts of run `release-7r` the own clock report misses two targets at slow (base and flight: aclk skew 0.215 and 0.214 ns, accumulator port A lead 0.530 ns; revision B's clock report had not run at the stop). The aclk skew is 0.215 ns against 0.200 ns on the
+  base layout: `u_regs/axi_config[171]` takes its clock from the net that
+  drives four aclk leaf buffers, one buffer earlier than the other aclk
+  flip-flops, and the clock balance rounds balance the clk tree and the
+  clk/aclk offset but not the aclk tree's own skew. The accumulator's port
+  A clock lead is 0.530 ns against the 0.3 to 0.5 ns window: clock round 3
+  chose a driver with predicted leads of 0.509 ns (port A) and 0.478 ns
+  (port B), and the round's own report pools both ports' registers (0.496
+  ns), where the clock report judges each port on sign-off's extraction.
+  Release-6r's layouts missed the same two targets, which its record did
+  not state. Neither is a sign-off check. Mending them changes the clock
+  tree, so it needs a new run of record.
 - **Revision B's clock leaf choice.** The nearest-leaf clock choice for revision B's new
   flip-flops (commit 2dfdae4, taken back in 04cafc8 because the run of
   record had started without it) is not in the release. With the released
@@ -373,8 +406,10 @@ Open:
 - The two survivors of the `--seed 2` mutant draw (run `mutants-seed2`)
   have no test: each changes nothing at a port in specified operation (see
   the mutant survivors above).
-- **Power target of 115.0 mW: missed.** The best figure is 122.6 mW for the
-  base revision (run `release-4`). Four attempts at a lighter tree were
+- **Power target of 115.0 mW: missed.** The best figure is 121.6 mW for the
+  base revision (run `release-5`, release 1.2). Release 1.3's base layout
+  gives 125.9 mW, with 28.1 mW in the clock network against release 1.2's
+  23.8 mW; where the clock power rose was not traced. Four attempts at a lighter tree were
   made at the tree step (`runs/clock_power.rst`). buf_2 leaves under buf_8
   branches with release 1.0's steps left 0.427 ns of spread after 605
   balance pads (T3). Without the across-SRAM move they left 0.375 ns after
@@ -388,7 +423,8 @@ Open:
 - The mutant survivor of the lane clock gate's test enable has no committed
   test (see above). It differs from the design only in power, and the bench
   may not reach inside the design.
-- `duplicates` lists 87 pairs at 752471e: the 85 of 52e9e86 and two of
+- `duplicates` lists 87 pairs at 786b703, as at 752471e (the ECO rounds
+  and the load limit added none): the 85 of 52e9e86 and two of
   shape alone that the mends added (the peak unit's new reset block, shaped
   like a lane's, and two neighbouring checks of the model test). Revision
   B's pairs with the flight revision's code were factored in 52e9e86, and
@@ -413,13 +449,13 @@ read_slang, Verilator, Icarus Verilog and KLayout, with the IHP SG13G2 PDK in
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (`.ci/run` installs what is missing and calls it): sign-off of lock, design, bench, coverage and mutants, of revision B's design and bench on its patched copy, the flow through placement with its guards, the floorplan and scan check, the early sign-off and the four-state reset simulation; it ends with a count of passed and failed steps |
-| `make` | the base and the flight revision: the flow from synthesis to GDS in `build/flow`, three rounds of clock balance on the routed layout in `build/flow-clock-1` to `-3`, the base ECO in `build/flow-eco` (the engineering-model layout) and the flight ECO in `build/flow-flight`; `make eco-flight-b-layout` adds revision B in `build/flow-flight-b` |
+| `make` | the base and the flight revision: the flow from synthesis to GDS in `build/flow`, three rounds of clock balance on the routed layout in `build/flow-clock-1` to `-3`, the base ECO's rounds in `build/flow-eco-1` to `-3`, each run only while the one before fails its check, with `build/flow-eco` a link to the last one run (the engineering-model layout) and the flight ECO in `build/flow-flight`; `make eco-flight-b-layout` adds revision B in `build/flow-flight-b` |
 | `make signoff` | all three revisions, the own checks on the three final layouts and the three `signoff` runs (`build/signoff_full`, `build/signoff_flight`, `build/signoff_flight_b`); the flight ECO runs beside the base checks, and revision B's ECO and sign-off beside the flight sign-off |
 | `make signoff SIGNOFF_ARGS=--record` | as `make signoff`, and writes the three runs' figures to `runs/signoff.csv` |
 | `make views` | the hand-off views of the three revisions in `build/views/base`, `build/views/flight` and `build/views/flight-b` (GDS, LEF abstract, Liberty at three corners, netlist, SPEF at three corners, one SDC for each mode and corner), each read back |
 | `make synth`, `make place`, `make route`, `make gds` | single flow stages |
 | `make clock-eco-build` | the clock balance rounds alone, each routed and extracted again (`runs/clock_skew.rst`) |
-| `make eco`, `make eco-flight` | the base and the flight ECO, each ending with its check of every mode alone at every corner (`make eco-check-fault` shows that check failing) |
+| `make eco`, `make eco-flight` | the base ECO's rounds and the flight ECO, each round and the flight ECO with its check of every mode alone at every corner (`make eco-check-fault` shows that check failing) |
 | `make eco-record` | buffers added, cells resized and moved, nets rerouted and where the hold buffers fell, from the two layouts |
 | `make check-floorplan`, `make check-floorplan-final`, `make check-floorplan-flight` | floorplan and scan targets on the placed database and on both final layouts |
 | `make early` | `signoff run --early` on the placed database |
@@ -452,7 +488,8 @@ Revision B's metal-only ECO (`flow/eco_flight_b.tcl`, `scripts/eco_patch.py`)
 derives the patch from the patched synthesis: registers and ports by name,
 nets matched on random vectors and proved, the smallest change for each
 changed endpoint, mapped onto the spare types. For the real patch it gives
-43 gates and 4 flip-flops. The stage maps them onto the nearest free
+42 gates, 4 flip-flops and 3 pin moves on release 1.3's flight layout (43
+gates on release 1.2's). The stage maps them onto the nearest free
 spares, gives the new flip-flops the clock, reset and scan enable of their
 function from nets with room under the fanout limit (a full net is split
 with a spare buffer), joins each to the nearest chain of its domain,
