@@ -167,10 +167,11 @@ needs no reorder buffer.
   later, so the read never meets a pending write.
 - Sums saturate at 2^32 - 1. A full-scale tone in one bin (about 2^29 / 8 per
   segment, eight segments a record) reaches it after more than eight records.
-- Each dwell writes the bank that the previous dwell did not. At the end of
-  every dwell, with or without a detection, the bank just written becomes the
-  spectrum bank, and the spectrum window reads that bank only. The window
-  therefore always shows the last completed dwell.
+- Each dwell writes the bank that is not the spectrum bank. At the end of
+  every dwell that reaches its peak decision, with or without a detection,
+  the bank just written becomes the spectrum bank, and the spectrum window
+  reads that bank only. The window therefore always shows the last completed
+  dwell.
 - Both SRAM ports are busy in every cycle of a dwell, so the window is served
   only while the sweep is stopped (see Spectrum window in the interface
   description).
