@@ -288,7 +288,8 @@ proc sram_port_lead {macro port changes} {
 # in on the extraction, and a net by its driver's arrival with the planned
 # change of that driver. The SRAM drivers' own nets are no candidates, since
 # the driver's input on its own output would make a loop (round 1 of a
-# trial run did that). The driver stays as it is unless another choice
+# trial run did that), and pad nets are none either, as at the tree step.
+# The driver stays as it is unless another choice
 # is 5 ps nearer. Returns the drivers to change, each with its size and net.
 proc plan_sram_drivers {target changes} {
   set block [ord::get_db_block]
@@ -325,7 +326,7 @@ proc plan_sram_drivers {target changes} {
       lassign $place x y
       set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
       if {$net eq $input_net || $distance > 250 || [llength [$net getITerms]] > 8 ||
-          [string match clkdrv_* [get_full_name [get_cells -of_objects $driver_pin]]]} {
+          [regexp {^clk(drv|pad)_} [get_full_name [get_cells -of_objects $driver_pin]]]} {
         continue
       }
       set change 0.0

@@ -3,7 +3,8 @@
 # The tree builder hangs a few registers straight on upper nets of the tree,
 # where the wire to them is long. Each such register is moved to the nearest
 # leaf net of the same branch that has room under the fanout limit. Leaf
-# nets are named clknet_leaf_N_ROOT and upper ones clknet_L_I_J_ROOT.
+# nets are named clknet_leaf_N_ROOT, and upper ones clknet_L_I_J_ROOT, or
+# clknet_L_I__leaf_ROOT at the level above the leaves.
 proc rehang_stray_sinks {clock max_fanout} {
   set block [ord::get_db_block]
   set leaves [dict create]
@@ -17,7 +18,7 @@ proc rehang_stray_sinks {clock max_fanout} {
   foreach pin [all_registers -clock $clock -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
-    if {![regexp {^clknet_\d+_\d+_\d+_(.+)$} [$net getName] -> root]} {
+    if {![regexp {^clknet_\d+_\d+_(?:\d+_|_leaf_)(.+)$} [$net getName] -> root]} {
       continue
     }
     if {![dict exists $leaves $root]} {

@@ -21,27 +21,34 @@ source $::env(FLOW_DIR)/sram_clocks.tcl
 eco_snapshot
 
 # WINDOW
-# The floor is the arrival below which 2% of the clk flip-flops lie, or the
-# window's width under the latest flip-flop that no pad leaves, if that is
-# higher. The window of 0.16 ns leaves 40 ps of the plan's 0.200 ns for the
-# reroute and for the predictions. A pad's delay is the median of the tree's buf_8
-# pads, and a pad goes only where its subtree then ends 30 ps under the
-# ceiling. A taken-out pad counts as its delay less half the difference
-# between its input and output transitions and less 30 ps.
-set pad_master sg13g2_buf_8
+# Each clock's tree is balanced on its own. The floor is the arrival below
+# which 2% of the clock's flip-flops lie, or the window's width under the
+# latest flip-flop that no pad leaves, if that is higher. The window of
+# 0.16 ns leaves 40 ps of the plan's 0.200 ns for the reroute and for the
+# predictions. Pads are buf_2, as at the tree step, and a pad's delay is the
+# median of the tree's buf_2 pads. A pad goes only where its subtree then
+# ends 30 ps under the ceiling. A taken-out pad counts as its delay less
+# half the difference between its input and output transitions and less
+# 30 ps.
+set pad_master sg13g2_buf_2
 set window 0.16
-set flops [flop_clock_pins clk]
-lassign [arrival_spread $flops] low high
-utl::report [format "Clock balance: clk %d flip-flops from %.3f to %.3f ns, spread %.3f ns on the extraction" \
-  [dict size $flops] $low $high [expr {$high - $low}]]
-set floor [arrival_quantile $flops 0.02]
 set pad_delay [median_pad_delay clk clk $pad_master]
 utl::report [format "Clock balance: %s pads add %.3f ns (median)" $pad_master $pad_delay]
 # A subtree less than 10 ps under the floor is padded only where its
 # launched paths keep the layout's worst setup slack.
 set setup_floor [expr {1e9 * [sta::worst_slack_cmd max]}]
-set plan [plan_routed_balance clk clk $floor $window $pad_delay 0.03 0.5 0.03 0.010 $setup_floor]
-set changes [pin_changes clk clk [lindex $plan 2]]
+set plans {}
+set changes [dict create]
+foreach {clock port_name} {clk clk aclk s_axi_aclk} {
+  set flops [flop_clock_pins $clock]
+  lassign [arrival_spread $flops] low high
+  utl::report [format "Clock balance: %s %d flip-flops from %.3f to %.3f ns, spread %.3f ns on the extraction" \
+    $clock [dict size $flops] $low $high [expr {$high - $low}]]
+  set floor [arrival_quantile $flops 0.02]
+  set plan [plan_routed_balance $clock $port_name $floor $window $pad_delay 0.03 0.5 0.03 0.010 $setup_floor]
+  lappend plans $plan
+  set changes [dict merge $changes [pin_changes $clock $port_name [lindex $plan 2]]]
+}
 
 # CLK AND ACLK OFFSET
 # Buffers leave the aclk root chain, each with its measured delay, while that
@@ -76,7 +83,12 @@ if {[llength $chain] && ![llength $chain_removed]} {
   }
 }
 foreach pin [dict values [flop_clock_pins aclk]] {
-  dict set changes [get_full_name $pin] $aclk_change
+  set name [get_full_name $pin]
+  set change $aclk_change
+  if {[dict exists $changes $name]} {
+    set change [expr {$change + [dict get $changes $name]}]
+  }
+  dict set changes $name $change
 }
 
 # SRAM LEAD
@@ -89,7 +101,8 @@ set sram_drivers [plan_sram_drivers 0.4 $changes]
 # Moved after the pads, a driver took a destroyed net's handle on run
 # release-6 and left a net that no write_verilog could name.
 apply_sram_drivers $sram_drivers
-apply_routed_balance $plan $pad_master
+apply_routed_balance [list [concat {*}[lmap plan $plans {lindex $plan 0}]] [concat {*}[lmap plan $plans {lindex $plan 1}]]] \
+  $pad_master
 foreach inst $chain_removed {
   remove_pad $inst
 }

@@ -46,9 +46,12 @@ connect_sram_clocks 0.4 0.0003 8 0.36 0.44
 # at the slow corner on release-1. Early subtrees get delay cells at their
 # roots, and then smaller root buffers, until the registers lie close below
 # the latest one. The shortest delay cell adds about 0.1 ns, so the buffer
-# sizes give the finer steps.
+# sizes give the finer steps. A pad drives one tree cell beside it, so a
+# buf_16 or buf_8 pad adds about the delay of a buf_1 or buf_2 pad (0.099
+# and 0.093 against 0.087 and 0.097 ns ahead of a leaf buffer) at several
+# times the power. The pads are the small cells only.
 source $::env(FLOW_DIR)/clock_leaves.tcl
-set pad_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+set pad_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
   sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set trim_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 pad_early_leaves clk clk 0.04 $pad_cells 4 $trim_sizes 0.22

@@ -49,12 +49,13 @@ proc pin_of {cell pin_name} {
   error "no pin $pin_name on [get_full_name $cell]"
 }
 
-# Registers whose data goes into or comes out of one SRAM.
-proc interface_registers {inst_name} {
+# Registers whose data goes into or comes out of one port of an SRAM
+proc interface_registers {inst_name port} {
   set pins {}
   foreach pin [get_pins -of_objects [get_cells $inst_name]] {
     set name [get_property $pin lib_pin_name]
-    if {![string match *BIST* $name] && ![string match *CLK $name] && ![string match *DLY $name]} {
+    if {[string match ${port}_* $name] && ![string match *BIST* $name] && ![string match *CLK $name] &&
+        ![string match *DLY $name]} {
       lappend pins $pin
     }
   }
@@ -73,6 +74,38 @@ proc interface_registers {inst_name} {
   }
   # Name order, so that the arrivals are summed in the same order in every run
   return [lmap name [lsort [dict keys $registers]] {dict get $registers $name}]
+}
+
+# Each port of an SRAM with its clock pin and interface registers. The two
+# ports of a macro share a driver but are judged alone, as the clock report
+# judges them.
+proc sram_ports {inst_name pins} {
+  set ports {}
+  foreach pair $pins {
+    set pin_name [lindex $pair 0]
+    set port [string index $pin_name 0]
+    set registers [interface_registers $inst_name $port]
+    if {![llength $registers]} {
+      error "$inst_name port $port has no interface registers"
+    }
+    lappend ports [list $port [pin_of [get_cells $inst_name] $pin_name] $registers]
+  }
+  return $ports
+}
+
+proc sram_port_leads {ports} {
+  return [lmap entry $ports {
+      lassign $entry port sram_pin registers
+      expr {[mean_register_arrival $registers] - [clock_arrival $sram_pin]}
+    }]
+}
+
+proc worst_lead_error {leads target_lead} {
+  set worst 0.0
+  foreach lead $leads {
+    set worst [expr {max($worst, abs($lead - $target_lead))}]
+  }
+  return $worst
 }
 
 proc mean_register_arrival {registers} {
@@ -136,8 +169,11 @@ proc taken_sram_clocks {} {
 # again on the extraction. The buffers differ by about 30 ps, and the two
 # delay cells add about 0.12 and 0.21 ns, with a transition of 0.15 ns at the
 # SRAM pins: in run spares-2 a lane SRAM led by 0.485 ns with no later tree
-# net in reach, and only a slower driver could take it back.
-set ::sram_driver_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+# net in reach, and only a slower driver could take it back. The longest
+# delay cell (about 0.6 ns) is a choice as well, for a macro whose registers
+# hang late.
+set ::sram_driver_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+  sg13g2_dlygate4sd3_1}
 
 proc sram_driver_name {inst_name} {
   return clkdrv_[string map {/ _} [file dirname $inst_name]]
@@ -181,28 +217,31 @@ proc sram_driver_delays {driver sram_pin} {
   return $delays
 }
 
-# Lead of one SRAM over its registers with the driver at each size; the
-# size nearest the target is kept.
-proc size_sram_driver {driver sram_pin registers target_lead} {
+# Leads of an SRAM's ports with the driver at each size; the size whose
+# worst port lies nearest the target is kept.
+proc size_sram_driver {driver ports target_lead} {
   set best ""
   set best_error inf
   foreach master $::sram_driver_masters {
     replace_cell [$driver getName] $master
-    set lead [expr {[mean_register_arrival $registers] - [clock_arrival $sram_pin]}]
-    if {abs($lead - $target_lead) < $best_error} {
+    set leads [sram_port_leads $ports]
+    set error [worst_lead_error $leads $target_lead]
+    if {$error < $best_error} {
       set best $master
-      set best_error [expr {abs($lead - $target_lead)}]
-      set best_lead $lead
+      set best_error $error
+      set best_leads $leads
     }
   }
   replace_cell [$driver getName] $best
-  return [list $best $best_lead]
+  return [list $best $best_leads]
 }
 
 # The driver's input goes to the nearest tree net whose arrival gives a lead
 # within the inner window at some driver size, with no net beyond the fanout
 # limit. Without one, the net and size nearest the target win, with a
-# penalty for distance.
+# penalty for distance. Pad nets are left out: a pad is a small cell sized
+# for the one tree cell beside it, and an SRAM driver's wire on it made its
+# subtree 0.33 ns late at the tree step.
 proc connect_sram_clocks {target_lead distance_weight max_fanout inner_low inner_high} {
   set block [ord::get_db_block]
   set taken [taken_sram_clocks]
@@ -213,10 +252,7 @@ proc connect_sram_clocks {target_lead distance_weight max_fanout inner_low inner
     set driver [sram_clock_driver $inst_name $pins]
     set input [$driver findITerm A]
     set sram_pin [pin_of [get_cells $inst_name] [lindex $pins 0 0]]
-    set registers [interface_registers $inst_name]
-    if {![llength $registers]} {
-      error "$inst_name has no interface registers"
-    }
+    set ports [sram_ports $inst_name $pins]
     if {$delays eq ""} {
       if {[$input getNet] eq "NULL"} {
         $input connect [$block findNet [lindex $pins 0 1]]
@@ -228,7 +264,7 @@ proc connect_sram_clocks {target_lead distance_weight max_fanout inner_low inner
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
-    set register_mean [mean_register_arrival $registers]
+    set register_means [lmap entry $ports {mean_register_arrival [lindex $entry 2]}]
     lassign [center_of [$driver getBBox]] pin_x pin_y
 
     set best ""
@@ -238,18 +274,19 @@ proc connect_sram_clocks {target_lead distance_weight max_fanout inner_low inner
     foreach candidate [tree_nets [$block findNet [lindex $pins 0 1]]] {
       lassign $candidate net driver_pin place
       if {[llength [$net getITerms]] + 1 > $max_fanout + 1 ||
-          [string match clkdrv_* [get_full_name [get_cells -of_objects $driver_pin]]]} {
+          [regexp {^clk(drv|pad)_} [get_full_name [get_cells -of_objects $driver_pin]]]} {
         continue
       }
       lassign $place x y
       set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
       foreach {master delay} $delays {
-        set lead [expr {$register_mean - [clock_arrival $driver_pin] - $delay}]
-        if {$lead >= $inner_low && $lead <= $inner_high && $distance < $inside_distance} {
+        set leads [lmap mean $register_means {expr {$mean - [clock_arrival $driver_pin] - $delay}}]
+        if {[tcl::mathfunc::min {*}$leads] >= $inner_low && [tcl::mathfunc::max {*}$leads] <= $inner_high &&
+            $distance < $inside_distance} {
           set inside $net
           set inside_distance $distance
         }
-        set cost [expr {abs($lead - $target_lead) + $distance_weight * $distance}]
+        set cost [expr {[worst_lead_error $leads $target_lead] + $distance_weight * $distance}]
         if {$cost < $best_cost} {
           set best $net
           set best_cost $cost
@@ -263,15 +300,15 @@ proc connect_sram_clocks {target_lead distance_weight max_fanout inner_low inner
       error "no tree net can take the clock driver of $inst_name"
     }
     $input connect $best
-    lappend chosen [list $inst_name $driver $sram_pin $registers]
+    lappend chosen [list $inst_name $driver $ports]
   }
 
   estimate_parasitics -placement
   foreach entry $chosen {
-    lassign $entry inst_name driver sram_pin registers
-    lassign [size_sram_driver $driver $sram_pin $registers $target_lead] master lead
-    utl::report [format "SRAM clock %s: %s on %s, lead %.3f ns" $inst_name $master \
-      [[[$driver findITerm A] getNet] getName] $lead]
+    lassign $entry inst_name driver ports
+    lassign [size_sram_driver $driver $ports $target_lead] master leads
+    utl::report [format "SRAM clock %s: %s on %s, leads %s ns" $inst_name $master \
+      [[[$driver findITerm A] getNet] getName] [join [lmap lead $leads {format %.3f $lead}] /]]
   }
 }
 
@@ -280,30 +317,31 @@ proc report_sram_clocks {stage lead_low lead_high} {
   set block [ord::get_db_block]
   set report [open [file join $::env(REPORTS_DIR) ${stage}_sram_clocks.rpt] w]
   puts $report "SRAM clock lead over the interface registers, slow corner, ns (target $lead_low to $lead_high)"
-  puts $report [format "%-32s %-40s %8s %8s %6s %7s" sram driver pin registers count lead]
+  puts $report [format "%-32s %4s %-40s %8s %8s %6s %7s" sram port driver pin registers count lead]
   set outside 0
   dict for {inst_name pins} [taken_sram_clocks] {
-    set pin_name [lindex $pins 0 0]
-    set registers [interface_registers $inst_name]
-    set pin_arrival [clock_arrival [pin_of [get_cells $inst_name] $pin_name]]
-    set register_mean [mean_register_arrival $registers]
-    set lead [expr {$register_mean - $pin_arrival}]
-    if {$lead < $lead_low || $lead > $lead_high} {
-      incr outside
-    }
     set driver [$block findInst [sram_driver_name $inst_name]]
-    if {$driver ne "NULL"} {
-      set source "[string range [[$driver getMaster] getName] 7 end] on [[[$driver findITerm A] getNet] getName]"
-    } else {
-      set source [[[[$block findInst $inst_name] findITerm $pin_name] getNet] getName]
+    foreach entry [sram_ports $inst_name $pins] {
+      lassign $entry port sram_pin registers
+      set pin_arrival [clock_arrival $sram_pin]
+      set register_mean [mean_register_arrival $registers]
+      set lead [expr {$register_mean - $pin_arrival}]
+      if {$lead < $lead_low || $lead > $lead_high} {
+        incr outside
+      }
+      if {$driver ne "NULL"} {
+        set source "[string range [[$driver getMaster] getName] 7 end] on [[[$driver findITerm A] getNet] getName]"
+      } else {
+        set source [[[[$block findInst $inst_name] findITerm ${port}_CLK] getNet] getName]
+      }
+      puts $report [format "%-32s %4s %-40s %8.3f %8.3f %6d %7.3f" $inst_name $port $source \
+        $pin_arrival $register_mean [llength $registers] $lead]
+      utl::report [format "SRAM clock %s port %s: lead %.3f ns over %d registers" $inst_name $port $lead [llength $registers]]
     }
-    puts $report [format "%-32s %-40s %8.3f %8.3f %6d %7.3f" $inst_name $source \
-      $pin_arrival $register_mean [llength $registers] $lead]
-    utl::report [format "SRAM clock %s: lead %.3f ns over %d registers" $inst_name $lead [llength $registers]]
   }
   close $report
   if {$outside} {
-    utl::warn FLW 902 "$outside SRAMs lead their registers by less than $lead_low or more than $lead_high ns"
+    utl::warn FLW 902 "$outside SRAM ports lead their registers by less than $lead_low or more than $lead_high ns"
   }
 }
 
