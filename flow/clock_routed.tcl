@@ -83,7 +83,10 @@ proc subtree_launch_slacks {order children sinks} {
 #   14 pads with a delay of 0.11 to 0.20 ns gained 0.07 to 0.18 ns, and this
 #   rule came within 0.065 ns of each, at most 6 ps above what it gained.
 # - The floor then rises, if need be, to the window's width under the latest
-#   flip-flop that is left, since no edit here makes that one earlier.
+#   flip-flop that is left, since no edit here makes that one earlier. The
+#   ceiling is never above that flip-flop, so a pad never makes the tree
+#   longer. A tree narrower than the window (aclk at 0.050 ns) was otherwise
+#   padded up to the window's top and left wider (0.182 ns).
 # - A cell whose subtree starts below the floor and ends low enough for a
 #   pad gets one, of the predicted delay pad_delay, ahead of its input.
 #   Where the subtree starts less than pad_tolerance under the floor, the
@@ -128,6 +131,8 @@ proc plan_routed_balance {clock port_name floor window pad_delay pad_headroom sl
   lassign [predicted_spread $order $sinks $shift] low high
   if {$high - $window > $floor} {
     set floor [expr {$high - $window}]
+    set ceiling $high
+  } elseif {$high < $ceiling} {
     set ceiling $high
   }
 
@@ -282,9 +287,10 @@ proc sram_port_lead {macro port changes} {
 
 # Each SRAM's clock driver takes the tree net and size that bring its
 # ports' predicted leads nearest the target. Sizes alone move a lead by
-# about 30 ps, and leads moved by up to 0.11 ns from the tree step to the
-# routed layout, so tree nets within 250 um of the driver are candidates
-# too, at 0.1 ps for each um of new wire. A size is measured by swapping it
+# about 30 ps, and leads moved by up to 0.2 ns from the tree step to the
+# routed layout, so tree nets within 400 um of the driver are candidates
+# too, at 0.1 ps for each um of new wire. The capture buffers' drivers had
+# no net early enough within 250 um. A size is measured by swapping it
 # in on the extraction, and a net by its driver's arrival with the planned
 # change of that driver. The SRAM drivers' own nets are no candidates, since
 # the driver's input on its own output would make a loop (round 1 of a
@@ -325,7 +331,7 @@ proc plan_sram_drivers {target changes} {
       lassign $candidate net driver_pin place
       lassign $place x y
       set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
-      if {$net eq $input_net || $distance > 250 || [llength [$net getITerms]] > 8 ||
+      if {$net eq $input_net || $distance > 400 || [llength [$net getITerms]] > 8 ||
           [regexp {^clk(drv|pad)_} [get_full_name [get_cells -of_objects $driver_pin]]]} {
         continue
       }
