@@ -59,3 +59,9 @@ release-7,1aeba9a clean clone,clock round 2,,,,0,,,"release 1.3 run of record, f
 release-7r,7650f61 in release-7's clone (786b703 before revision B's stage),sign-off,0.012,0.000,0.057,0,0,1032005,"release 1.3 run of record, base: ECO round 2 passed its check; SIGNOFF PASS 29 checks; power 125.9 mW (clock network 28.1 mW); worst SRAM output load 51.45 fF; own checks pass but the clock report (aclk skew 0.215 ns, accumulator port A lead 0.530 ns) (release_7.rst)"
 release-7r-flight,flight ECO of release-7r,sign-off,0.068,0.000,0.049,0,0,1033892,"release 1.3 run of record, flight: 19 of 72388 instances moved; SIGNOFF PASS 30 checks; power 126.0 mW; own checks pass but the clock report (aclk skew 0.214 ns, accumulator port A lead 0.530 ns) (release_7.rst)"
 release-7r-flight-b,revision B stage of release-7r (786b703),sign-off,0.068,0.000,0.049,0,0,,"release 1.3 run of record, revision B: 42 gates, 4 flops, 3 pin moves; 53 spares used, no cell added, removed, resized or moved; ECO check passes; SIGNOFF PASS 30 checks; own checks pass; clock report not run at the stop (release_7.rst)"
+trace-12,d49d152 clean clone,tree step,0.138,0.000,-0.246,,,,"release 1.2's flow to the tree step for the clock-power trace: placement repeated release-5 (+0.138 ns); flow estimate at 4_cts: clock group 23.12 mW, balance pads 208 cells 1.35 mW (release_8.rst)"
+trace-13,6ba1ffb clean clone,tree step,0.132,0.000,-0.248,,,,"release 1.3's flow to the tree step: placement repeated release-7 (+0.132 ns); flow estimate at 4_cts: clock group 27.97 mW, balance pads 541 cells 5.35 mW, 164 of them buf_16 (3.24 mW); capture-buffer drivers on clkpad_361_net; aclk 0.210 ns at the tree step (release_8.rst)"
+clock-fix-1,005610d on trace-13's placement,clock round 1,-1.594,-12.118,0.188,0,,,"tree step: clock group 23.33 mW estimated, 442 pads 1.51 mW; aclk 0.038 ns, clk 0.121 ns; flow final: capture-buffer leads 0.189 ns, clock round 1 best 0.267 ns within 250 um (release_8.rst)"
+clock-fix-2,005610d with a 400 um SRAM-driver reach on clock-fix-1's flow,clock round 3,,,,,,,"leads 0.328 to 0.475 ns after round 1; aclk padded at a level-2 cell for a 2 ps shortfall, 0.182 ns after round 1 and 0.170 ns after round 3 (release_8.rst)"
+release-8,005610d clean clone,clock round 1,,,,,,,"run of record started 16:35, tree step the same as clock-fix-1; stopped at 18:10 in clock round 1 once clock-fix-1 showed its capture leads could not reach the window (release_8.rst)"
+clock-fix-3,1e907a0 on clock-fix-1's flow layout,base ECO round 3,-0.052,,0.051,,,,"aclk plan padded nothing; base ECO rounds -0.176/-0.037/-0.052 ns (W32 multiplier); signoff --only parasitics,slack,power,electrical,clocks,ir: power 120.89 mW (clock group 23.15 mW), slack failed; own clock report: clk skew 0.208 ns (missed), aclk 0.049 ns, SRAM leads 0.381 to 0.463 ns (release_8.rst)"

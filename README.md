@@ -18,24 +18,35 @@ their Metal5 straps; the empty rectangle is the keep-out of the die's
 process and temperature monitor, which carries only Metal4, Metal5 and
 TopMetal1 shapes of the block). It is made by `flow/routed_image.tcl`.
 
-**Release 1.3. Status: SIGNOFF PASS on all three revisions; two own clock targets missed.** Release 1.3 mends three faults of
+**Release 1.3. Status: SIGNOFF PASS on all three revisions of run `release-7r`; its layouts miss two own clock targets and release 1.2's power, and the flow that mends them has no run of record yet.** Release 1.3 mends three faults of
 pull-in and STOP that all three revisions shared. The RTL changes in the
 FLL, the sequencer, the capture, the power and the peak units, so all three
-layouts are built again from synthesis. Its run of record is `release-7`
-(`runs/release_7.rst`): `make signoff SIGNOFF_ARGS=--record` on a clean
-clone of commit 1aeba9a, stopped by hand in the second clock balance round
-and started again in the same clone at 7650f61 (run `release-7r`), whose
-only change is the base ECO's setup margin in its later rounds. The clone
-was moved to 786b703, whose only change is revision B's stage, before that
-stage began. So the flow and the first clock round come from 1aeba9a, and
-every later stage read the same files as at 786b703. The base,
-flight and revision B layouts give SIGNOFF PASS (29, 30 and 30 checks), and
-`signoff run ... --release` in the run's clone gives SIGNOFF PASS on the
-base (30 checks) and flight (31 checks) revisions; revision B's release
-run was not made. Every own check passes on the three layouts but the own
-clock report, which on the base and flight layouts misses the aclk skew target (0.215 ns against 0.200
-ns) and the accumulator's port A clock lead (0.530 ns against 0.3 to 0.5
-ns) on each of them (see Open).
+layouts are built again from synthesis. Its signed-off layouts come from
+run `release-7r` (`runs/release_7.rst`): `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of commit 1aeba9a, stopped by hand
+in the second clock balance round, started again in the same clone at
+7650f61 and moved to 786b703 before revision B's stage. The base, flight
+and revision B layouts give SIGNOFF PASS (29, 30 and 30 checks), and
+`signoff run ... --release` gives SIGNOFF PASS on the base (30 checks) and
+flight (31 checks) revisions; revision B's release run was not made. Every
+own check passes on the base and flight layouts but the own clock report,
+which misses the aclk skew target (0.215 ns against 0.200 ns) and the
+accumulator's port A clock lead (0.530 ns against 0.3 to 0.5 ns), and the
+base revision draws 125.9 mW against release 1.2's 121.6 mW.
+
+Commits 005610d and 1e907a0 mend the clock flow that caused all three
+(run record release_8): tree-step pads from small cells, no SRAM driver on
+a pad's net, stray registers of every upper tree net moved to a leaf, each
+clock's tree balanced in the routed rounds without ever being lengthened,
+SRAM leads judged port by port with a wider choice of drivers and nets.
+`make` at this commit builds a new layout (release-7r's layouts are
+those of `make signoff` at 786b703), which has been built only in
+trials on release 1.3's placement: on the trial `clock-fix-3` the base
+revision drew 120.89 mW (clock group 23.15 mW), aclk skew was 0.049 ns and
+every SRAM port led by 0.381 to 0.463 ns at slow, but clk skew was 0.208 ns
+and the base ECO left setup at -0.052 ns at slow. A clean run of record
+at one commit, with all three revisions signed off, `--release` and the
+views, is still to be made (see Open).
 
 What release 1.3 brings (design review, rows F1 to F3):
 
@@ -249,6 +260,21 @@ not committed.
 
 Closed:
 
+- Revision B's specification holds its section Flight revision B again
+  (function, the DC_WIDTH table, the rule for which sweeps cover the
+  window, resets, STOP and writes during a sweep, implementation), with
+  the resets list following release 1.3's STOP rule, and the
+  specification's accumulator section says that a dwell writes the bank
+  that is not the spectrum bank and that only a dwell that reaches its
+  peak decision makes it the spectrum bank (commit 9651e2f).
+- The clock-power rise of release 1.3 (4.3 mW in sign-off's clock group)
+  is traced to the tree step's balance pads: the pad step chose buf_16 and
+  buf_8 pads for their delay, and both capture-buffer drivers hung on a
+  pad's net made the second pad pass add 204 pads (run record release_8).
+  The aclk skew miss is traced to a stray register that the stray-sink
+  step's net-name match missed, and the accumulator's lead to a driver
+  choice that ran out of delay. The mends are in commits 005610d and
+  1e907a0; their signed-off result is open.
 - The three faults of release 1.3 (design review, rows F1 to F3), in the
   RTL and the reference model, with their tests in the base testbench
   patch (`fllstart` in run `fll`, `dwellstop` in run `resets`, `upperbin`
@@ -368,19 +394,23 @@ Closed:
 
 Open:
 
-- **Own clock report: two targets missed at slow on release 1.3's
-  layouts.** On the base, flight and revision B layouts of run `release-7r` the own clock report misses two targets at slow (base and flight: aclk skew 0.215 and 0.214 ns, accumulator port A lead 0.530 ns; revision B's clock report had not run at the stop). The aclk skew is 0.215 ns against 0.200 ns on the
-  base layout: `u_regs/axi_config[171]` takes its clock from the net that
-  drives four aclk leaf buffers, one buffer earlier than the other aclk
-  flip-flops, and the clock balance rounds balance the clk tree and the
-  clk/aclk offset but not the aclk tree's own skew. The accumulator's port
-  A clock lead is 0.530 ns against the 0.3 to 0.5 ns window: clock round 3
-  chose a driver with predicted leads of 0.509 ns (port A) and 0.478 ns
-  (port B), and the round's own report pools both ports' registers (0.496
-  ns), where the clock report judges each port on sign-off's extraction.
-  Release-6r's layouts missed the same two targets, which its record did
-  not state. Neither is a sign-off check. Mending them changes the clock
-  tree, so it needs a new run of record.
+- **No run of record of the mended clock flow.** Release 1.3's
+  signed-off layouts (run `release-7r`) miss two targets of the own clock
+  report at slow: aclk skew 0.215 ns (base) and 0.214 ns (flight) against
+  0.200 ns, and the accumulator's port A lead 0.530 ns against 0.3 to 0.5
+  ns; revision B's clock report and `--release` run were not made. The
+  causes are traced and mended in the flow (commits 005610d and 1e907a0,
+  run record release_8), and the trial `clock-fix-3` on release 1.3's
+  placement gave aclk skew 0.049 ns and SRAM leads of 0.381 to 0.463 ns at
+  slow, but clk skew 0.208 ns (limit 0.200 ns; the last routed round's
+  result is measured by no further round) and a base ECO that ended at
+  -0.052 ns of setup after its three rounds (lane 1's W32 multiplier
+  rerouted round the capture buffer, as in release-6r). The clean run of record at one commit
+  (`release-8` at 005610d) was stopped in its first clock round once a
+  trial showed that commit could not bring the capture buffers' leads into
+  the window, so none of the three revisions of the mended flow is signed
+  off, and neither its views nor a second clone for repeatability were
+  built.
 - **Revision B's clock leaf choice.** The nearest-leaf clock choice for revision B's new
   flip-flops (commit 2dfdae4, taken back in 04cafc8 because the run of
   record had started without it) is not in the release. With the released
@@ -406,10 +436,16 @@ Open:
 - The two survivors of the `--seed 2` mutant draw (run `mutants-seed2`)
   have no test: each changes nothing at a port in specified operation (see
   the mutant survivors above).
-- **Power target of 115.0 mW: missed.** The best figure is 121.6 mW for the
-  base revision (run `release-5`, release 1.2). Release 1.3's base layout
-  gives 125.9 mW, with 28.1 mW in the clock network against release 1.2's
-  23.8 mW; where the clock power rose was not traced. Four attempts at a lighter tree were
+- **Power target of 115.0 mW: missed.** The best signed-off figure is
+  121.6 mW for the base revision (run `release-5`, release 1.2). Release
+  1.3's signed-off base layout gives 125.9 mW, with 28.1 mW in the clock
+  network against release 1.2's 23.8 mW. The rise was traced to the tree
+  step's balance pads (5.35 mW against 1.35 mW in the flow's estimate,
+  run record release_8), and the mended flow's tree step estimates the
+  clock group at 23.33 mW (release 1.2's tree step: 23.12 mW); its
+  signed-off figure waits for the run of record (trial `clock-fix-3`:
+  120.89 mW, clock group 23.15 mW, on sign-off's power check of the
+  trial layout). Four attempts at a lighter tree were
   made at the tree step (`runs/clock_power.rst`). buf_2 leaves under buf_8
   branches with release 1.0's steps left 0.427 ns of spread after 605
   balance pads (T3). Without the across-SRAM move they left 0.375 ns after
