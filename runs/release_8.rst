@@ -1,5 +1,5 @@
-Release 1.3 rebuilt: clock power, aclk skew and SRAM lead
-=========================================================
+Release 1.3's clock flow: clock power, aclk skew and SRAM lead
+==============================================================
 
 Release 1.3's first run of record (``release-7r``, run record release_7)
 passed sign-off on all three revisions, but its layouts were worse than
@@ -8,9 +8,9 @@ revision against 121.6 mW, with the clock group at 28.1 mW against 23.8 mW;
 aclk skew 0.215 ns against the 0.200 ns limit of the own clock report; and
 the accumulator's port A leading its registers by 0.530 ns against the 0.3
 to 0.5 ns window. This record traces the three causes, gives the fixes of
-commit 005610d and the trial on release 1.3's placement, and covers run
-``release-8``, which built the three revisions again from a clean clone of
-that commit.
+commits 005610d and 1e907a0 and their trials on release 1.3's placement,
+and covers run ``release-8``, a clean run of 005610d that was stopped in
+its first clock round.
 
 Trace
 -----
@@ -65,8 +65,8 @@ registers and reported the pooled lead. On release-7r's layout, round 3
 reached 0.509 ns predicted on the accumulator's port A with
 dlygate4sd2_1, the slowest driver it had, and the base ECO added 21 ps.
 
-Fixes (commit 005610d)
-----------------------
+Fixes (commits 005610d and 1e907a0)
+-----------------------------------
 
 - Tree-step pads are buf_4, buf_2, buf_1 and the three delay cells, and
   the routed rounds pad with buf_2 (buf_8 before).
