@@ -114,3 +114,23 @@ if {$::env(ACCUMULATOR_PLACEMENT) eq "east"} {
 }
 
 source $::env(FLOW_DIR)/reserve.tcl
+
+# CAPTURE CHANNEL
+# The channel ends at the capture buffers' east edge, so a net from a cell in
+# it to a cell south of the lower buffer or north of the upper one goes round
+# the buffer's east end. Global placement, which draws nets straight across
+# the buffers, filled the channel's middle rows with lane 1's W32 multiplier,
+# whose pipeline runs from south of the capture buffers to north of them:
+# 1,417 of its cells (trial clock-fix-1), and setup at global route -0.925 ns
+# at slow. Those rows stay at 10% density in global placement, and are
+# lifted with the reserve bands for each detailed placement, so the capture
+# logic keeps the bands along the buffers' pin edges. With them, 108 of its
+# cells were left in the channel and setup at global route was -0.339 ns
+# (trial channel).
+set channel_x2 [ord::dbu_to_microns [[$lower getBBox] xMax]]
+set channel_y1 [expr {[ord::dbu_to_microns [[$lower getBBox] yMax]] + 2 * $halo}]
+set channel_y2 [expr {[ord::dbu_to_microns [[$upper getBBox] yMin]] - 2 * $halo}]
+if {$channel_y2 > $channel_y1} {
+  create_blockage -region [list $core_x1 $channel_y1 $channel_x2 $channel_y2] -max_density 10
+  utl::report [format "Capture channel rows at 10%% density: %.2f %.2f %.2f %.2f" $core_x1 $channel_y1 $channel_x2 $channel_y2]
+}

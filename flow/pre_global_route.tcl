@@ -98,12 +98,20 @@ estimate_parasitics -global_routing
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
 
-# Setup repair here leaves out the rebuffer move, which strung twelve buf_1
-# cells on a lane twiddle path in route-3 (-0.536 ns at global route).
-# Removing such chains after this repair crashes the global router, so they
-# are not made at all.
-repair_timing -setup -sequence unbuffer,sizeup,swap,clone,split -setup_margin $::env(SETUP_SLACK_MARGIN) \
+# Setup repair here buffers long nets, such as those that run round an SRAM,
+# but from buf_4 up: with buf_1 allowed, the move strung twelve buf_1 cells
+# on a lane twiddle path in route-3 (-0.536 ns at global route), and removing
+# such chains after this repair crashes the global router. Without the move,
+# lane 1's W32 multiplier, whose nets run round the lower capture buffer,
+# stayed at -0.834 ns here and came to -1.594 ns routed (trial clock-fix-1);
+# with it, at -0.541 ns and -0.980 ns (trial grt-buffer), and with the
+# capture channel kept clear at the macro placement as well, at +0.101 ns and
+# +0.374 ns (trial channel-buffer).
+set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1 sg13g2_buf_2]
+repair_timing -setup -sequence unbuffer,sizeup,swap,buffer,clone,split -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -repair_tns 100 -verbose
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
