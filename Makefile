@@ -127,7 +127,8 @@ clock-eco-build:
 	    echo "Clock balance round $$round: $$work/results/6_final.spef is up to date"; \
 	  else \
 	    set -e; rm -rf $$work; \
-	    CLOCK_ECO_INPUT=$$input ECO_SDC="$(ECO_SDC)" \
+	    final=0; if [ $$round = $(lastword $(CLOCK_ECO_ROUNDS)) ]; then final=1; fi; \
+	    CLOCK_ECO_INPUT=$$input ECO_SDC="$(ECO_SDC)" CLOCK_ECO_FINAL=$$final \
 	      $(ORFS_CLOCK_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=6_0_clock; \
 	    test -f $$work/results/6_1_fill.odb; \
 	    $(ORFS_CLOCK_ECO) do-6_report; \

@@ -87,6 +87,12 @@ proc subtree_launch_slacks {order children sinks} {
 #   ceiling is never above that flip-flop, so a pad never makes the tree
 #   longer. A tree narrower than the window (aclk at 0.050 ns) was otherwise
 #   padded up to the window's top and left wider (0.182 ns).
+# - The pads are then chosen again against the risen floor, until the floor
+#   stays where it is, so that no subtree falls under the final floor even
+#   if its pad gains its whole delay. The gain counted above is what a pad
+#   gains at least; checked against the first floor only, subtrees whose
+#   pads gained more came out up to 0.05 ns under the final one (trial
+#   clock-window, rounds 2 and 3), and the clock's spread stayed at 0.21 ns.
 # - A cell whose subtree starts below the floor and ends low enough for a
 #   pad gets one, of the predicted delay pad_delay, ahead of its input.
 #   Where the subtree starts less than pad_tolerance under the floor, the
@@ -104,36 +110,42 @@ proc plan_routed_balance {clock port_name floor window pad_delay pad_headroom sl
 
   # Pads out
   set ceiling [expr {$floor + $window}]
-  set shift [dict create]
-  foreach inst $roots {
-    dict set shift [$inst getName] 0.0
-  }
-  set removed {}
-  foreach inst $order {
-    set name [$inst getName]
-    set change [dict get $shift $name]
-    lassign [dict get $bounds $name] low high
-    if {[string match clkpad_* $name] && $high > -$::clock_pad_none && [tree_output $inst] ne "NULL" &&
-        $high + $change > $ceiling} {
-      lassign [tree_cell_timing $inst] in_arrival out_arrival in_slew out_slew
-      set delay [expr {$out_arrival - $in_arrival}]
-      set gain [expr {max(0.0, $delay - $slew_weight * max(0.0, $in_slew - $out_slew) - $loss_floor)}]
-      if {$low + $change - $delay >= $floor} {
-        lappend removed [list $inst $gain [expr {$low + $change}] [expr {$high + $change}]]
-        set change [expr {$change - $gain}]
+  set first_ceiling $ceiling
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set shift [dict create]
+    foreach inst $roots {
+      dict set shift [$inst getName] 0.0
+    }
+    set removed {}
+    foreach inst $order {
+      set name [$inst getName]
+      set change [dict get $shift $name]
+      lassign [dict get $bounds $name] low high
+      if {[string match clkpad_* $name] && $high > -$::clock_pad_none && [tree_output $inst] ne "NULL" &&
+          $high + $change > $first_ceiling} {
+        lassign [tree_cell_timing $inst] in_arrival out_arrival in_slew out_slew
+        set delay [expr {$out_arrival - $in_arrival}]
+        set gain [expr {max(0.0, $delay - $slew_weight * max(0.0, $in_slew - $out_slew) - $loss_floor)}]
+        if {$low + $change - $delay >= $floor} {
+          lappend removed [list $inst $gain [expr {$low + $change}] [expr {$high + $change}]]
+          set change [expr {$change - $gain}]
+        }
+      }
+      dict set shift $name $change
+      foreach child [dict get $children $name] {
+        dict set shift [$child getName] $change
       }
     }
-    dict set shift $name $change
-    foreach child [dict get $children $name] {
-      dict set shift [$child getName] $change
+    lassign [predicted_spread $order $sinks $shift] low high
+    set ceiling [expr {min($floor + $window, $high)}]
+    if {$high - $window <= $floor + 1e-4} {
+      break
     }
-  }
-  lassign [predicted_spread $order $sinks $shift] low high
-  if {$high - $window > $floor} {
     set floor [expr {$high - $window}]
     set ceiling $high
-  } elseif {$high < $ceiling} {
-    set ceiling $high
+  }
+  if {$pass > 10} {
+    error "Clock balance: $clock: the floor did not settle in 10 passes"
   }
 
   # Pads in, never at a pad that is to be taken out
@@ -297,7 +309,7 @@ proc sram_port_lead {macro port changes} {
 # trial run did that), and pad nets are none either, as at the tree step.
 # The driver stays as it is unless another choice
 # is 5 ps nearer. Returns the drivers to change, each with its size and net.
-proc plan_sram_drivers {target changes} {
+proc plan_sram_drivers {target changes allow_moves} {
   set block [ord::get_db_block]
   set taken [taken_sram_clocks]
   set plan {}
@@ -326,8 +338,12 @@ proc plan_sram_drivers {target changes} {
       }
     }
 
-    set nets [dict create [$input_net getName] [list $input_net 0.0 0.0]]
-    foreach candidate [tree_nets [$block findNet [lindex [dict get $taken $macro_name] 0 1]]] {
+    set nets [dict create [$input_net getName] [list $input_net 0.0 0.0 {}]]
+    set candidates {}
+    if {$allow_moves} {
+      set candidates [tree_nets [$block findNet [lindex [dict get $taken $macro_name] 0 1]]]
+    }
+    foreach candidate $candidates {
       lassign $candidate net driver_pin place
       lassign $place x y
       set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
@@ -340,11 +356,11 @@ proc plan_sram_drivers {target changes} {
       if {[dict exists $changes $driver_name]} {
         set change [dict get $changes $driver_name]
       }
-      dict set nets [$net getName] [list $net [expr {[routed_arrival $driver_pin] + $change - $current_arrival}] $distance]
+      dict set nets [$net getName] [list $net [expr {[routed_arrival $driver_pin] + $change - $current_arrival}] $distance $place]
     }
     foreach iterm [$input_net getITerms] {
       if {[$iterm isOutputSignal] && [dict exists $changes [[$iterm getInst] getName]]} {
-        dict set nets [$input_net getName] [list $input_net [dict get $changes [[$iterm getInst] getName]] 0.0]
+        dict set nets [$input_net getName] [list $input_net [dict get $changes [[$iterm getInst] getName]] 0.0 {}]
       }
     }
 
@@ -361,8 +377,13 @@ proc plan_sram_drivers {target changes} {
     set best_cost inf
     set keep_cost inf
     dict for {net_name entry} $nets {
-      lassign $entry net net_shift distance
+      lassign $entry net net_shift distance place
       dict for {master shift} $shifts {
+        # A driver that moves to a net drives the wire up to its SRAM, so it
+        # is a buffer of at least four times the unit drive.
+        if {[llength $place] && ![regexp {^sg13g2_buf_(4|8|16)$} $master]} {
+          continue
+        }
         set predicted [lmap lead $leads {expr {$lead - $shift - $net_shift}}]
         set worst 0.0
         foreach lead $predicted {
@@ -374,7 +395,7 @@ proc plan_sram_drivers {target changes} {
           set keep_leads $predicted
         }
         if {$cost < $best_cost} {
-          set best [list $name $master $net]
+          set best [list $name $master $net $place]
           set best_cost $cost
           set best_leads $predicted
         }
@@ -393,14 +414,28 @@ proc plan_sram_drivers {target changes} {
   return $plan
 }
 
+# A driver that changes net moves beside the new net's driver, so that the
+# long wire is its own output's, up to the SRAM, and not a branch of a tree
+# net. Left beside the SRAM on trial clock-window-2, the driver of
+# u_capture/u_buffer_1 hung a wire of about 250 um on a net that a buf_4
+# drove: the net's transition went from 0.068 to 0.291 ns, and the
+# flip-flops under its other loads came 0.15 to 0.39 ns later than
+# predicted. The SRAM's lead then misses its prediction by the wire's delay
+# instead, which the next round measures, within a window of 0.2 ns.
 proc apply_sram_drivers {plan} {
   set block [ord::get_db_block]
   foreach entry $plan {
-    lassign $entry name master net
-    set input [[$block findInst $name] findITerm A]
+    lassign $entry name master net place
+    set driver [$block findInst $name]
+    set input [$driver findITerm A]
     if {[$input getNet] ne $net} {
       $input disconnect
       $input connect $net
+      if {[llength $place]} {
+        lassign $place x y
+        $driver setLocation $x $y
+        $driver setPlacementStatus PLACED
+      }
     }
     replace_cell $name $master
     utl::report "Clock balance: $name as $master on [$net getName]"

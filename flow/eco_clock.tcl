@@ -24,14 +24,16 @@ eco_snapshot
 # Each clock's tree is balanced on its own. The floor is the arrival below
 # which 2% of the clock's flip-flops lie, or the window's width under the
 # latest flip-flop that no pad leaves, if that is higher. The window of
-# 0.16 ns leaves 40 ps of the plan's 0.200 ns for the reroute and for the
-# predictions. Pads are buf_2, as at the tree step, and a pad's delay is the
+# 0.14 ns leaves 60 ps of the plan's 0.200 ns for the reroute and for the
+# predictions: with 0.16 ns, the last two rounds of trial clock-fix-3 came
+# out at 0.207 and 0.208 ns. Pads are buf_2, as at the tree step, and a
+# pad's delay is the
 # median of the tree's buf_2 pads. A pad goes only where its subtree then
 # ends 30 ps under the ceiling. A taken-out pad counts as its delay less
 # half the difference between its input and output transitions and less
 # 30 ps.
 set pad_master sg13g2_buf_2
-set window 0.16
+set window 0.14
 set pad_delay [median_pad_delay clk clk $pad_master]
 utl::report [format "Clock balance: %s pads add %.3f ns (median)" $pad_master $pad_delay]
 # A subtree less than 10 ps under the floor is padded only where its
@@ -92,7 +94,11 @@ foreach pin [dict values [flop_clock_pins aclk]] {
 }
 
 # SRAM LEAD
-set sram_drivers [plan_sram_drivers 0.4 $changes]
+# A driver that moves to another net drives a new wire up to its SRAM, which
+# the plan does not predict: on trial clock-window-3 a move in the last round
+# planned 0.402 ns and gave 0.508 ns. In the last round drivers are therefore
+# only resized, which the plan measures in place.
+set sram_drivers [plan_sram_drivers 0.4 $changes [expr {!$::env(CLOCK_ECO_FINAL)}]]
 
 # EDITS, ROUTE AND FILL
 # The SRAM drivers move first. A pad taken out destroys its output net and
