@@ -65,3 +65,10 @@ clock-fix-1,005610d on trace-13's placement,clock round 1,-1.594,-12.118,0.188,0
 clock-fix-2,005610d with a 400 um SRAM-driver reach on clock-fix-1's flow,clock round 3,,,,,,,"leads 0.328 to 0.475 ns after round 1; aclk padded at a level-2 cell for a 2 ps shortfall, 0.182 ns after round 1 and 0.170 ns after round 3 (release_8.rst)"
 release-8,005610d clean clone,clock round 1,,,,,,,"run of record started 16:35, tree step the same as clock-fix-1; stopped at 18:10 in clock round 1 once clock-fix-1 showed its capture leads could not reach the window (release_8.rst)"
 clock-fix-3,1e907a0 on clock-fix-1's flow layout,base ECO round 3,-0.052,,0.051,,,,"aclk plan padded nothing; base ECO rounds -0.176/-0.037/-0.052 ns (W32 multiplier); signoff --only parasitics,slack,power,electrical,clocks,ir: power 120.89 mW (clock group 23.15 mW), slack failed; own clock report: clk skew 0.208 ns (missed), aclk 0.049 ns, SRAM leads 0.381 to 0.463 ns (release_8.rst)"
+grt-buffer,clock-fix-1's tree step with the rebuffer move at global route (buf_4 up),flow final,-0.980,-6.018,0.204,0,,,"global-route repair -0.541 ns (-0.834 without the move); global route -0.708 ns, routed -0.980 ns at slow, W32 multiplier (release_9.rst)"
+channel,1e907a0 with the capture channel's middle rows at 10% in global placement (4 threads),global route,-0.339,-1.643,0.202,0,,,"lane 1's W32 multiplier: 108 cells in the channel (1,417 on clock-fix-1); synthesis the same netlist by sha1; floorplan check passes (release_9.rst)"
+channel-buffer,channel's tree step with the rebuffer move at global route; clock rounds and ECO of 68eed2f,base ECO round 1,0.415,0.000,0.032,0,,,"global route -0.280 ns, flow final +0.374 ns; clock rounds' input spreads 0.288/0.234/0.193 ns; base ECO passed in round 1; signoff --only parasitics,slack,power,electrical,clocks,ir all pass: power 122.16 mW (clock group 24.61 mW); own clock report PASS: clk skew 0.163 ns, aclk 0.048 ns, SRAM leads 0.319 to 0.429 ns (release_9.rst)"
+clock-window,1e907a0 with window 0.12 ns and four rounds on clock-fix-1's flow layout,clock round 4,,,,,,,"spreads before rounds 1 to 4: 0.341/0.290/0.231/0.210 ns; lows 0.05 to 0.13 ns under the plan (pads taken out against the first floor); stopped (release_9.rst)"
+clock-window-2,window 0.14 ns and pads taken out against the settled floor,clock round 1,,,,,,,"round 1 came out 2.992 to 3.405 ns: a capture-buffer driver's 250 um wire on a buf_4 tree net made its siblings 0.15 to 0.39 ns late; stopped (release_9.rst)"
+clock-window-3,clock-window-2 with drivers moved beside their new net,clock round 3,,,,,,,"clock report on the flow's extraction after rounds 1 to 3: clk skew 0.256/0.206/0.194 ns; a last-round driver move as dlygate4sd1_1 planned 0.402 ns and gave 0.508 ns; SRAM clock pins up to 0.563 ns transition (release_9.rst)"
+recover-power,channel-buffer's clock rounds with recover_power in the base ECO,base ECO round 2,0.298,,0.117,0,,,"1,148 and 505 cells downsized; checks failed on transition at slow (8 pins to 1.461 ns, 7 to 1.256 ns); sign-off power on round 2: 121.91 mW; stopped in round 3, not taken (release_9.rst)"

@@ -34,19 +34,27 @@ which misses the aclk skew target (0.215 ns against 0.200 ns) and the
 accumulator's port A clock lead (0.530 ns against 0.3 to 0.5 ns), and the
 base revision draws 125.9 mW against release 1.2's 121.6 mW.
 
-Commits 005610d and 1e907a0 mend the clock flow that caused all three
-(run record release_8): tree-step pads from small cells, no SRAM driver on
-a pad's net, stray registers of every upper tree net moved to a leaf, each
-clock's tree balanced in the routed rounds without ever being lengthened,
-SRAM leads judged port by port with a wider choice of drivers and nets.
-`make` at this commit builds a new layout (release-7r's layouts are
-those of `make signoff` at 786b703), which has been built only in
-trials on release 1.3's placement: on the trial `clock-fix-3` the base
-revision drew 120.89 mW (clock group 23.15 mW), aclk skew was 0.049 ns and
-every SRAM port led by 0.381 to 0.463 ns at slow, but clk skew was 0.208 ns
-and the base ECO left setup at -0.052 ns at slow. A clean run of record
-at one commit, with all three revisions signed off, `--release` and the
-views, is still to be made (see Open).
+The flow at this commit mends what caused all three (run records release_8
+and release_9): tree-step pads from small cells, no SRAM driver on a pad's
+net, stray registers of every upper tree net moved to a leaf, each clock's
+tree balanced in the routed rounds without ever being lengthened, SRAM
+leads judged port by port; the capture channel's middle rows kept clear
+of other logic in global placement and long nets buffered at global
+route, so that lane 1's W32 multiplier no longer runs round the lower
+capture buffer; and routed clock rounds whose predictions hold (window
+0.14 ns, pads taken out only where the subtree stays in the window, SRAM
+drivers that change net moved beside it, resizing only in the last round).
+`make` at this commit builds a new layout (release-7r's layouts are those
+of `make signoff` at 786b703), which has been built only as the trial
+`channel-buffer` (commits e9189da and 68eed2f on release 1.3's netlist):
+setup +0.415 ns at slow and hold +0.032 ns at fast after one base ECO round, clk
+skew 0.163 ns, aclk skew 0.048 ns and every SRAM port's lead 0.319 to
+0.429 ns at slow in the own clock report on sign-off's extraction, and
+sign-off's parasitics, slack, electrical, clocks, power and IR checks
+passing. The base revision draws 122.16 mW there, 0.56 mW over release
+1.2's 121.6 mW, with 24.61 mW in sign-off's clock group (see Open). A clean run
+of record at one commit, with all three revisions signed off,
+`--release` and the views, is still to be made.
 
 What release 1.3 brings (design review, rows F1 to F3):
 
@@ -275,6 +283,17 @@ Closed:
   step's net-name match missed, and the accumulator's lead to a driver
   choice that ran out of delay. The mends are in commits 005610d and
   1e907a0; their signed-off result is open.
+- The two misses of trial `clock-fix-3` are traced and mended (run record
+  release_9). Base setup: global placement filled the capture channel
+  with 1,417 cells of lane 1's W32 multiplier, whose nets then ran round
+  the lower capture buffer (-1.594 ns routed at slow); with the channel's
+  middle rows at 10% density in global placement and long nets buffered
+  at global route (commit e9189da), trial `channel-buffer` routed at
+  +0.374 ns and its base ECO passed in one round. clk skew: the routed
+  rounds' predictions failed where a taken-out pad gained its whole delay
+  and where an SRAM driver's new wire loaded a tree net; commit 68eed2f
+  mends both, and the same trial's clock report passed (clk skew 0.163 ns
+  at slow).
 - The three faults of release 1.3 (design review, rows F1 to F3), in the
   RTL and the reference model, with their tests in the base testbench
   patch (`fllstart` in run `fll`, `dwellstop` in run `resets`, `upperbin`
@@ -394,23 +413,19 @@ Closed:
 
 Open:
 
-- **No run of record of the mended clock flow.** Release 1.3's
-  signed-off layouts (run `release-7r`) miss two targets of the own clock
-  report at slow: aclk skew 0.215 ns (base) and 0.214 ns (flight) against
-  0.200 ns, and the accumulator's port A lead 0.530 ns against 0.3 to 0.5
-  ns; revision B's clock report and `--release` run were not made. The
-  causes are traced and mended in the flow (commits 005610d and 1e907a0,
-  run record release_8), and the trial `clock-fix-3` on release 1.3's
-  placement gave aclk skew 0.049 ns and SRAM leads of 0.381 to 0.463 ns at
-  slow, but clk skew 0.208 ns (limit 0.200 ns; the last routed round's
-  result is measured by no further round) and a base ECO that ended at
-  -0.052 ns of setup after its three rounds (lane 1's W32 multiplier
-  rerouted round the capture buffer, as in release-6r). The clean run of record at one commit
-  (`release-8` at 005610d) was stopped in its first clock round once a
-  trial showed that commit could not bring the capture buffers' leads into
-  the window, so none of the three revisions of the mended flow is signed
-  off, and neither its views nor a second clone for repeatability were
-  built.
+- **No run of record of the mended flow.** Release 1.3's signed-off
+  layouts (run `release-7r`) miss two targets of the own clock report at
+  slow: aclk skew 0.215 ns (base) and 0.214 ns (flight) against 0.200 ns,
+  and the accumulator's port A lead 0.530 ns against 0.3 to 0.5 ns;
+  revision B's clock report and `--release` run were not made. The causes
+  are mended in the flow (run records release_8 and release_9), and the
+  trial `channel-buffer` met every own clock target, setup and hold on the
+  base layout (figures above), but it is a trial: its placement ran at 4
+  threads, its flow layout came from the scripts of commit e9189da and its
+  clock rounds from those of 68eed2f, and only the base revision was built,
+  with six of sign-off's checks. No clean run of record at one commit was
+  made, so none of the three revisions of the mended flow is signed off,
+  and neither its views nor a second clone for repeatability were built.
 - **Revision B's clock leaf choice.** The nearest-leaf clock choice for revision B's new
   flip-flops (commit 2dfdae4, taken back in 04cafc8 because the run of
   record had started without it) is not in the release. With the released
@@ -436,16 +451,18 @@ Open:
 - The two survivors of the `--seed 2` mutant draw (run `mutants-seed2`)
   have no test: each changes nothing at a port in specified operation (see
   the mutant survivors above).
-- **Power target of 115.0 mW: missed.** The best signed-off figure is
-  121.6 mW for the base revision (run `release-5`, release 1.2). Release
-  1.3's signed-off base layout gives 125.9 mW, with 28.1 mW in the clock
-  network against release 1.2's 23.8 mW. The rise was traced to the tree
-  step's balance pads (5.35 mW against 1.35 mW in the flow's estimate,
-  run record release_8), and the mended flow's tree step estimates the
-  clock group at 23.33 mW (release 1.2's tree step: 23.12 mW); its
-  signed-off figure waits for the run of record (trial `clock-fix-3`:
-  120.89 mW, clock group 23.15 mW, on sign-off's power check of the
-  trial layout). Four attempts at a lighter tree were
+- **Power target of 115.0 mW: missed, and release 1.2's 121.6 mW not yet
+  regained.** The best signed-off figure is 121.6 mW for the base revision
+  (run `release-5`, release 1.2). Release 1.3's signed-off base layout
+  gives 125.9 mW, with 28.1 mW in the clock network against release 1.2's
+  23.8 mW; the rise was traced to the tree step's balance pads (run record
+  release_8). The mended flow's trial `channel-buffer` gives 122.16 mW,
+  with 24.61 mW in sign-off's clock group (trial `clock-fix-3`, on the
+  old placement: 120.89 and 23.15 mW): on the new placement the tree step
+  placed 157 more pads and 22 more leaves, and the narrower routed window
+  113 more pads (run record release_9). Recovering power on the data path
+  in the base ECO (trial `recover-power`) gained 0.25 mW and broke the
+  transition limit, so it was not taken. Four attempts at a lighter tree were
   made at the tree step (`runs/clock_power.rst`). buf_2 leaves under buf_8
   branches with release 1.0's steps left 0.427 ns of spread after 605
   balance pads (T3). Without the across-SRAM move they left 0.375 ns after
