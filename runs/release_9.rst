@@ -52,8 +52,8 @@ Mends, commit e9189da:
 - Setup repair at global route may buffer (the rebuffer move), with buf_1
   and buf_2 barred, which strung buf_1 chains in route-3.
 
-Trials (setup WNS at slow, ns; trial ``channel`` placed at 4 threads, the
-others route at 8):
+Trials (setup WNS at slow, ns; ``channel`` and ``channel-buffer`` share
+one placement, made at 4 threads; every route ran at 8):
 
 =================== ============ ============= ============ ==============
 Trial               Channel      GR buffering  Global route Routed (flow)
@@ -80,10 +80,11 @@ layout:
 
 ``clock-window`` (window 0.12 ns, four rounds): spreads 0.341, 0.290,
 0.231 and 0.210 ns before rounds 1 to 4; stopped. Each round planned the
-window but came out 0.05 to 0.13 ns under it at the low end. A taken-out
-pad was checked against the first floor only (2% of the flip-flops under
-it), and counted with its least gain; the floor then rose, and subtrees
-whose pads gained their whole delay fell under it.
+window but came out 0.05 to 0.13 ns under it at the low end. The plan
+allowed that: a taken-out pad was checked against the first floor only
+(2% of the flip-flops under it) and counted with its least gain, the floor
+then rose, and a subtree whose pad gained its whole delay could fall under
+it. Which subtrees fell was not traced one by one.
 
 ``clock-window-2`` (window 0.14 ns, the pads chosen again against the
 risen floor): round 1 came out at 2.992 to 3.405 ns (0.413 ns). Stopped.
