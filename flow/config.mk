@@ -142,6 +142,6 @@ $(RESULTS_DIR)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
 $(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(SCAN_STITCH_TCL) $(FLOW_DIR)/guards.tcl $(FLOW_DIR)/spares.tcl
 $(RESULTS_DIR)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
 $(RESULTS_DIR)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(FLOW_DIR)/reserve_bands.tcl $(FLOW_DIR)/placed_report.tcl
-$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/clock_root.tcl $(FLOW_DIR)/clock_sinks.tcl $(FLOW_DIR)/guards.tcl $(PROJECT_DIR)/constraints/func.sdc $(FLOW_DIR)/sram_clocks.tcl $(FLOW_DIR)/pin_direction.tcl $(FLOW_DIR)/stage_report.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/clock_leaves.tcl $(KORHOGO_SDC)
+$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/clock_root.tcl $(FLOW_DIR)/clock_sinks.tcl $(FLOW_DIR)/guards.tcl $(PROJECT_DIR)/constraints/func.sdc $(FLOW_DIR)/sram_clocks.tcl $(FLOW_DIR)/pin_direction.tcl $(FLOW_DIR)/stage_report.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/clock_leaves.tcl $(FLOW_DIR)/clock_loads.tcl $(KORHOGO_SDC)
 $(RESULTS_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(FASTROUTE_TCL) $(FLOW_DIR)/stage_report.tcl
 $(LOG_DIR)/6_report.log: $(POST_FINAL_REPORT_TCL) $(FLOW_DIR)/corner_parasitics.tcl $(FLOW_DIR)/stage_report.tcl $(FLOW_DIR)/sram_clocks.tcl $(FLOW_DIR)/pin_direction.tcl

@@ -1,3 +1,9 @@
+# DUMMY LOADS
+# Buffers that the tree builder left as dummy loads become inverters of the
+# same input capacitance (clock_loads.tcl).
+source $::env(FLOW_DIR)/clock_loads.tcl
+replace_dummy_load_buffers {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+
 # CLOCK ROOT
 # The tree builder puts the clk root buffer at the centre of the sinks, below
 # the keep-out, and the port net then runs under the keep-out to reach it.
