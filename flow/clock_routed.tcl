@@ -307,9 +307,19 @@ proc sram_port_lead {macro port changes} {
 # change of that driver. The SRAM drivers' own nets are no candidates, since
 # the driver's input on its own output would make a loop (round 1 of a
 # trial run did that), and pad nets are none either, as at the tree step.
+# Where the driver is already the slowest size and its registers are padded
+# later, no size or net takes the lead back: on run release-10 the routed
+# rounds padded capture buffer 0's interface registers by 0.084 ns, the
+# dlygate4sd3_1 driver stayed, and port A led by 0.514 ns at sign-off. A
+# pad beside the driver, ahead of its input, is therefore a choice too, in
+# every round, with any size of the driver. It is the tree's pad cell, and
+# its delay is counted as that of the tree's pads, each of which drives one
+# tree cell beside it as this one does. A pad costs ahead_penalty, so that
+# it goes in only where no size or net comes that near the target.
 # The driver stays as it is unless another choice
-# is 5 ps nearer. Returns the drivers to change, each with its size and net.
-proc plan_sram_drivers {target changes allow_moves} {
+# is 5 ps nearer. Returns the drivers to change, each with its size, its net
+# and whether a pad goes ahead of it.
+proc plan_sram_drivers {target changes allow_moves ahead_delay ahead_penalty} {
   set block [ord::get_db_block]
   set taken [taken_sram_clocks]
   set plan {}
@@ -395,18 +405,32 @@ proc plan_sram_drivers {target changes allow_moves} {
           set keep_leads $predicted
         }
         if {$cost < $best_cost} {
-          set best [list $name $master $net $place]
+          set best [list $name $master $net $place 0]
           set best_cost $cost
           set best_leads $predicted
         }
       }
     }
+    set keep_shift [lindex [dict get $nets [$input_net getName]] 1]
+    dict for {master shift} $shifts {
+      set predicted [lmap lead $leads {expr {$lead - $shift - $keep_shift - $ahead_delay}}]
+      set worst 0.0
+      foreach lead $predicted {
+        set worst [expr {max($worst, abs($lead - $target))}]
+      }
+      set cost [expr {$worst + $ahead_penalty}]
+      if {$cost < $best_cost} {
+        set best [list $name $master $input_net {} 1]
+        set best_cost $cost
+        set best_leads $predicted
+      }
+    }
     set message [format "Clock balance: %s leads predicted %s ns with %s on %s" $macro_name \
       [join [lmap lead $keep_leads {format %.3f $lead}] /] $original [$input_net getName]]
     if {$best_cost < $keep_cost - 0.005} {
-      lassign $best - master net
-      append message [format ", %s ns with %s on %s" [join [lmap lead $best_leads {format %.3f $lead}] /] \
-        $master [$net getName]]
+      lassign $best - master net - ahead
+      append message [format ", %s ns with %s on %s%s" [join [lmap lead $best_leads {format %.3f $lead}] /] \
+        $master [$net getName] [expr {$ahead ? " behind a pad" : ""}]]
       lappend plan $best
     }
     utl::report $message
@@ -422,13 +446,23 @@ proc plan_sram_drivers {target changes allow_moves} {
 # flip-flops under its other loads came 0.15 to 0.39 ns later than
 # predicted. The SRAM's lead then misses its prediction by the wire's delay
 # instead, which the next round measures, within a window of 0.2 ns.
-proc apply_sram_drivers {plan} {
+# A driver that leaves its net leaves the pads ahead of it too, which then
+# come out. A pad goes in beside the driver, named after it.
+proc apply_sram_drivers {plan pad_master} {
   set block [ord::get_db_block]
   foreach entry $plan {
-    lassign $entry name master net place
+    lassign $entry name master net place ahead
     set driver [$block findInst $name]
     set input [$driver findITerm A]
     if {[$input getNet] ne $net} {
+      while {1} {
+        set source [[$input getNet] getFirstOutput]
+        if {$source eq "NULL" || ![string match clkdrv_ahead_* [[$source getInst] getName]]} {
+          break
+        }
+        utl::report "Clock balance: [[$source getInst] getName] taken out ahead of $name"
+        remove_pad [$source getInst]
+      }
       $input disconnect
       $input connect $net
       if {[llength $place]} {
@@ -439,6 +473,15 @@ proc apply_sram_drivers {plan} {
     }
     replace_cell $name $master
     utl::report "Clock balance: $name as $master on [$net getName]"
+    if {$ahead} {
+      set pad_name [free_cell_name clkdrv_ahead_[string range $name 7 end]_]
+      set pad_cell [[ord::get_db] findMaster $pad_master]
+      if {$pad_cell eq "NULL"} {
+        error "no cell $pad_master"
+      }
+      insert_pad_at $input $pad_cell $pad_name {*}[$driver getLocation]
+      utl::report "Clock balance: $pad_name ($pad_master) ahead of $name"
+    }
   }
 }
 

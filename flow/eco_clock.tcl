@@ -98,7 +98,10 @@ foreach pin [dict values [flop_clock_pins aclk]] {
 # the plan does not predict: on trial clock-window-3 a move in the last round
 # planned 0.402 ns and gave 0.508 ns. In the last round drivers are therefore
 # only resized, which the plan measures in place.
-set sram_drivers [plan_sram_drivers 0.4 $changes [expr {!$::env(CLOCK_ECO_FINAL)}]]
+# A pad ahead of a driver is placed beside it, in any round, since its new
+# wire is a few um long. It counts as the median pad delay, and costs 20 ps
+# against the other choices.
+set sram_drivers [plan_sram_drivers 0.4 $changes [expr {!$::env(CLOCK_ECO_FINAL)}] $pad_delay 0.020]
 
 # EDITS, ROUTE AND FILL
 # The SRAM drivers move first. A pad taken out destroys its output net and
@@ -106,7 +109,7 @@ set sram_drivers [plan_sram_drivers 0.4 $changes [expr {!$::env(CLOCK_ECO_FINAL)
 # already hang there, and the plan's arrival change of the pad then holds.
 # Moved after the pads, a driver took a destroyed net's handle on run
 # release-6 and left a net that no write_verilog could name.
-apply_sram_drivers $sram_drivers
+apply_sram_drivers $sram_drivers $pad_master
 apply_routed_balance [list [concat {*}[lmap plan $plans {lindex $plan 0}]] [concat {*}[lmap plan $plans {lindex $plan 1}]]] \
   $pad_master
 foreach inst $chain_removed {

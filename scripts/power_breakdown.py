@@ -14,6 +14,7 @@ ROLES = [
     ("upper buffer", lambda name, cell: re.match(r"clkbuf_\d+_", name) is not None),
     ("balance pad, routed", lambda name, cell: name.startswith("clkpad_routed_")),
     ("SRAM clock cell", lambda name, cell: name.startswith("clkpad_sram_")),
+    ("SRAM clock driver", lambda name, cell: name.startswith("clkdrv_")),
     ("balance pad, tree step", lambda name, cell: name.startswith("clkpad_")),
     ("aclk root delay", lambda name, cell: name.startswith("clkdelay_")),
     ("dummy load", lambda name, cell: name.startswith("clkload")),
