@@ -247,17 +247,21 @@ with our own steps before and after it.
   placement estimates (``flow/clock_leaves.tcl``). The SRAM pins are then
   hung again, and a second padding pass follows. This costs about 0.28 ns
   of insertion delay (run ``clock-skew``).
+- The tree builder slows light leaf nets with dummy loads, cells whose
+  output drives nothing. The buffers among them are replaced by one or two
+  inverters of the same input capacitance, which draw about a tenth of
+  their power, before any of the steps below measures the tree
+  (``flow/clock_loads.tcl``).
 - Routed, the tree spreads again where its nets run round the SRAM strips
-  and the keep-out, and some pads leave their subtree late. Three rounds of
-  a stage between the routed layout and the ECO therefore balance ``clk`` on
-  the layout's own extraction at the slow corner (``flow/eco_clock.tcl``):
-  pads whose subtree ends above a 0.16 ns window are taken out, early
-  subtrees get a buf_8 pad at their root, an SRAM port whose clock would
-  lead its registers by more than 0.47 ns gets a buf_8 ahead of its clock
-  pin, and the ``aclk`` root chain loses or gains a buffer to keep the
-  offset. Each round is routed and extracted again, and each later round
-  corrects the one before (runs ``clock-routed`` and ``release-3``,
-  ``runs/clock_skew.rst``).
+  and the keep-out. Three rounds between the routed layout and the ECO
+  balance each clock on the layout's own extraction at the slow corner
+  (``flow/eco_clock.tcl``, ``flow/clock_routed.tcl``). Each clock's
+  registers are brought into a 0.14 ns window below its latest register:
+  a pad is taken out only where its subtree stays in the window at the
+  pad's whole delay, and early subtrees get a buf_2 pad at their root. The
+  ``aclk`` root chain then loses or gains a buffer to keep the offset. Each
+  round is routed and extracted again, and each later round corrects the
+  one before (run records release_9 and release_10).
 - The ``aclk`` tree (246 registers) is about 2 ns shorter than the ``clk``
   tree. After the tree is built, delay gates are added one at a time at the
   ``aclk`` root, measuring after each, until the mean arrivals at the
@@ -279,29 +283,25 @@ the choice of that buffer's input net and its size:
   its outputs, and aims at a lead of 0.4 ns, the middle of the window.
 - The buffer's input goes to the nearest tree net of the SRAM's own branch
   (``clk``, or the lane's gated clock) whose arrival gives a lead of 0.36
-  to 0.44 ns with one of the sizes buf_2 to buf_16 or the two shortest
-  delay cells (dlygate4sd1 and dlygate4sd2). Without one, the net
-  and size nearest 0.4 ns win, with 0.3 ps of penalty for each um. No net
-  goes beyond the fanout limit.
+  to 0.44 ns on the worse port with one of the sizes buf_2 to buf_16 or
+  the delay cells dlygate4sd1 to dlygate4sd3. Without one, the net and
+  size nearest 0.4 ns win, with 0.3 ps of penalty for each um. No net goes
+  beyond the fanout limit, and no balance pad's net is taken.
 - The size nearest 0.4 ns is then measured and kept. The sizes move a lead
   by about 30 ps, the choice of net by whole tree stages.
 - Each routed balance round predicts every port's lead on the extraction,
-  with the round's other changes, and may move the buffer to a tree net
-  within 250 um and change its size, where that brings both ports 5 ps or
-  more nearer 0.4 ns.
+  with the round's other changes, and judges each SRAM on its worse port.
+  In the first two rounds it may move the buffer to a tree net within
+  400 um, beside that net's driver and as buf_4 to buf_16, since it then
+  drives the wire to its SRAM. The last round only resizes.
 
-Before release 1.2 the pins hung on a tree net directly. Net arrivals step
-by a whole buffer, so in run ``release-4`` the leads came out between 0.282
-and 0.483 ns at the tree step, and the accumulator ended at 0.301 ns on the
-routed layout, on the window's bound (run record sram_lead). The report
-``4_cts_sram_clocks.rpt`` gives each lead and buffer. As built in run
-``release-7r`` (release 1.3), the own clock report on sign-off's
-extraction gives every lead at slow between 0.377 and 0.492 ns on the
-base layout but the accumulator's port A, at 0.530 ns outside the window,
-and the same on the flight layout (run record release_7). The balance
-rounds judge the accumulator on both ports' registers pooled, where the
-report judges each port. In run ``release-5`` every lead lay between
-0.387 and 0.444 ns on all three layouts (run record release_5).
+The report ``4_cts_sram_clocks.rpt`` gives each lead and buffer, and
+``6_final_sram_clocks.rpt`` the routed ones. In run ``release-10`` every
+port's lead at slow on sign-off's extraction lies between 0.307 and 0.414
+ns on all three layouts but capture buffer 0's port A, at 0.514 ns. Its
+buffer was already the slowest cell, dlygate4sd3, at the tree step, and
+the routed rounds padded its registers 0.084 ns later while no slower
+choice was left (run record release_10).
 
 Spare cells
 -----------

@@ -72,3 +72,8 @@ clock-window,1e907a0 with window 0.12 ns and four rounds on clock-fix-1's flow l
 clock-window-2,window 0.14 ns and pads taken out against the settled floor,clock round 1,,,,,,,"round 1 came out 2.992 to 3.405 ns: a capture-buffer driver's 250 um wire on a buf_4 tree net made its siblings 0.15 to 0.39 ns late; stopped (release_9.rst)"
 clock-window-3,clock-window-2 with drivers moved beside their new net,clock round 3,,,,,,,"clock report on the flow's extraction after rounds 1 to 3: clk skew 0.256/0.206/0.194 ns; a last-round driver move as dlygate4sd1_1 planned 0.402 ns and gave 0.508 ns; SRAM clock pins up to 0.563 ns transition (release_9.rst)"
 recover-power,channel-buffer's clock rounds with recover_power in the base ECO,base ECO round 2,0.298,,0.117,0,,,"1,148 and 505 cells downsized; checks failed on transition at slow (8 pins to 1.461 ns, 7 to 1.256 ns); sign-off power on round 2: 121.91 mW; stopped in round 3, not taken (release_9.rst)"
+dummy-loads,channel-buffer's build with the tree step of bb5ae8f,tree step,0.094,0.000,0.183,,,,"149 buffer dummy loads replaced by inverters of the same input capacitance; pads placed 261 and 83 (342 and 171 before); flow estimate at the tree step: clock group 22.74 mW (24.15), block 119.36 mW (120.74) (release_10.rst)"
+release-10,bb5ae8f clean clone,sign-off,0.373,0.000,0.057,0,0,1022707,"release 1.3 run of record, base: ECO round 1 passed its check; SIGNOFF PASS 29 checks; power 120.7 mW (clock group 23.2 mW); own checks pass but the clock report (capture buffer 0 lead 0.514 ns at slow; clk skew 0.158 ns, aclk 0.051 ns) (release_10.rst)"
+release-10-flight,flight ECO of release-10,sign-off,0.377,0.000,0.052,0,0,1024142,"release 1.3 run of record, flight: 13 of 72689 instances moved; SIGNOFF PASS 30 checks; power 120.8 mW; own checks pass but the clock report (capture buffer 0 lead 0.513 ns) (release_10.rst)"
+release-10-flight-b,revision B stage of release-10,sign-off,0.376,0.000,0.053,0,0,1024142,"release 1.3 run of record, revision B: 42 gates, 4 flops, 3 pin moves; 57 spares used, no cell added, removed, resized or moved; SIGNOFF PASS 30 checks; own checks pass but the clock report (capture buffer 0 lead 0.513 ns) (release_10.rst)"
+release-10b,bb5ae8f second clean clone beside release-10,revision B layout,,,,,,,"make eco-flight-b-layout; make compare-builds: 35 databases, netlists and chain maps the same by sha1, three GDS the same layout by strmcmp (release_10.rst)"
