@@ -261,7 +261,7 @@ with our own steps before and after it.
   pad's whole delay, and early subtrees get a buf_2 pad at their root. The
   ``aclk`` root chain then loses or gains a buffer to keep the offset. Each
   round is routed and extracted again, and each later round corrects the
-  one before (run records release_9 and release_10).
+  one before (run records release_9 to release_11).
 - The ``aclk`` tree (246 registers) is about 2 ns shorter than the ``clk``
   tree. After the tree is built, delay gates are added one at a time at the
   ``aclk`` root, measuring after each, until the mean arrivals at the
@@ -294,14 +294,17 @@ the choice of that buffer's input net and its size:
   In the first two rounds it may move the buffer to a tree net within
   400 um, beside that net's driver and as buf_4 to buf_16, since it then
   drives the wire to its SRAM. The last round only resizes.
+- Any round may also put a buf_2 pad beside the buffer, ahead of its
+  input, where no size or net comes within 20 ps as near 0.4 ns. Once the
+  buffer is the slowest cell, dlygate4sd3, and the rounds pad its
+  registers later, nothing else delays the pin.
 
 The report ``4_cts_sram_clocks.rpt`` gives each lead and buffer, and
-``6_final_sram_clocks.rpt`` the routed ones. In run ``release-10`` every
-port's lead at slow on sign-off's extraction lies between 0.307 and 0.414
-ns on all three layouts but capture buffer 0's port A, at 0.514 ns. Its
-buffer was already the slowest cell, dlygate4sd3, at the tree step, and
-the routed rounds padded its registers 0.084 ns later while no slower
-choice was left (run record release_10).
+``6_final_sram_clocks.rpt`` the routed ones. In run ``release-11`` every
+port's lead at slow on sign-off's extraction lies between 0.307 and 0.416
+ns on all three layouts. Capture buffer 0's port A leads by 0.402 ns
+behind a pad that the second round put ahead of its dlygate4sd3 buffer
+(run record release_11).
 
 Spare cells
 -----------

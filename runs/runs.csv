@@ -77,3 +77,7 @@ release-10,bb5ae8f clean clone,sign-off,0.373,0.000,0.057,0,0,1022707,"release 1
 release-10-flight,flight ECO of release-10,sign-off,0.377,0.000,0.052,0,0,1024142,"release 1.3 run of record, flight: 13 of 72689 instances moved; SIGNOFF PASS 30 checks; power 120.8 mW; own checks pass but the clock report (capture buffer 0 lead 0.513 ns) (release_10.rst)"
 release-10-flight-b,revision B stage of release-10,sign-off,0.376,0.000,0.053,0,0,1024142,"release 1.3 run of record, revision B: 42 gates, 4 flops, 3 pin moves; 57 spares used, no cell added, removed, resized or moved; SIGNOFF PASS 30 checks; own checks pass but the clock report (capture buffer 0 lead 0.513 ns) (release_10.rst)"
 release-10b,bb5ae8f second clean clone beside release-10,revision B layout,,,,,,,"make eco-flight-b-layout; make compare-builds: 35 databases, netlists and chain maps the same by sha1, three GDS the same layout by strmcmp (release_10.rst)"
+release-11,429dbf4 clean clone,sign-off,0.374,0.000,0.057,0,0,1022697,"release 1.3 run of record, base: round 2 put a buf_2 pad ahead of capture buffer 0's clock driver; ECO round 1 passed its check; SIGNOFF PASS 28 checks (--release 29); power 120.7 mW (clock group 23.1 mW); every own check passes: clk skew 0.158 ns, aclk 0.051 ns, SRAM leads 0.307 to 0.415 ns (release_11.rst)"
+release-11-flight,flight ECO of release-11,sign-off,0.379,0.000,0.052,0,0,1024133,"release 1.3 run of record, flight: 13 of 72689 instances moved; SIGNOFF PASS 29 checks (--release 30); power 120.8 mW; every own check passes (release_11.rst)"
+release-11-flight-b,revision B stage of release-11,sign-off,0.378,0.000,0.053,0,0,1024133,"release 1.3 run of record, revision B: 42 gates, 4 flops, 3 pin moves; 56 spares used, no cell added, removed, resized or moved; SIGNOFF PASS 29 checks (--release 30); every own check passes (release_11.rst)"
+release-11b,429dbf4 second clean clone beside release-11,revision B layout,,,,,,,"make eco-flight-b-layout; make compare-builds: 35 databases, netlists and chain maps the same by sha1, three GDS the same layout by strmcmp (release_11.rst)"

@@ -12,19 +12,27 @@ tone in, and hands the frequency word to the phase loop. It is one flat level,
 
 ![Routed korhogo_acq](doc/images/routed.png)
 
-The picture is the base revision's final layout of run `release-10` (SRAM
+The picture is the base revision's final layout of run `release-11` (SRAM
 strips with their Metal5 straps; the empty rectangle is the keep-out of the
 die's process and temperature monitor, which carries only Metal4, Metal5 and
 TopMetal1 shapes of the block). It is made by `flow/routed_image.tcl`.
 
 ## Status
 
-**Release 1.3, commit bb5ae8f: SIGNOFF PASS on all three revisions in run `release-10` (`--record`; `--release` on the base and flight revisions), and every own check passes but the own clock report, which misses one SRAM clock lead by 14 ps on each layout.**
+**Release 1.3, commit 429dbf4: SIGNOFF PASS on all three revisions in run `release-11`, with `--record` and with `--release`, and every own check passes on all three layouts, the own clock report included.**
 
-Run `release-10` (`runs/release_10.rst`) is `make signoff
-SIGNOFF_ARGS=--record` on a clean clone of bb5ae8f with an empty build
+Run `release-11` (`runs/release_11.rst`) is `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of 429dbf4 with an empty build
 folder and an empty HOME, followed in the same clone by `signoff run ...
---release` on each revision and `make views`. The base, flight and revision B layouts give SIGNOFF PASS (29, 30 and 30 checks) in the `--record` runs, and `--release` gives SIGNOFF PASS on the base (30 checks) and flight (31 checks) layouts; revision B's `--release` run had passed 26 checks and not finished when its build folder was lost, so it has no verdict. The own clock report meets clk skew (0.158 ns at slow), aclk skew (0.051 ns) and the clk/aclk offset on all three layouts, but capture buffer 0's clock leads its registers by 0.514 ns at slow against the 0.3 to 0.5 ns window (see Open). The base revision draws 120.7 mW, below release 1.2's 121.6 mW. A second clean clone of the same commit, `release-10b`, gave the same file at all 35 databases, netlists and chain maps compared, and the same layout in the three GDS files (`make compare-builds`). Commit 429dbf4, after it, lets the routed clock rounds put a pad ahead of an SRAM clock driver (see Open); its layouts are not built yet, so the figures below are those of bb5ae8f.
+--release` on each revision and `make views`. The base, flight and
+revision B layouts give SIGNOFF PASS in the `--record` runs (28, 29 and
+29 checks passed) and in the `--release` runs (29, 30 and 30). The own
+clock report passes on all three: clk skew 0.158 ns at slow, aclk skew
+0.051 ns (0.061 ns on revision B), clk/aclk offset +41 to +44 ps, and every SRAM port leads its
+registers by 0.307 to 0.416 ns. The base revision draws 120.7 mW, below release
+1.2's 121.6 mW; the 115 mW target stays missed (see Open). The hand-off
+views of the three revisions were written and read back. A second clean clone of the same commit, `release-11b`, gave the same file at all 35 databases, netlists and chain maps compared, and the same layout in the three GDS files (`make compare-builds`).
+Later commits change only documents and run records.
 
 Release 1.3 mends three faults of pull-in and STOP that all three revisions
 shared (design review, rows F1 to F3):
@@ -57,60 +65,72 @@ earlier layout.
 
 ## Targets and results
 
-Every figure is from run `release-10` (commit bb5ae8f). Sign-off's figures
-come from the three `signoff run ... --record` runs inside `make signoff`,
-the own figures from the own scripts of the same run (transition from the
-ECO checks, skew, offset, leads and tree transition from the own clock
-report on sign-off's extraction). The flight limits are the base ones with
-60 ps of hold uncertainty, a 0.75 ns transition limit and at most 1,400
-moved cells; revision B has the flight limits and adds, removes, resizes or
-moves no cell.
+Every figure is from run `release-11` (commit 429dbf4). Sign-off's figures
+come from the three `signoff run ... --record` runs inside `make signoff`
+and their reports, the own figures from the own scripts of the same run
+(transition from the ECO checks, skew, offset, leads and tree transition
+from the own clock report on sign-off's extraction, the clock group from
+`scripts/power_breakdown.py` on sign-off's instance power). The flight
+limits are the base ones with 60 ps of hold uncertainty, a 0.75 ns
+transition limit and at most 1,400 moved cells; revision B has the flight
+limits and adds, removes, resizes or moves no cell.
 
 | Figure | Limit | Base | Flight | Revision B |
 |---|---|---|---|---|
-| Sign-off verdict (`--record`) | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed) |
-| Sign-off verdict (`--release`) | SIGNOFF PASS | SIGNOFF PASS (30 passed) | SIGNOFF PASS (31 passed) | none: the run did not finish (26 checks had passed) |
-| Own checks | all pass | all pass but the clock report (one SRAM lead, see Open) | all pass but the clock report (the same lead) | all pass but the clock report (the same lead) |
+| Sign-off verdict (`--record`) | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) |
+| Sign-off verdict (`--release`) | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed) |
+| Own checks | all pass | all pass | all pass | all pass |
 | Power (workload run, typical) | 115.0 mW base | 120.7 mW (115 mW missed; release 1.2: 121.6 mW) | 120.8 mW | 120.8 mW |
-| Clock-network power (sign-off's clock group) | none | 23.2 mW | 23.2 mW | 23.2 mW |
-| Setup slack, func (slow, typical, fast) | at least 0 | +0.373, +1.890, +2.453 ns | +0.377, +1.891, +2.453 ns | +0.376, +1.889, +2.452 ns |
+| Clock-network power (clock group) | none | 23.1 mW | 23.1 mW | 23.1 mW |
+| Setup slack, func (slow, typical, fast) | at least 0 | +0.374, +1.890, +2.453 ns | +0.379, +1.891, +2.453 ns | +0.378, +1.889, +2.452 ns |
 | Hold slack, func (slow, typical, fast) | at least 0 | +0.089, +0.117, +0.057 ns | +0.070, +0.124, +0.052 ns | +0.070, +0.124, +0.053 ns |
 | Setup slack, shift (slow, typical, fast) | at least 0 | +13.69, +14.49, +14.95 ns | +13.69, +14.49, +14.95 ns | +13.69, +14.50, +14.95 ns |
-| Hold slack, shift (slow, typical, fast) | at least 0 | +0.250, +0.143, +0.063 ns | +0.230, +0.124, +0.056 ns | +0.230, +0.124, +0.056 ns |
-| Transition at slow (worst pin, own ECO check) | 1.0 ns base, 0.75 ns flight | 0.922 ns | 0.622 ns | 0.622 ns |
+| Hold slack, shift (slow, typical, fast) | at least 0 | +0.250, +0.143, +0.062 ns | +0.230, +0.124, +0.056 ns | +0.230, +0.124, +0.056 ns |
+| Transition at slow (worst pin, own ECO check) | 1.0 ns base, 0.75 ns flight | 0.923 ns | 0.622 ns | 0.622 ns |
 | Clock-pin slew, typical (sign-off) | 150 ps | 90 ps | 90 ps | 90 ps |
-| SRAM output load at slow (sign-off) | 64 fF | 51.32 fF | 51.32 fF | 51.32 fF |
-| Static IR drop, worst rail (sign-off) | 3% | 0.219% (2.62 mV) | 0.219% (2.63 mV) | 0.219% (2.63 mV) |
+| SRAM output load at slow (sign-off) | 64 fF | 51.34 fF | 51.33 fF | 51.33 fF |
+| Static IR drop, worst rail (sign-off) | 3% | 0.219% (2.63 mV) | 0.219% (2.63 mV) | 0.219% (2.63 mV) |
 | Setup slack at placement, after repair | -0.376 ns or better | +0.102 ns | same placement | same placement |
-| Cells (synthesis), logic cells (sign-off's size check) | 64,000 | 62,976, 60,267 | same netlist | patched netlist (its own synthesis) |
+| Cells (synthesis), logic cells (sign-off's size check) | 64,000 | 62,976, 60,267 | same netlist | 63,263, 60,539 (patched netlist, its own synthesis) |
 | Die area | at most 2,900,000 um2 | 2,895,810 um2 | same outline | same outline |
-| Moved cells (ECO) | at most 1,400 (flight), 0 (revision B) | | 13 (0.018% of 72,689) | 0 added, removed, resized or moved; 57 spares used, 855 left |
+| Moved cells (ECO) | at most 1,400 (flight), 0 (revision B) | | 13 (0.018% of 72,689) | 0 added, removed, resized or moved; 56 spares used, 856 left |
 | DRC (KLayout deck), LVS, antenna | clean | clean | clean | clean |
 | Hold buffers | under 8% of cell area | 1.14% | 1.15% | 1.15% |
 | Scan chains flushed | 8 | 8, 0 mismatches | 8, 0 mismatches | 8, 0 mismatches (chains 6 and 7 two longer) |
 | record_cycles, fll_latency_cycles | at most 512, at most 8 | 512, 7 | 512, 7 | 512, 7 (patched testbench) |
 | Mutants caught (all, control) | 85%, 70% | 93.3%, 95.0% | 93.3%, 95.0% | 93.3%, 95.0% (patched RTL and bench) |
-| clk skew at slow (typical, fast), own clock report | 200 ps | 158 ps (126, 115) | 158 ps (125, 115) | 157 ps (125, 115) |
+| clk skew at slow (typical, fast), own clock report | 200 ps | 158 ps (130, 116) | 158 ps (128, 114) | 158 ps (128, 114) |
 | aclk skew at slow (typical, fast), own clock report | 200 ps | 51 ps (33, 23) | 51 ps (33, 23) | 61 ps (37, 24) |
-| clk/aclk offset at slow, own clock report | 100 ps | +41 ps | +43 ps | +44 ps |
-| SRAM clock lead at slow, every port, own clock report | 0.3 to 0.5 ns | 0.307 to 0.514 ns (capture buffer 0 over) | 0.307 to 0.513 ns (capture buffer 0 over) | 0.307 to 0.513 ns (capture buffer 0 over) |
+| clk/aclk offset at slow, own clock report | 100 ps | +41 ps | +44 ps | +44 ps |
+| SRAM clock lead at slow, every port, own clock report | 0.3 to 0.5 ns | 0.307 to 0.415 ns | 0.307 to 0.416 ns | 0.307 to 0.416 ns |
 | Clock-tree transition at slow, own clock report | 0.75 ns | 0.296 ns | 0.296 ns | 0.296 ns |
 
-The clock group's 23.2 mW on the base revision is 0.6 mW below release 1.2's 23.8 mW: the tree's dummy loads are inverters (0.29 mW against 1.34 mW for the buffers they replace, run record release_10), with 321 balance pads at the tree step and 249 in the routed rounds.
+The clock group counts the tree, its pads and dummy loads, the SRAM clock
+drivers and their pads (run record release_11). Its 23.1 mW on the base
+revision is 0.7 mW below release 1.2's 23.8 mW: the tree's dummy loads
+are inverters (0.29 mW against 1.34 mW for the buffers they replace, run
+record release_10), with 321 balance pads at the tree step and 247 in the
+routed rounds.
 
 ## Closed and open
 
 Closed:
 
-- Release 1.3's three layouts in run `release-10`: SIGNOFF PASS on the base (29 checks), flight (30) and revision B (30) layouts, `--release` SIGNOFF PASS on the base (30 checks) and flight (31) layouts with revision B's `--release` run unfinished, views of all three written and read back, and every own check passing but the clock report's one SRAM lead (run record release_10). The flight ECO moved 13 of 72,689 instances; revision B's stage used 57 spares and added, removed, resized or moved no cell.
+- Release 1.3's three layouts in run `release-11`: SIGNOFF PASS on the
+  base, flight and revision B layouts with `--record` (28, 29 and 29
+  checks) and with `--release` (29, 30 and 30), every own check passing on
+  all three, the own clock report included, and views of all three written
+  and read back (run record release_11). The flight ECO moved 13 of 72,689
+  instances; revision B's stage used 56 spares and added, removed, resized
+  or moved no cell.
 - The clock flow. Tree-step pads are small cells, no SRAM driver hangs on
   a pad's net, stray registers are moved from every upper tree net to a
   leaf, dummy loads are inverters, the routed rounds balance each clock's
   tree in its own window before the clk/aclk offset, and every SRAM
-  driver is chosen and judged on its worst port (run records release_8,
-  release_9 and release_10). In run `release-10` clk skew, aclk skew and
-  the clk/aclk offset meet their targets on all three layouts; one SRAM
-  lead does not (see Open).
+  driver is chosen and judged on its worst port, with a pad ahead of it
+  where no size or net serves (run records release_8 to release_11). In
+  run `release-11` clk skew, aclk skew, the clk/aclk offset and every
+  SRAM port's lead meet their targets on all three layouts.
 - Base setup in lane 1's W32 multiplier: the capture channel's middle rows
   are held at 10% density in global placement, and setup repair at global
   route buffers long nets (run record release_9).
@@ -136,7 +156,12 @@ Closed:
 - Hand-off views of the three revisions, each read back; the abstract
   leaves the keep-out open on Metal1 to Metal3, and `make views-fault`
   shows the read-back failing on an abstract closed over it.
-- Repeatability: a second clean clone of bb5ae8f (`release-10b`) gave the same file at every stage database, clock round, ECO database, netlist and chain map (35 files) as run `release-10`, and the same layout in all three GDS files; earlier second clones (`rebuild-2`, `rebuild-3`, `rebuild-1.1`) did the same for releases 1.1 and 1.2 (`runs/repeatability.rst`).
+- Repeatability: a second clean clone of 429dbf4 (`release-11b`) gave the
+  same file at every stage database, clock round, ECO database, netlist
+  and chain map (35 files) as run `release-11`, and the same layout in all
+  three GDS files; earlier second clones (`release-10b`, `rebuild-2`,
+  `rebuild-3`, `rebuild-1.1`) did the same for their commits
+  (`runs/repeatability.rst`, run records release_10 and release_11).
 - A power estimate in the flow from the workload run (`make
   power-estimate`), within 0.3% of sign-off's figure on release 1.1's
   final layout (`runs/power_estimate.rst`).
@@ -145,25 +170,9 @@ Closed:
 
 Open:
 
-- **SRAM clock lead of capture buffer 0: 0.514 ns at slow against 0.3 to
-  0.5 ns** (0.513 ns on the flight layout and on revision B's), so the own clock
-  report fails on all three layouts of run `release-10` and this target is
-  not met. Every other target of the own clock report is met. The tree
-  step gave the buffer's port A its slowest driver cell (dlygate4sd3_1) on
-  `clknet_3_1_1_clk_regs` at 0.383 ns. The routed rounds then padded its
-  161 interface registers, which lay low in the window, from a mean of
-  3.072 ns to 3.148 ns, while the pin stayed at 2.64 to 2.65 ns. A slower
-  cell on that net does not exist, and a driver that moves to another net
-  must be buf_4 to buf_16, so no choice of round 2 predicted a smaller
-  lead than staying (0.506 ns), and the last round only resizes. The
-  rounds need a way to delay an SRAM pin whose driver is already the
-  slowest cell as its registers are padded. Commit 429dbf4 adds that: a
-  buf_2 pad beside the driver, ahead of its input, is a choice of every
-  round. No layout of 429dbf4 is built yet, so its effect is not measured
-  (run record release_10).
 - **Power target of 115.0 mW: missed.** The base revision draws 120.7 mW
-  in run `release-10`, below release 1.2's 121.6 mW, with 23.2 mW in
-  sign-off's clock group. About 800 leaves are set by the fanout limit of
+  in run `release-11`, below release 1.2's 121.6 mW, with 23.1 mW in
+  the clock group. About 800 leaves are set by the fanout limit of
   8, and a weaker tree is balanced by pads that cost what the weaker
   buffers save: four attempts at a lighter tree at the tree step
   (`runs/clock_power.rst`) ended between 0.375 and 0.444 ns of spread, or
@@ -173,10 +182,10 @@ Open:
 - **Revision B's clock leaf choice** (design review, row B11). Revision B's
   new flip-flops take the clock leaf of a reference register, up to 116 um
   away; on trial run `spares-2` that made a clk skew of 0.204 ns at slow.
-  In run `release-10` revision B's clk skew is 0.157 ns at slow, so the
+  In run `release-11` revision B's clk skew is 0.158 ns at slow, so the
   margin depends on the layout. The nearest-leaf choice (commit 2dfdae4,
   taken back in 04cafc8) is not in the release.
-- The worst base transition is 0.922 ns at slow on `fanout17348/A`,
+- The worst base transition is 0.923 ns at slow on `fanout17348/A`,
   within the 1.0 ns limit, against the flight revision's 0.622 ns. On
   release 1.2's layout the worst such nets broke the fanout limit and were
   held only through antenna diodes from repair_design; this net was not
